@@ -1,0 +1,396 @@
+======================================
+Penobscot-SQM design specification
+======================================
+
+1 Design
+========
+
+Penobscot-SQM is the semi-codeless P(Y) signal quality monitor of a
+dual-frequency GNSS ground reference receiver. It takes four deserialized
+sample lanes (L1 I, L1 Q, L2 I and L2 Q), tracks up to 20 satellites in 10
+correlator engines, estimates the W bit from the L1 prompt, accumulates
+W-despread correlations, and computes tracking discriminators, deformation
+ratios and code-carrier divergence for every satellite. Results leave on a
+32-bit valid/ready stream, and an APB3 port programs the channels. The
+behaviour at the ports and registers is given in the Penobscot-SQM interface
+specification, which this document does not repeat.
+
+The block is built on sky130hd as one flat level, ``penobscot_sqm``. The
+sizing parameter ``N_ENGINES`` (package ``sqm_pkg``) is 10, so the block
+serves 20 satellite contexts. The architecture accepts 6 to 12 engines, but
+the two-row floorplan of section 9 holds at most 10.
+
+The units are listed below.
+
+======================  ===================  =============================================
+Unit                    Module               Function
+======================  ===================  =============================================
+lane receiver           ``sqm_lane_rx``      elastic and deskew buffers, alignment
+sample broadcast        ``sqm_broadcast``    7-cycle sample and time-mark distribution
+correlator engine (10)  ``sqm_engine``       two contexts, NCOs, P code, taps, W despread,
+                                             integrator drain
+shared unit             ``sqm_shared``       discriminators, ratios, divergence, results
+APB port                ``sqm_apb_*``        APB3 front end and bridge to the core
+register fabric         ``sqm_reg_fabric``   address decode, pipelined register bus
+global registers        ``sqm_global_regs``  alignment, result and status registers
+time mark               ``sqm_time_mark``    pin register, edge detect, mark counter
+======================  ===================  =============================================
+
+2 Clocks and modes
+==================
+
+The block has six clocks, each created on its own port.
+
+=============  =========  ========  ==========================================
+Clock          Frequency  Period    Source
+=============  =========  ========  ==========================================
+``core_clk``   102.3 MHz  9.775 ns  chip PLL locked to the 10.23 MHz reference
+``lane_clk0``  25.575 MHz 39.100 ns recovered by the PHY
+to ``3``
+``apb_clk``    50 MHz     20.000 ns system bus
+=============  =========  ========  ==========================================
+
+The lane clocks are frequency-locked to ``core_clk`` (four core cycles per
+lane word) but their phase wanders, so every crossing between them is
+asynchronous. Two modes are timed. In ``func`` both ``scan_mode`` and
+``scan_en`` are 0. In ``shift`` both are 1 and every clock port runs at
+40 ns. Setup uncertainty is 3% of each period and hold uncertainty 50 ps.
+Timing holds at ss_100C_1v60 and ff_n40C_1v95, with 5% on-chip variation on
+cells and nets and 10% on the SRAMs, whose Liberty view is typical only.
+
+3 Lane receiver
+===============
+
+3.1 Buffers
+-----------
+
+Each lane has a dual-clock buffer of 32 words of 8 bits. The write side
+captures ``lane_dataN`` in a register next to the pin and writes one word on
+every lane clock. Its 6-bit Gray write pointer crosses to the core through
+two-stage synchronizers, and the Gray read pointer crosses back. The buffer
+absorbs phase wander and holds an early lane until the others catch up.
+
+3.2 Alignment
+-------------
+
+The aligner runs in the core domain. In search, it reads each lane as words
+arrive and compares the word at the head of the buffer with ``ALIGN_WORD``.
+Each match opens a candidate with a count of ``ALIGN_PERIOD`` words, and up
+to four candidates are tracked per lane. A candidate whose count expires on
+a match is confirmed, and the lane then holds with that word at its head. A
+candidate that expires on any other word is dropped.
+
+When all four lanes hold and every buffer's occupancy is within the deskew
+window of 20 words, the aligner waits a start margin of 4 words and reads
+the four lanes together. The master word counter then runs from word 0 of
+the period. Once running, the aligner reads one sample every two core
+cycles, the earlier sample of a word first, and advances the read pointer on
+every second read. The alignment word leaves as two zero samples marked
+valid.
+
+A lane whose head at master word 0 is not the alignment word is marked
+misaligned. It searches again, holds at its next confirmed alignment word,
+and rejoins when master word 0 finds that word at its head. If the confirmed
+word sits where word 0 cannot reach it within the deskew window, the common
+alignment of all four lanes restarts, and every sample is invalid until it
+runs again. This covers a lane that relocks with a later skew than before.
+
+3.3 Broadcast
+-------------
+
+Every sample reaches the wipeoff of every engine exactly 7 core cycles after
+the elastic-buffer read, the same for all four lanes. The stages are listed
+below.
+
+=====  ===================  ==========================================
+Stage  Register             Place
+=====  ===================  ==========================================
+1      buffer read          lane receiver, west end of the spine
+2      broadcast source     lane receiver
+3 - 5  trunk                along the spine, at most 900 um apart
+6      padding              next to each engine region
+7      engine input         inside the engine
+=====  ===================  ==========================================
+
+Engines near the receiver take extra local registers in place of trunk
+stages, so that every path has the same depth. A fixed depth keeps the
+inter-frequency bias constant across relocks. The bus carries the four
+4-bit samples, a valid bit per band, the slot tick and the period start.
+The time mark travels with the same depth.
+
+4 Correlator engine
+===================
+
+4.1 Contexts
+------------
+
+Each engine holds two satellite contexts. Context A is processed in the
+first cycle of each sample slot and context B in the second, on the same
+sample, so an engine never stalls. A context's partial registers are clocked
+only in its own cycle.
+
+4.2 Carrier NCOs and wipeoff
+----------------------------
+
+Each band has a 32-bit phase accumulator and a 16-bit cycle counter per
+context. The three top phase bits select a cos and sin pair from the values
+-2, -1, 1 and 2, and the complex sample is rotated by the negative phase.
+The wiped values lie within -32 and 32.
+
+4.3 P-code generator
+--------------------
+
+The P code is X1 xor X2, with X2 delayed by PRN chips. X1 is X1A xor X1B
+and X2 is X2A xor X2B. Each of the four 12-bit registers r[11:0] outputs
+r[11] and shifts to {r[10:0], f}, where f is the XOR of r[k-1] over the
+terms X^k of its polynomial. The registers are these.
+
+========  ================================================  =======  ======
+Register  Polynomial                                        Initial  Period
+========  ================================================  =======  ======
+X1A       1 + X^6 + X^8 + X^11 + X^12                       0x248    4092
+X1B       1 + X + X^2 + X^5 + X^8 + X^9 + X^10 + X^11       0x554    4093
+          + X^12
+X2A       1 + X + X^3 + X^4 + X^5 + X^7 + X^8 + X^9         0x925    4092
+          + X^10 + X^11 + X^12
+X2B       1 + X^2 + X^3 + X^4 + X^8 + X^9 + X^12            0x554    4093
+========  ================================================  =======  ======
+
+X1A and X2A share one chip counter of period 4092, and X1B and X2B another
+of period 4093. On the chip advance that ends a period, the registers of
+that counter reload their initial values instead of shifting. A 37-bit
+history holds X2 of the last 37 chips, and the code chip is X1 xor the X2
+of PRN chips ago. PRN values outside 1 to 37 are taken as 1. At the channel
+start every register holds its initial value and the history is clear.
+
+The generator keeps the structure and short cycles of the GPS P code. It
+does not model the X1 epoch of 1.5 s, the weekly reset or the Y encryption,
+which the semi-codeless W estimate replaces.
+
+4.4 Taps and partials
+---------------------
+
+A 32-sample code history gives the L1 taps h[0] to h[10] (one chip early
+to one chip late, prompt at h[5]) and the L2 early, prompt and late taps at
+a programmable offset and spacing. Per W interval, each context sums 22 L1
+partials, 6 L2 partials and the L1 prompt magnitude. A sum covers at most
+31 chips of about 5 samples, each at most 32 in magnitude, so 16-bit
+partials cannot overflow.
+
+4.5 W boundary and drain
+------------------------
+
+At a W boundary, in one cycle, the sign of the L1 prompt I partial gives the
+W estimate. It conditionally negates the 28 partials, copies them with the
+prompt magnitude into the context's hold registers, and clears the
+partials. The hold registers are clocked only at boundaries.
+
+The hold registers drain into the engine's 256x32 SRAM through port 0 as
+read-modify-write updates. A read is issued, its data arrives after the
+falling edge and is registered at the next rising edge, the sum is formed in
+the following cycle, and the word is written back. Reads and writes of two
+words are interleaved, so each update takes two port cycles. The first
+interval of an epoch writes without reading, so no clearing pass is needed.
+Port 1 is disabled and its inputs are tied.
+
+A boundary that comes while the context's hold registers still drain
+discards the new interval and counts it. The port serves the drain first,
+then bank reads of the shared unit, then APB window reads.
+
+4.6 Epochs and banks
+--------------------
+
+After a time mark, each running context closes its epoch at its next W
+boundary. The drain of that interval is followed by six plain writes: the
+code phase, both carrier phases, the valid sample counts of both bands, and
+the epoch word. The bank is then queued for the shared unit and marked busy
+until its packet is complete. The next epoch uses the other bank. If that
+bank is still busy when the epoch would first write it, the epoch is lost:
+its writes are suppressed, it is counted, and the next packet of the
+satellite is flagged.
+
+5 Shared unit
+=============
+
+The shared unit takes closed banks from a queue that the engines' close
+notifications fill. For each, a sequencer runs a fixed program: it reads the
+35 bank words over the pipelined bank bus, computes the powers and products
+in a pipelined multiplier, the discriminators and ratios in a pipelined
+divider, and the divergence filters in an ALU, then writes the 16-word
+packet into a 32-word output FIFO and releases the bank. Programs do not
+overlap, so a program's state writes always come before the next program's
+state reads, also when both banks of one satellite are queued back to back.
+
+The smoothing states live in the 512x32 state SRAM, 16 words per context
+slot. A state-valid bit per slot, cleared by core reset and by a channel
+start, makes the first epoch of a channel initialize the states from its
+own measurement instead of reading stale or random SRAM contents.
+
+The unit starts a program only when the FIFO can take a whole packet. While
+``res_ready`` is low it waits between satellites, and the busy banks keep
+every queued epoch intact.
+
+6 APB port and register bus
+===========================
+
+The APB front end runs in ``apb_clk`` and passes each transfer to the core
+by a request toggle, with address and write data held stable. The core side
+returns read data and status by an acknowledge toggle. The held address and
+data have no reset and change only while no request is outstanding.
+
+The core side drives a pipelined register bus to the global registers, the
+lane receiver, every engine and the shared unit. Only one access is
+outstanding at a time. An outstanding-access flag in the core domain is
+cleared only by core reset and by the return of the response. While it is
+set after an APB-side reset, new transfers end with ``apb_pslverr``, so an
+old response can never answer a new transfer.
+
+7 Memories
+==========
+
+The block holds 11 SRAMs of the sky130_sram_macros library, each behind a
+wrapper that uses port 0 alone.
+
+==================  =====================================  ===============  =======
+Instance            Macro                                  Size (um)        Use
+==================  =====================================  ===============  =======
+one per engine      sky130_sram_1kbyte_1rw1r_32x256_8      479.8 x 397.5    banks
+shared unit         sky130_sram_2kbyte_1rw1r_32x512_8      683.1 x 416.5    states
+==================  =====================================  ===============  =======
+
+Both macros have a typical Liberty view only, so their timing and power are
+estimates. The plan takes 3 mW for each 256x32 and 4 mW for the 512x32.
+
+8 Resets
+========
+
+Every reset is asserted asynchronously and released through a synchronizer
+in each domain that it reaches. Core-domain logic that keeps running sees
+``apb_rst_n`` and ``lane_rst_nN`` through synchronizers for assertion as
+well as release, so that a reset of one side never clears part of a word
+that the core is using.
+
+===============  =====================================  ================  ======
+Reset            Clears                                 Slowest clock     Min.
+===============  =====================================  ================  ======
+``core_rst_n``   core domain, read sides and write      lane clock        160 ns
+                 sides of all lane buffers, both APB    (39.1 ns)
+                 bridge sides, state-valid bits
+``lane_rst_nN``  lane N write side, its read and        lane clock        160 ns
+                 aligner state in the core
+``apb_rst_n``    APB front end, core side of the        APB clock         80 ns
+                 bridge                                 (20 ns)
+===============  =====================================  ================  ======
+
+Each minimum length is four cycles of the slowest clock that the reset
+reaches. The two-stage synchronizer of that clock needs two edges to see the
+assertion, and two more cover the clock's phase against the pin and the
+clearing of the pipeline behind it. In ``scan_mode`` every synchronizer
+passes its reset pin through.
+
+9 Floorplan
+===========
+
+The data flow runs from west to east. The first outline is 2,800 um by
+2,240 um (6.27 mm2, 1.25 to 1), fixed at RTL freeze.
+
+- Engines 0 to 4 have their SRAMs in a row along the north edge (R0, port-0
+  edge facing south), and engines 5 to 9 along the south edge (MX, port-0
+  edge facing north), each flush with the core edge.
+- Each engine's logic is guided into a region just inside its SRAM's port-0
+  edge, sized from the trial synthesis for about 60% local density.
+- The channels between SRAMs are 60 um wide. The channel between engines 1
+  and 2 is 150 um and carries the APB and time-mark pins. The channel between
+  engines 6 and 7 is 150 um and carries the clock, reset and scan pins.
+- The spine between the rows holds the lane receiver at its west end, the
+  broadcast trunk along its centre line, the register bus in the middle, and
+  the shared unit with its SRAM at its east end. The result registers sit at
+  the east edge.
+
+Signals route on met1 to met4. The grid uses met1 rails, met4 straps over
+the standard cells and met5 straps over the whole die, the SRAMs included.
+The supply pins are the met5 straps, fed at their east and west ends.
+
+10 Clock trees and scan
+=======================
+
+The ``core_clk`` tree starts at its south-edge pin and spans the die,
+SRAM clock pins included, with at most 0.6 ns of skew and 4.5 ns of
+insertion delay. The four lane trees and the APB tree are small and sit at
+their edges. The lane trees keep within 0.5 ns of skew and 3.5 ns of
+insertion delay. Clock gates are the kit's sdlclkp cells behind
+``sqm_clock_gate``, with ``scan_en`` as test enable.
+
+The design has full scan with mux-D flops in 21 chains: chains 0 to 15 on
+``core_clk``, 16 to 19 on ``lane_clk0`` to ``lane_clk3`` and 20 on
+``apb_clk``. No chain changes clock, and none ends on a synchronizer's first
+stage. Flops are swapped after the floorplan and stitched by location after
+the first global placement.
+
+11 Budgets
+==========
+
+11.1 Sample rate and drain
+--------------------------
+
+Each lane word holds two samples at 25.575 MHz, so each band runs at 51.15
+Msps and ``core_clk`` is exactly twice the sample rate. The shortest W
+interval is 16 chips of 5 samples, or 160 core cycles. A context's drain
+needs 29 updates of two port cycles and, at an epoch's close, six plain
+writes, so 64 port cycles. With both contexts closing in adjacent cycles the
+drain needs 128 port cycles, within the 160 of the shortest interval. The
+32 free cycles and the cycles of ordinary intervals serve bank and window
+reads.
+
+11.2 Shared unit
+----------------
+
+The shortest epoch is 10,000 core cycles. Twenty satellites then leave 500
+cycles per program, against 35 bank reads of about 8 cycles each and about
+60 cycles of arithmetic and state access.
+
+11.3 Lane buffer
+----------------
+
+The 32 words cover the deskew window of 20 words, the start margin of 4
+words, and 8 words for the synchronizer lag of the pointers (two core
+cycles plus two lane cycles, under 2 words), the read pipeline and the phase
+wander. Lock after reset takes at most three periods and the skew: three
+periods of 256 words and 24 words are 792 words, or 3,168 core cycles.
+
+11.4 Area
+---------
+
+The plan estimates 83,000 cells and 31,000 flops at 10 engines, or about
+1.36 mm2 of cells after the clock trees and repair. The macros take 2.19
+mm2 (ten 0.191 mm2 and one 0.285 mm2), so 3.55 mm2 is placed. At 58%
+utilization the core is 6.12 mm2, under the 7 mm2 bound. The measured
+figures are in the run records.
+
+11.5 Timing
+-----------
+
+At the slow corner, SRAM read data arrives about 5.4 ns after the rising
+edge and goes only into a register. The result outputs leave from registers
+at the east edge and have 9.775 - 4.9 - 0.29 = 4.58 ns for clock-to-output
+and wire. ``time_mark`` is registered next to its pin, with 4.4 ns of input
+delay. Each Gray pointer's launch and capture flops sit together at the west
+edge, so that each bit stays within the 8 ns bound on crossings and the
+bits of one pointer within 1.0 ns of each other.
+
+12 Verification
+===============
+
+The reference model (``sqm_model_pkg``) is written from this specification
+and the interface specification. The self-checking top-level testbench
+drives the four lanes, the APB port, the time mark and the result stream,
+and compares every result packet with the model. Its runs cover the
+sustained workload on all 20 satellites, which measures the throughput and
+gives the activity for power, and each case of the design review. An RTL
+assertion holds the 7-cycle broadcast latency in every run.
+
+The project's own scripts cover what the sign-off command does not measure:
+utilization and region density, skew and insertion delay per clock, the Gray
+pointers' delay and bit spread at both corners, a scan shift simulation
+through every chain, and a short four-state simulation in which no control
+output is unknown after reset.
