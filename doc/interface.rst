@@ -268,8 +268,10 @@ every slot while the channel runs.
 
 Each band has a 32-bit carrier phase accumulator per context, cleared at the
 channel start. Sample n uses phase p(n), and p(n+1) = p(n) + ``Lx_CARR_FREQ``
-modulo 2^32. A 16-bit cycle counter counts the carries out of the
-accumulator. The three top bits of p(n) select the mixing values below.
+modulo 2^32. ``Lx_CARR_FREQ`` is signed. A 16-bit cycle counter extends the
+accumulator to 48 bits, with the step sign-extended: the counter adds the
+carry out of the 32-bit sum and subtracts 1 on every sample while the step
+is negative. The three top bits of p(n) select the mixing values below.
 
 ======  ===  ===  ===  ===  ===  ===  ===  ===
 p[31:29] 0    1    2    3    4    5    6    7
