@@ -117,9 +117,10 @@ word 0 of each period. If the occupancy of any holding lane exceeds the
 deskew window before all four hold, every hold is released and the search
 starts again.
 
-A skew of up to 20 words (782 ns) between lanes is tolerated. Beyond that
-the lanes never hold together, ``LANE_STATUS.common`` stays 0 and the search
-repeats.
+A skew of up to 20 words (782 ns) between lanes is tolerated. From 22 words
+on, the lanes never hold together, ``LANE_STATUS.common`` stays 0 and the
+search repeats. Between 20 and 22 words the outcome depends on the phase of
+the lane clocks.
 
 A lane whose word at a master word 0 is not the alignment word is marked
 misaligned. Its samples are then passed on as zeros, marked invalid. It

@@ -4,7 +4,7 @@
 package sqm_pkg;
 
   // ---------------------------------------------------------------- sizes
-  localparam int N_ENGINES      = 10;
+  localparam int N_ENGINES      = 6;
   localparam int N_CONTEXTS     = 2 * N_ENGINES;
   localparam int N_LANES        = 4;
   localparam int N_CHAINS       = 21;
