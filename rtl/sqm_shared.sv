@@ -103,7 +103,14 @@ module sqm_shared (
   // A channel start in that cycle or later wins, so the next program of
   // the slot starts its filters again.
   logic [N_CONTEXTS-1:0] state_valid;
+  logic [N_CONTEXTS-1:0] head_select;
   logic                  program_init;
+
+  always_comb begin
+    for (int c = 0; c < N_CONTEXTS; c++) begin
+      head_select[c] = (head_context == 5'(c));
+    end
+  end
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -113,12 +120,12 @@ module sqm_shared (
       for (int c = 0; c < N_CONTEXTS; c++) begin
         if (channel_start[c]) begin
           state_valid[c] <= 1'b0;
-        end else if (program_start && (head_context == 5'(c))) begin
+        end else if (program_start && head_select[c]) begin
           state_valid[c] <= 1'b1;
         end
       end
       if (program_start) begin
-        program_init <= !state_valid[head_context] || channel_start[head_context];
+        program_init <= !(|(state_valid & head_select)) || |(channel_start & head_select);
       end
     end
   end

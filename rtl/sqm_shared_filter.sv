@@ -12,7 +12,7 @@ module sqm_shared_filter (
   input  logic        program_init,
   input  logic        epoch_complete,
   input  logic        code_carrier_valid,
-  input  logic [31:0] code_carrier,
+  input  logic [31:0] code_carrier,     // held until the next program
   output logic        busy,
 
   // state SRAM, read data three cycles after the request
@@ -64,7 +64,6 @@ module sqm_shared_filter (
 
   logic [4:0]  step;
   logic [4:0]  next_step;
-  logic [31:0] x_value;
   logic [31:0] running_sum;
   logic [31:0] filter_1;
   logic        update_filters;
@@ -89,7 +88,7 @@ module sqm_shared_filter (
     alu_subtract = 1'b0;
     case (step)
       DIFFERENCE: begin
-        alu_a        = x_value;
+        alu_a        = code_carrier;
         alu_subtract = 1'b1;
       end
       NEW_SUM: begin
@@ -170,16 +169,10 @@ module sqm_shared_filter (
   // An incomplete epoch carries f1 and f2 through unchanged.
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      x_value     <= '0;
       running_sum <= '0;
       filter_1    <= '0;
     end else begin
       case (step)
-        IDLE: begin
-          if (code_carrier_valid) begin
-            x_value <= code_carrier;
-          end
-        end
         DIFFERENCE, NEW_SUM: begin
           running_sum <= alu_result;
         end
@@ -204,7 +197,7 @@ module sqm_shared_filter (
           filter_1    <= '0;
         end
         DIVERGENCE: begin
-          x_value <= alu_result;
+          filter_1 <= alu_result;
         end
         default: begin
         end
@@ -219,7 +212,7 @@ module sqm_shared_filter (
     state_request    = 1'b1;
     state_write      = 1'b1;
     state_word       = X_PREVIOUS;
-    state_write_data = x_value;
+    state_write_data = code_carrier;
     case (step)
       READ_X: begin
         state_write = 1'b0;
@@ -278,6 +271,6 @@ module sqm_shared_filter (
   // ---------------------------------------------------------------- packet words
   assign write_valid = (step == PUT_X) || (step == PUT_DIVERGENCE);
   assign write_index = (step == PUT_X) ? 4'd14 : 4'd15;
-  assign write_data  = x_value;
+  assign write_data  = (step == PUT_X) ? code_carrier : filter_1;
 
 endmodule

@@ -26,12 +26,24 @@ module sqm_shared_queue (
   // ---------------------------------------------------------------- head
   logic pointer_bank0;
   logic pointer_bank1;
+  logic pointer_older;
 
-  assign pointer_bank0 = pending_bank0[pointer];
-  assign pointer_bank1 = pending_bank1[pointer];
-  assign head_valid    = pointer_bank0 | pointer_bank1;
-  assign head_context  = pointer;
-  assign head_bank     = (pointer_bank0 & pointer_bank1) ? older_bank[pointer] : pointer_bank1;
+  always_comb begin
+    pointer_bank0 = 1'b0;
+    pointer_bank1 = 1'b0;
+    pointer_older = 1'b0;
+    for (int c = 0; c < N_CONTEXTS; c++) begin
+      if (pointer == 5'(c)) begin
+        pointer_bank0 = pending_bank0[c];
+        pointer_bank1 = pending_bank1[c];
+        pointer_older = older_bank[c];
+      end
+    end
+  end
+
+  assign head_valid   = pointer_bank0 | pointer_bank1;
+  assign head_context = pointer;
+  assign head_bank    = (pointer_bank0 & pointer_bank1) ? pointer_older : pointer_bank1;
 
   // ---------------------------------------------------------------- notifications
   logic [N_CONTEXTS-1:0] close_bank0;
@@ -49,10 +61,10 @@ module sqm_shared_queue (
   logic [N_CONTEXTS-1:0] take_bank1;
 
   always_comb begin
-    take_bank0 = '0;
-    take_bank1 = '0;
-    take_bank0[pointer] = take & ~head_bank;
-    take_bank1[pointer] = take & head_bank;
+    for (int c = 0; c < N_CONTEXTS; c++) begin
+      take_bank0[c] = take && (pointer == 5'(c)) && !head_bank;
+      take_bank1[c] = take && (pointer == 5'(c)) && head_bank;
+    end
   end
 
   always_ff @(posedge clk or negedge rst_n) begin

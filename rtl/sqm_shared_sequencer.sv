@@ -127,9 +127,16 @@ module sqm_shared_sequencer (
   // the previous request, so its holding register is never needed twice.
   // A read that starts a new pair of squares waits until the previous
   // pair has left the accumulators.
-  logic [3:0] engine;
+  logic [3:0]           engine;
+  logic [N_ENGINES-1:0] engine_select;
 
   assign engine = program_context[4:1];
+
+  always_comb begin
+    for (int e = 0; e < N_ENGINES; e++) begin
+      engine_select[e] = (engine == 4'(e));
+    end
+  end
   assign issue  = active && (step != 5'(N_STEPS)) && !outstanding &&
                   !(step_divides && division_pending) &&
                   !(step_opens_group && group_busy);
@@ -163,10 +170,9 @@ module sqm_shared_sequencer (
       bank_req  <= '0;
       bank_addr <= '0;
     end else begin
-      bank_req <= '0;
+      bank_req <= issue ? engine_select : '0;
       if (issue) begin
-        bank_req[engine] <= 1'b1;
-        bank_addr        <= {program_context[0], program_bank, step_word};
+        bank_addr <= {program_context[0], program_bank, step_word};
       end
     end
   end
@@ -179,13 +185,13 @@ module sqm_shared_sequencer (
   always_comb begin
     returned_data = '0;
     for (int e = 0; e < N_ENGINES; e++) begin
-      if (engine == 4'(e)) begin
+      if (engine_select[e]) begin
         returned_data = bank_data[32*e +: 32];
       end
     end
   end
 
-  assign returned = outstanding && bank_valid[engine];
+  assign returned = outstanding && |(bank_valid & engine_select);
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -220,11 +226,10 @@ module sqm_shared_sequencer (
       bank_release_ctx  <= 1'b0;
       bank_release_bank <= 1'b0;
     end else begin
-      bank_release <= '0;
+      bank_release <= program_done ? engine_select : '0;
       if (program_done) begin
-        bank_release[engine] <= 1'b1;
-        bank_release_ctx     <= program_context[0];
-        bank_release_bank    <= program_bank;
+        bank_release_ctx  <= program_context[0];
+        bank_release_bank <= program_bank;
       end
     end
   end
@@ -232,6 +237,6 @@ module sqm_shared_sequencer (
   // ---------------------------------------------------------------- checks
   // The word stream leaves three cycles between words only while the
   // engine answers no earlier than the cycle after the request.
-  assert property (@(posedge clk) !(bank_req[engine] && bank_valid[engine]));
+  assert property (@(posedge clk) !(|(bank_req & bank_valid & engine_select)));
 
 endmodule
