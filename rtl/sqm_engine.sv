@@ -124,10 +124,25 @@ module sqm_engine #(
 
   // The fabric never forwards a window write, so one that arrives is
   // acknowledged without effect.
-  assign reg_ack   = (request & ~window_read) | window_ack;
-  assign reg_rdata = window_ack ? window_data
-                   : (request & ~request_write & ~request_window) ? context_rdata[request_context]
-                   : 32'd0;
+  logic        response_ack;
+  logic [31:0] response_data;
+
+  assign response_ack  = (request & ~window_read) | window_ack;
+  assign response_data = window_ack ? window_data
+                       : (request & ~request_write & ~request_window) ? context_rdata[request_context]
+                       : 32'd0;
+
+  // Registered response, since the read select and the wire to the fabric
+  // do not fit one cycle together
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      reg_ack   <= 1'b0;
+      reg_rdata <= '0;
+    end else begin
+      reg_ack   <= response_ack;
+      reg_rdata <= response_data;
+    end
+  end
 
   // ---------------------------------------------------------------- contexts
   logic [1:0]  own_cycle;

@@ -237,6 +237,6 @@ module sqm_shared_sequencer (
   // ---------------------------------------------------------------- checks
   // The word stream leaves three cycles between words only while the
   // engine answers no earlier than the cycle after the request.
-  assert property (@(posedge clk) !(|(bank_req & bank_valid & engine_select)));
+  assert property (@(posedge clk) disable iff (!rst_n) !(|(bank_req & bank_valid & engine_select)));
 
 endmodule
