@@ -1,0 +1,121 @@
+# ============================================================================
+# Makefile : penobscot_sqm from RTL to hand-off views
+# ============================================================================
+
+include tools/tools.mk
+include tools/pnr.mk
+
+PLATFORM_DIR := $(FLOW_HOME)/platforms/sky130hd
+MACRO_VIEWS  := $(BUILD_DIR)/macros
+FLOW_WORK    := $(BUILD_DIR)/flow
+FLOW_RESULTS := $(FLOW_WORK)/results/sky130hd/$(DESIGN)/base
+FLOW_REPORTS := $(FLOW_WORK)/reports/sky130hd/$(DESIGN)/base
+SRAMS        := sky130_sram_1kbyte_1rw1r_32x256_8 sky130_sram_2kbyte_1rw1r_32x512_8
+
+# The flow takes the synthesized netlist as it is. Marking its copies old
+# keeps the stock synthesis step from running again on every call.
+FLOW = $(PNR_MAKE) WORK_HOME=$(FLOW_WORK) BUILD=$(BUILD_DIR) MACRO_VIEWS=$(MACRO_VIEWS) \
+  SYNTH_NETLIST_FILES=$(SYNTH_NETLIST) SDC_FILE=$(SYNTH_SDC) \
+  -o $(FLOW_RESULTS)/1_2_yosys.v -o $(FLOW_RESULTS)/1_2_yosys.sdc
+
+LAYOUT_LEFS = $(PLATFORM_DIR)/lef/sky130_fd_sc_hd_merged.lef $(SRAMS:%=$(MACRO_VIEWS)/%.lef)
+OPEN_TOOL   = TECH_LEF=$(PLATFORM_DIR)/lef/sky130_fd_sc_hd.tlef LAYOUT_LEFS="$(LAYOUT_LEFS)" \
+  QT_QPA_PLATFORM=offscreen openroad -no_init -no_splash -exit
+
+.PHONY: macros floorplan place cts grt route final views picture check-floorplan utilization \
+  placed-timing clock-report
+
+# ============================================================================
+# Flow inputs
+# ============================================================================
+
+macros: $(MACRO_VIEWS)/.done
+
+$(MACRO_VIEWS)/.done: flow/macro_views.py
+	python3 flow/macro_views.py $(MACRO_VIEWS)
+	touch $@
+
+$(FLOW_RESULTS)/1_2_yosys.v: $(SYNTH_NETLIST)
+	mkdir -p $(FLOW_RESULTS)
+	cp $< $@
+
+$(FLOW_RESULTS)/1_2_yosys.sdc: $(SYNTH_SDC)
+	mkdir -p $(FLOW_RESULTS)
+	cp $< $@
+
+FLOW_INPUTS = $(MACRO_VIEWS)/.done $(FLOW_RESULTS)/1_2_yosys.v $(FLOW_RESULTS)/1_2_yosys.sdc
+
+# ============================================================================
+# Layout stages
+# ============================================================================
+
+floorplan: $(FLOW_INPUTS)
+	$(FLOW) floorplan
+	$(MAKE) --no-print-directory layout-def STAGE_DB=2_floorplan.odb STAGE_DEF=floorplan.def
+
+place: $(FLOW_INPUTS)
+	$(FLOW) place
+	$(MAKE) --no-print-directory layout-def STAGE_DB=3_place.odb STAGE_DEF=placed.def
+
+cts: $(FLOW_INPUTS)
+	$(FLOW) cts
+	$(MAKE) --no-print-directory layout-def STAGE_DB=4_cts.odb STAGE_DEF=cts.def
+
+grt: $(FLOW_INPUTS)
+	$(FLOW) grt
+	$(MAKE) --no-print-directory layout-def STAGE_DB=5_1_grt.odb STAGE_DEF=grt.def
+
+route: $(FLOW_INPUTS)
+	$(FLOW) route
+	$(MAKE) --no-print-directory layout-def STAGE_DB=5_route.odb STAGE_DEF=routed.def
+
+final: $(FLOW_INPUTS)
+	$(FLOW) finish
+	cp $(FLOW_RESULTS)/6_final.def $(BUILD_DIR)/final.def
+
+.PHONY: layout-def
+layout-def:
+	LAYOUT_DB=$(FLOW_RESULTS)/$(STAGE_DB) LAYOUT_DEF=$(BUILD_DIR)/$(STAGE_DEF) \
+	  $(PNR_TCL) flow/write_def.tcl > $(BUILD_DIR)/$(STAGE_DEF).log 2>&1
+
+# ============================================================================
+# Hand-off views
+# ============================================================================
+
+views: final
+	$(FLOW) generate_abstract
+	cp $(FLOW_RESULTS)/6_final.gds  $(BUILD_DIR)/$(DESIGN).gds
+	cp $(FLOW_RESULTS)/6_final.v    $(BUILD_DIR)/$(DESIGN).v
+	cp $(FLOW_RESULTS)/6_final.spef $(BUILD_DIR)/$(DESIGN).spef
+	cp $(FLOW_RESULTS)/6_final.sdc  $(BUILD_DIR)/$(DESIGN).sdc
+	cp $(FLOW_RESULTS)/$(DESIGN).lef $(BUILD_DIR)/$(DESIGN).lef
+	cp $(FLOW_RESULTS)/$(DESIGN).lib $(BUILD_DIR)/$(DESIGN).lib
+
+# ============================================================================
+# Own checks and reports
+# ============================================================================
+
+# The latest layout that exists, routed before placed
+LAYOUT_DEF ?= $(firstword $(wildcard $(BUILD_DIR)/final.def $(BUILD_DIR)/routed.def \
+  $(BUILD_DIR)/grt.def $(BUILD_DIR)/cts.def $(BUILD_DIR)/placed.def $(BUILD_DIR)/floorplan.def))
+
+check-floorplan:
+	LAYOUT_DEF=$(LAYOUT_DEF) FLOW_CONFIG=flow/config.mk \
+	  $(OPEN_TOOL) scripts/check_floorplan.tcl
+
+utilization:
+	LAYOUT_DEF=$(LAYOUT_DEF) $(OPEN_TOOL) scripts/utilization.tcl | grep -v "^\[INFO ODB" | tee $(BUILD_DIR)/utilization.txt
+
+picture:
+	LAYOUT_DEF=$(LAYOUT_DEF) LAYOUT_IMAGE=$(realpath $(BUILD_DIR))/layout.png \
+	  $(OPEN_TOOL) scripts/layout_image.tcl > $(BUILD_DIR)/layout.png.log 2>&1
+
+placed-timing:
+	LAYOUT_DB=$(FLOW_RESULTS)/3_place.odb CONSTRAINTS=$(SYNTH_SDC) PLATFORM_DIR=$(PLATFORM_DIR) \
+	  SLOW_LIBS="$(PDK_ROOT)/sky130A/libs.ref/sky130_fd_sc_hd/lib/sky130_fd_sc_hd__ss_100C_1v60.lib $(SRAMS:%=$(MACRO_VIEWS)/%_TT_1p8V_25C.lib)" \
+	  $(PNR_TCL) scripts/placed_timing.tcl | tee $(BUILD_DIR)/placed_timing.txt
+
+clock-report:
+	LAYOUT_DB=$(FLOW_RESULTS)/$(or $(STAGE_DB),4_cts.odb) CONSTRAINTS=$(SYNTH_SDC) PLATFORM_DIR=$(PLATFORM_DIR) \
+	  CORNER_LIBS="$(PDK_ROOT)/sky130A/libs.ref/sky130_fd_sc_hd/lib/sky130_fd_sc_hd__ss_100C_1v60.lib $(SRAMS:%=$(MACRO_VIEWS)/%_TT_1p8V_25C.lib)" \
+	  $(PNR_TCL) scripts/clock_report.tcl | tee $(BUILD_DIR)/clock_report.txt

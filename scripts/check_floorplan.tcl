@@ -1,0 +1,618 @@
+# ============================================================================
+# check_floorplan.tcl : layout and flow settings against the plan
+# ============================================================================
+
+# Run from the repository root as: openroad -exit scripts/check_floorplan.tcl,
+# with LAYOUT_DEF (placed or later), FLOW_CONFIG, TECH_LEF and LAYOUT_LEFS in
+# the environment.
+read_lef $::env(TECH_LEF)
+foreach lef $::env(LAYOUT_LEFS) {
+  read_lef $lef
+}
+read_def $::env(LAYOUT_DEF)
+
+set block [ord::get_db_block]
+set dbu   [$block getDbUnitsPerMicron]
+set core  [$block getCoreArea]
+set die   [$block getDieArea]
+
+# ----------------------------------------------------------------------------
+# Targets
+# ----------------------------------------------------------------------------
+set utilization_limit 58.0
+set engine_master     sky130_sram_1kbyte_1rw1r_32x256_8
+set state_master      sky130_sram_2kbyte_1rw1r_32x512_8
+set channel           60.0
+set wide_channel      150.0
+set lane_reach        250.0
+set keep_out          {4.0 2.0}
+set chain_count       21
+set scan_enable_fanout 64
+set signal_layers     {met1 met2 met3 met4}
+set supply_layer      met5
+
+# Engine count of the RTL
+set package [open rtl/sqm_pkg.sv]
+regexp {N_ENGINES\s*=\s*([0-9]+)} [read $package] -> engine_count
+close $package
+
+set failures 0
+proc verdict {ok item detail} {
+  if {$ok} {
+    puts [format "PASS  %-22s %s" $item $detail]
+  } else {
+    puts [format "FAIL  %-22s %s" $item $detail]
+    incr ::failures
+  }
+}
+
+proc um {value} {
+  return [expr {$value / double($::dbu)}]
+}
+
+proc near {a b} {
+  return [expr {abs($a - $b) <= 0.011 * $::dbu}]
+}
+
+# ----------------------------------------------------------------------------
+# Flow settings
+# ----------------------------------------------------------------------------
+set settings {}
+set config [open $::env(FLOW_CONFIG)]
+foreach line [split [read $config] \n] {
+  if {[regexp {^\s*export\s+(\w+)\s*\??=\s*(.*?)\s*$} $line -> name value]} {
+    dict set settings $name $value
+  }
+}
+close $config
+
+foreach {name expected} {MIN_ROUTING_LAYER met1 MAX_ROUTING_LAYER met4 MIN_CLK_ROUTING_LAYER met3} {
+  set value [expr {[dict exists $settings $name] ? [dict get $settings $name] : "unset"}]
+  verdict [expr {$value eq $expected}] "setting $name" "$value, plan $expected"
+}
+foreach name {POST_FLOORPLAN_TCL POST_GLOBAL_PLACE_TCL MACRO_PLACEMENT_TCL PDN_TCL} {
+  verdict [dict exists $settings $name] "setting $name" \
+    [expr {[dict exists $settings $name] ? [dict get $settings $name] : "unset"}]
+}
+
+# ----------------------------------------------------------------------------
+# Utilization
+# ----------------------------------------------------------------------------
+set used 0.0
+foreach inst [$block getInsts] {
+  set master [$inst getMaster]
+  if {[$master isFiller] || [regexp {__(decap|fill)} [$master getName]]} {
+    continue
+  }
+  set used [expr {$used + double([$master getWidth]) * [$master getHeight]}]
+}
+set utilization [expr {100.0 * $used / (double([$core dx]) * [$core dy])}]
+verdict [expr {$utilization <= $utilization_limit}] utilization \
+  [format "%.1f%%, limit %.1f%%" $utilization $utilization_limit]
+
+# ----------------------------------------------------------------------------
+# Macros
+# ----------------------------------------------------------------------------
+set engine_srams {}
+set state_srams  {}
+foreach inst [$block getInsts] {
+  set master [[$inst getMaster] getName]
+  if {$master eq $engine_master} {
+    if {![regexp {engine[^./\[\]\\]*(?:\\?\[)?([0-9]+)} [$inst getName] -> engine]} {
+      verdict 0 "macro names" "no engine index in [$inst getName]"
+      continue
+    }
+    dict set engine_srams $engine $inst
+  } elseif {$master eq $state_master} {
+    lappend state_srams $inst
+  }
+}
+verdict [expr {[dict size $engine_srams] == $engine_count && [llength $state_srams] == 1}] \
+  "macro count" "[dict size $engine_srams] engine SRAMs, [llength $state_srams] state SRAM"
+
+# Port 0 faces the logic when its clock pin lies on the edge toward the spine
+proc port0_edge {inst} {
+  set pin [[$inst findITerm clk0] getBBox]
+  set box [$inst getBBox]
+  set x [expr {([$pin xMin] + [$pin xMax]) / 2}]
+  set y [expr {([$pin yMin] + [$pin yMax]) / 2}]
+  set distances [list \
+    south [expr {$y - [$box yMin]}] north [expr {[$box yMax] - $y}] \
+    west  [expr {$x - [$box xMin]}] east  [expr {[$box xMax] - $x}]]
+  set nearest [lindex [lsort -stride 2 -index 1 -integer $distances] 0]
+  return $nearest
+}
+
+set north_count [expr {($engine_count + 1) / 2}]
+dict for {engine inst} $engine_srams {
+  set box [$inst getBBox]
+  if {$engine < $north_count} {
+    set ok [expr {[$inst getOrient] eq "R0" && [near [$box yMax] [$core yMax]] && [port0_edge $inst] eq "south"}]
+    set plan "R0, flush north, port 0 south"
+  } else {
+    set ok [expr {[$inst getOrient] eq "MX" && [near [$box yMin] [$core yMin]] && [port0_edge $inst] eq "north"}]
+    set plan "MX, flush south, port 0 north"
+  }
+  verdict $ok "engine $engine SRAM" [format "%s at %.2f %.2f, port 0 %s; plan %s" \
+    [$inst getOrient] [um [$box xMin]] [um [$box yMin]] [port0_edge $inst] $plan]
+  verdict [expr {[$inst getPlacementStatus] in {FIRM LOCKED COVER}}] "engine $engine fixed" \
+    [$inst getPlacementStatus]
+}
+
+# Channels in each row, west to east
+proc row_channels {engines} {
+  set gaps {}
+  for {set index 0} {$index < [llength $engines] - 1} {incr index} {
+    set west [[dict get $::engine_srams [lindex $engines $index]] getBBox]
+    set east [[dict get $::engine_srams [lindex $engines $index+1]] getBBox]
+    lappend gaps [expr {[$east xMin] - [$west xMax]}]
+  }
+  return $gaps
+}
+set north_engines {}
+set south_engines {}
+for {set engine 0} {$engine < $engine_count} {incr engine} {
+  if {$engine < $north_count} {
+    lappend north_engines $engine
+  } else {
+    lappend south_engines $engine
+  }
+}
+foreach row {north south} engines [list $north_engines $south_engines] {
+  set ok 1
+  set widths {}
+  foreach gap [row_channels $engines] index [lrange $engines 0 end-1] {
+    set planned [expr {($index % $north_count) == 1 ? $wide_channel : $channel}]
+    if {abs([um $gap] - $planned) > 1.0} {
+      set ok 0
+    }
+    lappend widths [format %.1f [um $gap]]
+  }
+  verdict $ok "$row channels" "$widths um"
+}
+
+if {[llength $state_srams] == 1} {
+  set inst [lindex $state_srams 0]
+  set box  [$inst getBBox]
+  verdict [expr {[$inst getOrient] eq "R0" && [near [$box xMax] [$core xMax]] \
+    && [$box yMin] > [$core yMin] && [$box yMax] < [$core yMax]}] "state SRAM" \
+    [format "%s at %.2f %.2f, flush with the east core edge, port 0 %s" \
+    [$inst getOrient] [um [$box xMin]] [um [$box yMin]] [port0_edge $inst]]
+}
+
+# ----------------------------------------------------------------------------
+# Keep-outs and channel blockages
+# ----------------------------------------------------------------------------
+set halo_x [expr {round([lindex $keep_out 0] * $dbu)}]
+set halo_y [expr {round([lindex $keep_out 1] * $dbu)}]
+set intruders 0
+set macro_boxes {}
+foreach inst [concat [dict values $engine_srams] $state_srams] {
+  set box [$inst getBBox]
+  lappend macro_boxes [list [expr {[$box xMin] - $halo_x}] [expr {[$box yMin] - $halo_y}] \
+    [expr {[$box xMax] + $halo_x}] [expr {[$box yMax] + $halo_y}]]
+}
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] isBlock]} {
+    continue
+  }
+  set box [$inst getBBox]
+  foreach halo $macro_boxes {
+    lassign $halo x_low y_low x_high y_high
+    if {[$box xMax] > $x_low && [$box xMin] < $x_high && [$box yMax] > $y_low && [$box yMin] < $y_high} {
+      incr intruders
+      break
+    }
+  }
+}
+verdict [expr {$intruders == 0}] "SRAM keep-outs" "$intruders cells within [lindex $keep_out 0] x [lindex $keep_out 1] um"
+
+# Every gap between SRAMs of a row lies under a soft blockage
+set soft {}
+foreach blockage [$block getBlockages] {
+  if {[$blockage isSoft]} {
+    set box [$blockage getBBox]
+    lappend soft [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+  }
+}
+set uncovered {}
+foreach engines [list $north_engines $south_engines] {
+  for {set index 0} {$index < [llength $engines] - 1} {incr index} {
+    set west [[dict get $engine_srams [lindex $engines $index]] getBBox]
+    set east [[dict get $engine_srams [lindex $engines $index+1]] getBBox]
+    set covered 0
+    foreach box $soft {
+      lassign $box x_low y_low x_high y_high
+      if {$x_low <= [$west xMax] && $x_high >= [$east xMin] \
+          && $y_low <= [$west yMin] && $y_high >= [$west yMax]} {
+        set covered 1
+      }
+    }
+    if {!$covered} {
+      lappend uncovered "[lindex $engines $index]-[lindex $engines $index+1]"
+    }
+  }
+}
+verdict [expr {[llength $uncovered] == 0}] "channel blockages" \
+  "[llength $soft] soft blockages, uncovered channels: [expr {[llength $uncovered] ? $uncovered : {none}}]"
+
+# ----------------------------------------------------------------------------
+# Pins
+# ----------------------------------------------------------------------------
+proc pin_edge {bterm} {
+  set box [lindex [[lindex [$bterm getBPins] 0] getBoxes] 0]
+  set die [[ord::get_db_block] getDieArea]
+  if {[$box yMax] == [$die yMax]} {
+    return [list north [expr {([$box xMin] + [$box xMax]) / 2}] [[$box getTechLayer] getName]]
+  } elseif {[$box yMin] == [$die yMin]} {
+    return [list south [expr {([$box xMin] + [$box xMax]) / 2}] [[$box getTechLayer] getName]]
+  } elseif {[$box xMin] == [$die xMin]} {
+    return [list west [expr {([$box yMin] + [$box yMax]) / 2}] [[$box getTechLayer] getName]]
+  } elseif {[$box xMax] == [$die xMax]} {
+    return [list east [expr {([$box yMin] + [$box yMax]) / 2}] [[$box getTechLayer] getName]]
+  }
+  return [list none 0 [[$box getTechLayer] getName]]
+}
+
+# Stretch of each edge that its ports may use
+set north_wide [list [[dict get $engine_srams 1] getBBox] [[dict get $engine_srams 2] getBBox]]
+set south_wide [list [[dict get $engine_srams [expr {$north_count + 1}]] getBBox] \
+  [[dict get $engine_srams [expr {$north_count + 2}]] getBBox]]
+set north_span [list [[lindex $north_wide 0] xMax] [[lindex $north_wide 1] xMin]]
+set south_span [list [[lindex $south_wide 0] xMax] [[lindex $south_wide 1] xMin]]
+set west_span  [list [[dict get $engine_srams $north_count] getBBox] [[dict get $engine_srams 0] getBBox]]
+set west_span  [list [[lindex $west_span 0] yMax] [[lindex $west_span 1] yMin]]
+set east_span  [list [[[dict get $engine_srams $north_count] getBBox] yMax] \
+  [[[lindex $state_srams 0] getBBox] yMin]]
+
+set pin_plan [list \
+  {lane_*}                                          west  $west_span \
+  {apb_* time_mark}                                 north $north_span \
+  {core_clk core_rst_n scan_mode scan_en scan_in* scan_out*} south $south_span \
+  {res_*}                                           east  $east_span]
+
+set misplaced {}
+set signal_pins 0
+foreach bterm [$block getBTerms] {
+  set name [$bterm getName]
+  if {[$bterm getSigType] in {POWER GROUND}} {
+    continue
+  }
+  incr signal_pins
+  lassign [pin_edge $bterm] edge along layer
+  set planned none
+  foreach {patterns plan_edge span} $pin_plan {
+    foreach pattern $patterns {
+      if {[string match $pattern $name]} {
+        set planned $plan_edge
+        set planned_span $span
+      }
+    }
+    if {$planned ne "none"} {
+      break
+    }
+  }
+  if {$planned eq "none" || $edge ne $planned || $along < [lindex $planned_span 0] \
+      || $along > [lindex $planned_span 1] || $layer ni $signal_layers} {
+    lappend misplaced "$name ($edge, [format %.1f [um $along]], $layer; plan $planned)"
+  }
+}
+verdict [expr {[llength $misplaced] == 0}] "pin sides" \
+  "$signal_pins signal pins, [llength $misplaced] off plan [lrange $misplaced 0 4]"
+
+# Supply pins at the strap ends only
+set supply_ok 1
+set supply_pins 0
+foreach net_name {VDD VSS} {
+  set bterm [$block findBTerm $net_name]
+  if {$bterm eq "NULL"} {
+    set supply_ok 0
+    continue
+  }
+  foreach bpin [$bterm getBPins] {
+    foreach box [$bpin getBoxes] {
+      incr supply_pins
+      if {[[$box getTechLayer] getName] ne $supply_layer \
+          || ([$box xMin] != [$die xMin] && [$box xMax] != [$die xMax])} {
+        set supply_ok 0
+      }
+    }
+  }
+}
+verdict [expr {$supply_ok && $supply_pins > 0}] "supply pins" \
+  "$supply_pins pins, all on $supply_layer at the east and west edges: [expr {$supply_ok ? {yes} : {no}}]"
+
+# ----------------------------------------------------------------------------
+# Port-side regions
+# ----------------------------------------------------------------------------
+# The lane receiver lies within 250 um of the west edge, the APB front end
+# at the mouth of its channel and the result registers at the east edge.
+foreach name {lane_rx port_north port_east} {
+  set region [$block findRegion $name]
+  if {$region eq "NULL"} {
+    verdict 0 "region $name" "missing"
+    continue
+  }
+  set box [lindex [$region getBoundaries] 0]
+  set members 0
+  set outside 0
+  foreach group [$region getGroups] {
+    foreach inst [$group getInsts] {
+      incr members
+      set cell [$inst getBBox]
+      if {[$cell xMin] < [$box xMin] || [$cell xMax] > [$box xMax] \
+          || [$cell yMin] < [$box yMin] || [$cell yMax] > [$box yMax]} {
+        incr outside
+      }
+    }
+  }
+  set ok [expr {$members > 0 && $outside == 0}]
+  if {$name eq "lane_rx"} {
+    set ok [expr {$ok && [um [expr {[$box xMax] - [$die xMin]}]] <= $lane_reach}]
+  }
+  verdict $ok "region $name" [format "%d cells, %d outside the box %.0f %.0f %.0f %.0f" $members $outside \
+    [um [$box xMin]] [um [$box yMin]] [um [$box xMax]] [um [$box yMax]]]
+}
+
+# ----------------------------------------------------------------------------
+# Routing layers
+# ----------------------------------------------------------------------------
+set high_wires 0
+foreach net [$block getNets] {
+  if {[$net getSigType] in {POWER GROUND}} {
+    continue
+  }
+  set wire [$net getWire]
+  if {$wire eq "NULL"} {
+    continue
+  }
+  foreach shape [$wire getShapes] {
+    if {[$shape isVia]} {
+      continue
+    }
+    if {[[$shape getTechLayer] getName] ni $signal_layers} {
+      incr high_wires
+    }
+  }
+}
+verdict [expr {$high_wires == 0}] "signal layers" "$high_wires signal wire shapes above met4"
+
+# ----------------------------------------------------------------------------
+# Scan chains
+# ----------------------------------------------------------------------------
+proc output_iterm {net} {
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} {
+      return $iterm
+    }
+  }
+  return NULL
+}
+
+proc single_input {inst} {
+  set inputs {}
+  foreach iterm [$inst getITerms] {
+    if {[$iterm isInputSignal]} {
+      lappend inputs $iterm
+    }
+  }
+  return [expr {[llength $inputs] == 1 ? [lindex $inputs 0] : "NULL"}]
+}
+
+# Clock port behind a clock pin, through buffers, inverters and clock gates
+proc clock_source {net} {
+  while {$net ne "NULL"} {
+    foreach bterm [$net getBTerms] {
+      if {[$bterm getIoType] eq "INPUT"} {
+        return [$bterm getName]
+      }
+    }
+    set driver [output_iterm $net]
+    if {$driver eq "NULL"} {
+      return none
+    }
+    set inst [$driver getInst]
+    if {[$inst findITerm GCLK] ne "NULL"} {
+      set net [[$inst findITerm CLK] getNet]
+    } elseif {[single_input $inst] ne "NULL"} {
+      set net [[single_input $inst] getNet]
+    } else {
+      return [[$inst getMaster] getName]
+    }
+  }
+  return none
+}
+
+# Repair strings buffers and inverter pairs on long nets, so the scan nets
+# are followed through both, counting inversions.
+proc repeater_outputs {inst} {
+  set master [[$inst getMaster] getName]
+  if {[single_input $inst] eq "NULL" || ![regexp {__(buf|clkbuf|inv|clkinv|dlygate|dlymetal)} $master]} {
+    return {}
+  }
+  set invert [regexp {__((clk)?inv|bufinv)_} $master]
+  set outputs {}
+  foreach out [$inst getITerms] {
+    if {[$out isOutputSignal] && [$out getNet] ne "NULL"} {
+      lappend outputs [list [$out getNet] $invert]
+    }
+  }
+  return $outputs
+}
+
+# Scan inputs and scan outputs reached from a net, with their polarity
+proc scan_loads {net} {
+  set found {}
+  set nets [list [list $net 0]]
+  while {[llength $nets] > 0} {
+    lassign [lindex $nets 0] net parity
+    set nets [lrange $nets 1 end]
+    foreach iterm [$net getITerms] {
+      if {![$iterm isInputSignal]} {
+        continue
+      }
+      set inst [$iterm getInst]
+      if {[[$iterm getMTerm] getName] eq "SCD"} {
+        lappend found [list flop $inst $parity]
+      } else {
+        foreach output [repeater_outputs $inst] {
+          lassign $output next invert
+          lappend nets [list $next [expr {$parity ^ $invert}]]
+        }
+      }
+    }
+    foreach bterm [$net getBTerms] {
+      if {[$bterm getIoType] eq "OUTPUT" && [string match scan_out* [$bterm getName]]} {
+        lappend found [list port [$bterm getName] $parity]
+      }
+    }
+  }
+  return $found
+}
+
+proc first_stage {inst clock} {
+  if {[regexp {stage1} [$inst getName]]} {
+    return 1
+  }
+  set net [[$inst findITerm D] getNet]
+  if {$net eq "NULL" || [output_iterm $net] eq "NULL"} {
+    return 0
+  }
+  set source [[output_iterm $net] getInst]
+  if {[$source findITerm SCD] ne "NULL"} {
+    return [expr {[clock_source [[$source findITerm CLK] getNet]] ne $clock}]
+  }
+  return 0
+}
+
+set scan_flops {}
+foreach inst [$block getInsts] {
+  if {[$inst findITerm SCD] ne "NULL"} {
+    dict set scan_flops [$inst getName] 0
+  }
+}
+set plain_flops 0
+foreach inst [$block getInsts] {
+  if {[regexp {__e?df[a-z]+_[0-9]+$} [[$inst getMaster] getName]]} {
+    incr plain_flops
+  }
+}
+verdict [expr {$plain_flops == 0 && [dict size $scan_flops] > 0}] "scan flops" \
+  "[dict size $scan_flops] scan flops, $plain_flops flops without scan"
+
+set chain_problems {}
+set lengths {}
+for {set chain 0} {$chain < $chain_count} {incr chain} {
+  if {$chain < 16} {
+    set planned core_clk
+  } elseif {$chain < 20} {
+    set planned lane_clk[expr {$chain - 16}]
+  } else {
+    set planned apb_clk
+  }
+  set bterm [$block findBTerm "scan_in\[$chain\]"]
+  if {$bterm eq "NULL" || [$bterm getNet] eq "NULL"} {
+    lappend chain_problems "$chain: no scan_in"
+    continue
+  }
+  set loads  [scan_loads [$bterm getNet]]
+  set length 0
+  set last   ""
+  while {1} {
+    if {[llength $loads] != 1} {
+      lappend chain_problems "$chain: [llength $loads] scan loads after [expr {$last eq {} ? {scan_in} : [$last getName]}]"
+      break
+    }
+    lassign [lindex $loads 0] kind load parity
+    if {$parity} {
+      lappend chain_problems "$chain: inverted before [expr {$kind eq {port} ? $load : [$load getName]}]"
+      break
+    }
+    if {$kind eq "port"} {
+      if {$load ne "scan_out\[$chain\]"} {
+        lappend chain_problems "$chain: reaches $load"
+      }
+      break
+    }
+    set name [$load getName]
+    if {[dict get $scan_flops $name]} {
+      lappend chain_problems "$chain: loops at $name"
+      break
+    }
+    dict set scan_flops $name 1
+    set clock [clock_source [[$load findITerm CLK] getNet]]
+    if {$clock ne $planned} {
+      lappend chain_problems "$chain: $name on $clock"
+      break
+    }
+    incr length
+    set last $load
+    set loads [scan_loads [[$load findITerm Q] getNet]]
+  }
+  if {$last ne "" && [first_stage $last $planned]} {
+    lappend chain_problems "$chain: ends on first stage [$last getName]"
+  }
+  lappend lengths $length
+}
+set unchained 0
+dict for {name seen} $scan_flops {
+  if {!$seen} {
+    incr unchained
+  }
+}
+verdict [expr {[llength $chain_problems] == 0 && $unchained == 0}] "scan chains" \
+  "lengths $lengths, $unchained flops in no chain [lrange $chain_problems 0 3]"
+
+# Every scan enable pin is reached from scan_en through buffers, and the
+# port itself drives a buffer tree
+proc enable_sinks {net} {
+  set sinks 0
+  set ::enable_fanout 0
+  set nets [list [list $net 0]]
+  while {[llength $nets] > 0} {
+    lassign [lindex $nets 0] net parity
+    set nets [lrange $nets 1 end]
+    set loads 0
+    foreach iterm [$net getITerms] {
+      if {[$iterm isInputSignal]} {
+        incr loads
+      }
+    }
+    set ::enable_fanout [expr {max($::enable_fanout, $loads)}]
+    foreach iterm [$net getITerms] {
+      if {![$iterm isInputSignal]} {
+        continue
+      }
+      set inst [$iterm getInst]
+      if {[[$iterm getMTerm] getName] eq "SCE"} {
+        if {!$parity} {
+          incr sinks
+        }
+      } else {
+        foreach output [repeater_outputs $inst] {
+          lassign $output next invert
+          lappend nets [list $next [expr {$parity ^ $invert}]]
+        }
+      }
+    }
+  }
+  return $sinks
+}
+set enable_net [[$block findBTerm scan_en] getNet]
+set sce_pins 0
+foreach inst [$block getInsts] {
+  if {[$inst findITerm SCE] ne "NULL" && [[$inst findITerm SCE] getNet] ne "NULL"} {
+    incr sce_pins
+  }
+}
+set reached [enable_sinks $enable_net]
+verdict [expr {$reached == $sce_pins && $enable_fanout <= $scan_enable_fanout}] "scan enable tree" \
+  "$reached of $sce_pins SCE pins from scan_en, largest fanout $enable_fanout (at most $scan_enable_fanout)"
+
+# ----------------------------------------------------------------------------
+puts ""
+if {$failures > 0} {
+  puts "check_floorplan: $failures failed"
+  exit 1
+}
+puts "check_floorplan: all passed"

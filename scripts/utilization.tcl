@@ -1,0 +1,156 @@
+# ============================================================================
+# utilization.tcl : core utilization and density of each region
+# ============================================================================
+
+# Run as: openroad -exit scripts/utilization.tcl, with LAYOUT_DEF, TECH_LEF
+# and LAYOUT_LEFS in the environment.
+read_lef $::env(TECH_LEF)
+foreach lef $::env(LAYOUT_LEFS) {
+  read_lef $lef
+}
+read_def $::env(LAYOUT_DEF)
+
+set block [ord::get_db_block]
+set dbu   [$block getDbUnitsPerMicron]
+set core  [$block getCoreArea]
+
+proc um2 {area} {
+  return [expr {$area / double($::dbu * $::dbu)}]
+}
+
+proc overlap {a_low a_high b_low b_high} {
+  return [expr {max(0, min($a_high, $b_high) - max($a_low, $b_low))}]
+}
+
+proc box_overlap {box x_low y_low x_high y_high} {
+  return [expr {double([overlap [$box xMin] [$box xMax] $x_low $x_high]) \
+    * [overlap [$box yMin] [$box yMax] $y_low $y_high]}]
+}
+
+# ----------------------------------------------------------------------------
+# Cells by kind
+# ----------------------------------------------------------------------------
+set macro_area 0.0
+set cell_area  0.0
+set tap_area   0.0
+set fill_area  0.0
+set cells      {}
+set cell_count 0
+foreach inst [$block getInsts] {
+  set master [$inst getMaster]
+  set area [expr {double([$master getWidth]) * [$master getHeight]}]
+  if {[$master isBlock]} {
+    set macro_area [expr {$macro_area + $area}]
+  } elseif {[$master getType] eq "CORE_WELLTAP"} {
+    set tap_area [expr {$tap_area + $area}]
+    lappend cells $inst
+  } elseif {[$master isFiller] || [regexp {__(decap|fill)} [$master getName]]} {
+    set fill_area [expr {$fill_area + $area}]
+  } else {
+    set cell_area [expr {$cell_area + $area}]
+    lappend cells $inst
+    incr cell_count
+  }
+}
+
+set core_area   [expr {double([$core dx]) * [$core dy]}]
+set utilization [expr {100.0 * ($cell_area + $tap_area + $macro_area) / $core_area}]
+
+puts "Layout      [file tail $::env(LAYOUT_DEF)]"
+puts [format "Core        %8.0f x %-8.0f um   %10.0f um2" \
+  [expr {[$core dx] / double($dbu)}] [expr {[$core dy] / double($dbu)}] [um2 $core_area]]
+puts [format "Macros      %10.0f um2" [um2 $macro_area]]
+puts [format "Cells       %10.0f um2   %d instances" [um2 $cell_area] $cell_count]
+puts [format "Taps        %10.0f um2" [um2 $tap_area]]
+puts [format "Utilization %10.1f %%   (cells, taps and macros over the core)" $utilization]
+puts ""
+
+# ----------------------------------------------------------------------------
+# Density by area
+# ----------------------------------------------------------------------------
+# Density is the cell and tap area inside a box over the row area inside it,
+# so that macros and cut rows do not count as free room.
+proc row_area {x_low y_low x_high y_high} {
+  set area 0.0
+  foreach row [[ord::get_db_block] getRows] {
+    set area [expr {$area + [box_overlap [$row getBBox] $x_low $y_low $x_high $y_high]}]
+  }
+  return $area
+}
+
+proc cell_area_in {boxes x_low y_low x_high y_high} {
+  set area 0.0
+  foreach box $boxes {
+    lassign $box a_low b_low a_high b_high
+    set area [expr {$area + double([overlap $a_low $a_high $x_low $x_high]) \
+      * [overlap $b_low $b_high $y_low $y_high]}]
+  }
+  return $area
+}
+
+set cell_boxes {}
+foreach inst $cells {
+  set box [$inst getBBox]
+  lappend cell_boxes [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+}
+
+puts [format "%-14s %28s %12s %12s %8s %9s" area box_um cells_um2 rows_um2 density outside]
+set region_cell_area 0.0
+set region_row_area  0.0
+set regions {}
+foreach region [$block getRegions] {
+  lappend regions [list [$region getName] $region]
+}
+foreach entry [lsort -dictionary -index 0 $regions] {
+  set region [lindex $entry 1]
+  set boxes [$region getBoundaries]
+  if {[llength $boxes] != 1} {
+    puts "[$region getName]: [llength $boxes] boxes, skipped"
+    continue
+  }
+  set box  [lindex $boxes 0]
+  set edge [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+  set inside [cell_area_in $cell_boxes {*}$edge]
+  set rows   [row_area {*}$edge]
+  set region_cell_area [expr {$region_cell_area + $inside}]
+  set region_row_area  [expr {$region_row_area + $rows}]
+
+  # Members of the region's group placed outside its box
+  set outside 0
+  foreach group [$region getGroups] {
+    foreach inst [$group getInsts] {
+      set bbox [$inst getBBox]
+      if {[box_overlap $bbox {*}$edge] < double([$bbox getDX]) * [$bbox getDY]} {
+        incr outside
+      }
+    }
+  }
+  puts [format "%-14s %28s %12.0f %12.0f %7.1f%% %9d" [$region getName] \
+    [format "%.0f %.0f %.0f %.0f" {*}[lmap value $edge {expr {$value / double($dbu)}}]] \
+    [um2 $inside] [um2 $rows] [expr {$rows > 0 ? 100.0 * $inside / $rows : 0}] $outside]
+}
+
+# Everything outside the regions, the SRAM channels and the spine included
+set all_rows [row_area [$core xMin] [$core yMin] [$core xMax] [$core yMax]]
+set all_cells [expr {$cell_area + $tap_area}]
+set rest_cells [expr {$all_cells - $region_cell_area}]
+set rest_rows  [expr {$all_rows - $region_row_area}]
+puts [format "%-14s %28s %12.0f %12.0f %7.1f%%" "outside" "" [um2 $rest_cells] [um2 $rest_rows] \
+  [expr {$rest_rows > 0 ? 100.0 * $rest_cells / $rest_rows : 0}]]
+puts [format "%-14s %28s %12.0f %12.0f %7.1f%%" "all rows" "" [um2 $all_cells] [um2 $all_rows] \
+  [expr {100.0 * $all_cells / $all_rows}]]
+
+# Soft blockages: the SRAM channels
+set channel_cells 0.0
+set channel_rows  0.0
+foreach blockage [$block getBlockages] {
+  if {![$blockage isSoft]} {
+    continue
+  }
+  set box  [$blockage getBBox]
+  set edge [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+  set channel_cells [expr {$channel_cells + [cell_area_in $cell_boxes {*}$edge]}]
+  set channel_rows  [expr {$channel_rows + [row_area {*}$edge]}]
+}
+puts [format "%-14s %28s %12.0f %12.0f %7.1f%%" "channels" "" [um2 $channel_cells] [um2 $channel_rows] \
+  [expr {$channel_rows > 0 ? 100.0 * $channel_cells / $channel_rows : 0}]]
