@@ -1,0 +1,1381 @@
+// ============================================================================
+// penobscot_sqm_tb.sv : self-checking top-level testbench
+// ============================================================================
+`timescale 1ns/1ps
+module penobscot_sqm_tb;
+
+  import sqm_model_pkg::*;
+  import sqm_tb_pkg::*;
+  import sqm_tb_scoreboard::*;
+
+  // ==========================================================================
+  // Register map
+  // ==========================================================================
+  localparam bit [15:0] REG_ID           = 16'h0000;
+  localparam bit [15:0] REG_ALIGN_WORD   = 16'h0004;
+  localparam bit [15:0] REG_ALIGN_PERIOD = 16'h0008;
+  localparam bit [15:0] REG_LANE_STATUS  = 16'h000C;
+  localparam bit [15:0] REG_RESULT_CTRL  = 16'h0010;
+  localparam bit [15:0] REG_LOST_EPOCHS  = 16'h0014;
+  localparam bit [15:0] REG_MARK_COUNT   = 16'h0018;
+
+  localparam bit [15:0] CTX_CTRL         = 16'h00;
+  localparam bit [15:0] CTX_PRN          = 16'h04;
+  localparam bit [15:0] CTX_L1_FREQ      = 16'h08;
+  localparam bit [15:0] CTX_L2_FREQ      = 16'h0C;
+  localparam bit [15:0] CTX_CODE_FREQ    = 16'h10;
+  localparam bit [15:0] CTX_CODE_PHASE   = 16'h14;
+  localparam bit [15:0] CTX_W_CHIPS      = 16'h18;
+  localparam bit [15:0] CTX_L2_TAP       = 16'h1C;
+  localparam bit [15:0] CTX_STATUS       = 16'h20;
+
+  localparam bit [31:0] ID_VALUE         = {24'h53514D, 8'(sqm_pkg::N_ENGINES)};
+  localparam bit [31:0] RESULT_CTRL_INIT = 32'h009A8408;
+
+  // minimum reset lengths
+  localparam realtime CORE_RESET_NS = 160.0;
+  localparam realtime LANE_RESET_NS = 160.0;
+  localparam realtime APB_RESET_NS  = 80.0;
+
+  // Epochs are 10,100 cycles (99 us), above the 10,000 that the marks need
+  localparam int EPOCH_CYCLES = 10100;
+
+  function automatic bit [15:0] ctx_reg(int c, bit [15:0] offset);
+    return 16'h1000 + 16'(c) * 16'h40 + offset;
+  endfunction
+
+  // ==========================================================================
+  // Clocks, resets and the design
+  // ==========================================================================
+  logic        core_clk;
+  logic        apb_clk;
+  logic        core_rst_n;
+  logic        apb_rst_n;
+  logic [3:0]  lane_rst_n;
+  logic [3:0]  lane_clk;
+  logic [7:0]  lane_data [4];
+  logic        time_mark;
+  logic        res_valid;
+  logic        res_ready;
+  logic        res_last;
+  logic [31:0] res_data;
+  logic [20:0] scan_out;
+  bit          clocks_on;
+
+  sqm_tb_apb apb (
+    .clk   (apb_clk),
+    .rst_n (apb_rst_n)
+  );
+
+  sqm_tb_lane #(.LANE(0)) u_lane0 (.lane_clk(lane_clk[0]), .lane_data(lane_data[0]));
+  sqm_tb_lane #(.LANE(1)) u_lane1 (.lane_clk(lane_clk[1]), .lane_data(lane_data[1]));
+  sqm_tb_lane #(.LANE(2)) u_lane2 (.lane_clk(lane_clk[2]), .lane_data(lane_data[2]));
+  sqm_tb_lane #(.LANE(3)) u_lane3 (.lane_clk(lane_clk[3]), .lane_data(lane_data[3]));
+
+  sqm_tb_results u_results (
+    .clk       (core_clk),
+    .rst_n     (core_rst_n),
+    .res_valid (res_valid),
+    .res_ready (res_ready),
+    .res_last  (res_last),
+    .res_data  (res_data)
+  );
+
+  penobscot_sqm dut (
+    .lane_clk0   (lane_clk[0]),
+    .lane_clk1   (lane_clk[1]),
+    .lane_clk2   (lane_clk[2]),
+    .lane_clk3   (lane_clk[3]),
+    .lane_rst_n0 (lane_rst_n[0]),
+    .lane_rst_n1 (lane_rst_n[1]),
+    .lane_rst_n2 (lane_rst_n[2]),
+    .lane_rst_n3 (lane_rst_n[3]),
+    .lane_data0  (lane_data[0]),
+    .lane_data1  (lane_data[1]),
+    .lane_data2  (lane_data[2]),
+    .lane_data3  (lane_data[3]),
+    .apb_clk     (apb_clk),
+    .apb_rst_n   (apb_rst_n),
+    .apb_psel    (apb.psel),
+    .apb_penable (apb.penable),
+    .apb_pwrite  (apb.pwrite),
+    .apb_paddr   (apb.paddr),
+    .apb_pwdata  (apb.pwdata),
+    .apb_prdata  (apb.prdata),
+    .apb_pready  (apb.pready),
+    .apb_pslverr (apb.pslverr),
+    .time_mark   (time_mark),
+    .res_valid   (res_valid),
+    .res_ready   (res_ready),
+    .res_last    (res_last),
+    .res_data    (res_data),
+    .core_clk    (core_clk),
+    .core_rst_n  (core_rst_n),
+    .scan_mode   (1'b0),
+    .scan_en     (1'b0),
+    .scan_in     (21'b0),
+    .scan_out    (scan_out)
+  );
+
+  realtime apb_phase;
+
+  initial begin
+    core_clk = 1'b0;
+    wait (clocks_on);
+    forever begin
+      #(core_period / 2.0);
+      core_clk = ~core_clk;
+    end
+  end
+
+  initial begin
+    apb_clk = 1'b0;
+    wait (clocks_on);
+    #(apb_phase);
+    forever begin
+      #(apb_period / 2.0);
+      apb_clk = ~apb_clk;
+    end
+  end
+
+  // ==========================================================================
+  // Run settings
+  // ==========================================================================
+  string            test_name;
+  int               seed;
+  int               period_words;
+  sqm_signal_source source;
+  realtime          watchdog_ns;
+  int               marks_sent;
+  realtime          last_mark;
+
+  // satellites of the signal source, one per context
+  int               sat_prn  [N_CONTEXTS];
+  bit [31:0]        sat_l1   [N_CONTEXTS];
+  bit [31:0]        sat_l2   [N_CONTEXTS];
+  bit [31:0]        sat_code [N_CONTEXTS];
+
+  // ==========================================================================
+  // Basic steps
+  // ==========================================================================
+  task automatic core_cycles(int count);
+    repeat (count) @(posedge core_clk);
+  endtask
+
+  task automatic apb_cycles(int count);
+    repeat (count) @(posedge apb_clk);
+  endtask
+
+  function automatic string status_name(apb_status_t status);
+    case (status)
+      APB_OK:      return "OK";
+      APB_ERROR:   return "PSLVERR";
+      APB_ABORTED: return "aborted";
+      default:     return "timeout";
+    endcase
+  endfunction
+
+  task automatic reg_write(bit [15:0] address, bit [31:0] data);
+    logic [31:0] read_data;
+    apb_status_t status;
+    apb.transfer(1'b1, address, data, read_data, status);
+    if (status != APB_OK)
+      fail($sformatf("write %h to %h ended %s", data, address, status_name(status)));
+  endtask
+
+  task automatic reg_read(bit [15:0] address, output bit [31:0] data);
+    logic [31:0] read_data;
+    apb_status_t status;
+    apb.transfer(1'b0, address, 32'h0, read_data, status);
+    data = read_data;
+    if (status != APB_OK)
+      fail($sformatf("read of %h ended %s", address, status_name(status)));
+  endtask
+
+  task automatic reg_check(bit [15:0] address, bit [31:0] expected, bit [31:0] mask, string what);
+    bit [31:0] value;
+    reg_read(address, value);
+    if ((value & mask) != (expected & mask))
+      fail($sformatf("%s (%h) reads %h, expected %h under mask %h", what, address, value, expected, mask));
+  endtask
+
+  // An access that must end with PSLVERR and no effect
+  task automatic reg_error(bit write, bit [15:0] address, bit [31:0] data, string what);
+    logic [31:0] read_data;
+    apb_status_t status;
+    apb.transfer(write, address, data, read_data, status);
+    if (status != APB_ERROR)
+      fail($sformatf("%s at %h ended %s, expected PSLVERR", what, address, status_name(status)));
+    else if (!write && read_data != 0)
+      fail($sformatf("%s at %h returned %h with PSLVERR, expected 0", what, address, read_data));
+  endtask
+
+  // Retry until both sides of the bridge are out of reset
+  task automatic wait_bridge(int limit_cycles, string what);
+    logic [31:0] read_data;
+    apb_status_t status;
+    realtime                 started;
+    started = $realtime;
+    forever begin
+      apb.transfer(1'b0, REG_ID, 32'h0, read_data, status);
+      if (status == APB_OK) begin
+        if (read_data != ID_VALUE)
+          fail($sformatf("%s: ID reads %h", what, read_data));
+        break;
+      end
+      if (status == APB_ERROR && read_data != 0)
+        fail($sformatf("%s: error read returned %h", what, read_data));
+      if ($realtime - started > real'(limit_cycles) * apb_period) begin
+        fail($sformatf("%s: APB still ends with %s after %0d cycles", what, status_name(status), limit_cycles));
+        break;
+      end
+    end
+  endtask
+
+  // ==========================================================================
+  // Resets
+  // ==========================================================================
+  task automatic all_resets(realtime length);
+    core_rst_n = 1'b0;
+    apb_rst_n  = 1'b0;
+    lane_rst_n = 4'b0000;
+    flush_packets();
+    board.core_reset();
+    marks_sent = 0;
+    #(length);
+    core_rst_n = 1'b1;
+    #(real'(rng.range(0, 3000)) / 1000.0);
+    apb_rst_n  = 1'b1;
+    #(real'(rng.range(0, 3000)) / 1000.0);
+    lane_rst_n = 4'b1111;
+  endtask
+
+  task automatic pulse_core_reset(realtime length);
+    core_rst_n = 1'b0;
+    flush_packets();
+    board.core_reset();
+    marks_sent = 0;
+    #(length);
+    core_rst_n = 1'b1;
+  endtask
+
+  task automatic pulse_apb_reset(realtime length);
+    apb_rst_n = 1'b0;
+    #(length);
+    apb_rst_n = 1'b1;
+  endtask
+
+  task automatic pulse_lane_reset(int lane, realtime length);
+    lane_rst_n[lane] = 1'b0;
+    board.lane_invalid(lane, $realtime);
+    #(length);
+    lane_rst_n[lane] = 1'b1;
+  endtask
+
+  // ==========================================================================
+  // Lanes and alignment
+  // ==========================================================================
+  // Skew in words is offset[max] - offset[min]; the phases are chosen close
+  // together so that the skew in time stays just under that many words.
+  task automatic set_skews(int skew [4]);
+    foreach (skew[lane])
+      stream.offset[lane] = 24 + skew[lane];
+  endtask
+
+  function automatic int skew_words();
+    int lo;
+    int hi;
+    lo = stream.offset[0];
+    hi = stream.offset[0];
+    foreach (stream.offset[lane]) begin
+      if (stream.offset[lane] < lo)
+        lo = stream.offset[lane];
+      if (stream.offset[lane] > hi)
+        hi = stream.offset[lane];
+    end
+    return hi - lo;
+  endfunction
+
+  // Lock from a restart of the alignment at time since
+  task automatic wait_lock(realtime since, string what, output realtime lock_time, input real periods = 3.0);
+    bit [31:0] value;
+    realtime   limit;
+    limit = (periods * real'(period_words) + real'(skew_words()) + 8.0) * lane_period;
+    forever begin
+      reg_read(REG_LANE_STATUS, value);
+      if (value[4] && value[3:0] == 4'hF)
+        break;
+      if ($realtime - since > limit + 2000.0) begin
+        fail($sformatf("%s: no common alignment %0.0f ns after the restart (LANE_STATUS %h)",
+                       what, $realtime - since, value));
+        break;
+      end
+    end
+    lock_time = $realtime - since;
+    if (lock_time > limit)
+      fail($sformatf("%s: alignment took %0.0f ns, more than %0.0f periods plus the skew (%0.0f ns)",
+                     what, lock_time, periods, limit));
+    note($sformatf("%s: aligned after %0.0f ns (%0.0f core cycles) with a skew of %0d words",
+                   what, lock_time, lock_time / core_period, skew_words()));
+  endtask
+
+  task automatic bring_up(int period, int max_skew);
+    int      skew [4];
+    realtime lock_time;
+    realtime released;
+
+    foreach (skew[lane])
+      skew[lane] = rng.range(0, max_skew);
+    set_skews(skew);
+    all_resets(200.0);
+    released = $realtime;
+    wait_bridge(50, "bring-up");
+    if (period != 256) begin
+      reg_write(REG_ALIGN_PERIOD, 32'(period));
+      released = $realtime;
+    end
+    wait_lock(released, "bring-up", lock_time);
+  endtask
+
+  // ==========================================================================
+  // Signal source and channels
+  // ==========================================================================
+  // Doppler of at least 800 Hz keeps L1_CARR_FREQ above 2^16
+  task automatic make_satellites(int count);
+    int  used [int];
+    real doppler;
+    real rate;
+    rate   = 51.15e6;
+    source = new(seed + 11);
+    source.set_units(4);
+    for (int c = 0; c < count; c++) begin
+      int prn;
+      do
+        prn = rng.range(1, 37);
+      while (used.exists(prn));
+      used[prn] = 1;
+      doppler = real'(rng.range(800, 4500)) * (rng.chance(50) ? 1.0 : -1.0);
+      sat_prn[c]  = prn;
+      sat_l1[c]   = 32'(longint'(doppler / rate * 4294967296.0));
+      sat_l2[c]   = 32'(longint'(doppler * 60.0 / 77.0 / rate * 4294967296.0));
+      sat_code[c] = 32'h33333333 + 32'(longint'(doppler / 154.0 / rate * 4294967296.0));
+      source.add_satellite(prn, sat_l1[c], sat_l2[c], sat_code[c], 2, 20, 6, 64'h7FFFFFFFFFFFFFFF, 5);
+    end
+  endtask
+
+  task automatic program_channel(int c, int w_chips);
+    reg_write(ctx_reg(c, CTX_PRN), 32'(sat_prn[c]));
+    reg_write(ctx_reg(c, CTX_L1_FREQ), sat_l1[c]);
+    reg_write(ctx_reg(c, CTX_L2_FREQ), sat_l2[c]);
+    reg_write(ctx_reg(c, CTX_CODE_FREQ), sat_code[c]);
+    if (w_chips != 20)
+      reg_write(ctx_reg(c, CTX_W_CHIPS), 32'(w_chips));
+    board.configure(c, sat_prn[c], sat_l1[c], sat_l2[c], sat_code[c], w_chips, 5, 1);
+  endtask
+
+  task automatic check_channel_regs(int c, int w_chips);
+    reg_check(ctx_reg(c, CTX_PRN), 32'(sat_prn[c]), 32'h3F, $sformatf("context %0d PRN", c));
+    reg_check(ctx_reg(c, CTX_L1_FREQ), sat_l1[c], 32'hFFFFFFFF, $sformatf("context %0d L1_CARR_FREQ", c));
+    reg_check(ctx_reg(c, CTX_L2_FREQ), sat_l2[c], 32'hFFFFFFFF, $sformatf("context %0d L2_CARR_FREQ", c));
+    reg_check(ctx_reg(c, CTX_CODE_FREQ), sat_code[c], 32'hFFFFFFFF, $sformatf("context %0d CODE_FREQ", c));
+    reg_check(ctx_reg(c, CTX_W_CHIPS), 32'(w_chips), 32'h1F, $sformatf("context %0d W_CHIPS", c));
+    reg_check(ctx_reg(c, CTX_L2_TAP), 32'h105, 32'h71F, $sformatf("context %0d L2_TAP", c));
+    reg_check(ctx_reg(c, CTX_CODE_PHASE), 32'h0, 32'hFFFFFFFF, $sformatf("context %0d CODE_PHASE", c));
+  endtask
+
+  // The write goes well inside a period, clear of both period starts by
+  // more than the error of the latency estimate, so that the channel's
+  // sample 0 is the next period start whatever the buffer latency is.
+  task automatic start_channel(int c);
+    longint g;
+    longint start_word;
+    longint done_word;
+    realtime setup;
+    int      lo;
+    int      hi;
+    lo = (period_words / 8 > 16) ? period_words / 8 : 16;
+    hi = (period_words * 5 / 8 < period_words - 24) ? period_words * 5 / 8 : period_words - 24;
+    forever begin
+      g = board.global_sample_at($realtime) / 2;
+      if (g >= 0 && g % period_words >= lo && g % period_words <= hi)
+        break;
+      #(lane_period);
+    end
+    start_word = (g / period_words + 1) * period_words;
+    if (stream.words.size() <= start_word)
+      source.restart_satellite(c, 2 * start_word);
+    else
+      note($sformatf("context %0d: signal source already past word %0d", c, start_word));
+    setup = $realtime;
+    reg_write(ctx_reg(c, CTX_CTRL), 32'h3);
+    done_word = board.global_sample_at(apb.done_time) / 2;
+    if (done_word > start_word - 12)
+      fail($sformatf("context %0d: start write ended at word %0d, too close to the period start %0d",
+                     c, done_word, start_word));
+    board.start(c, start_word, setup);
+  endtask
+
+  task automatic send_mark(int width);
+    @(posedge core_clk);
+    #2.0;
+    time_mark = 1'b1;
+    last_mark = $realtime;
+    board.mark($realtime);
+    marks_sent++;
+    repeat (width) @(posedge core_clk);
+    #2.0;
+    time_mark = 1'b0;
+  endtask
+
+  // Packets go to the scoreboard as they arrive
+  function automatic void flush_packets();
+    while (packets.size() > 0) begin
+      packet_t packet;
+      packet = packets.pop_front();
+      board.check_packet(packet);
+    end
+  endfunction
+
+  initial begin
+    forever begin
+      @(posedge core_clk);
+      while (packets.size() > 0) begin
+        packet_t packet;
+        packet = packets.pop_front();
+        board.check_packet(packet);
+      end
+    end
+  end
+
+  // Wait until every mark older than a close and a program has its packet
+  task automatic drain_packets(realtime limit_ns);
+    realtime started;
+    started = $realtime;
+    while ($realtime - started < limit_ns) begin
+      core_cycles(200);
+      if (board.missing_packets($realtime - 40000.0, 1'b0) == 0 && packets.size() == 0 &&
+          board.missing_packets($realtime, 1'b0) == 0)
+        break;
+    end
+  endtask
+
+  // ==========================================================================
+  // Run end
+  // ==========================================================================
+  task automatic finish_run();
+    $display("packets received %0d, checked %0d, failed %0d, cut by resets %0d",
+             packets_seen, board.packets_checked, board.packets_failed, packets_dropped);
+    if (error_count == 0)
+      $display("BENCH PASS");
+    else
+      $display("BENCH FAIL %0d failures in %s", error_count, test_name);
+    $finish;
+  endtask
+
+  initial begin
+    #1.0;
+    wait (watchdog_ns > 0.0);
+    #(watchdog_ns);
+    fail($sformatf("watchdog: %s still running after %0.0f ns", test_name, watchdog_ns));
+    finish_run();
+  end
+
+  // ==========================================================================
+  // Run: workload
+  // ==========================================================================
+  // Every satellite at full rate for eight epochs of 99 us
+  task automatic run_workload();
+    int      lost;
+    real     rate;
+    bit [31:0] value;
+
+    period_words = 256;
+    make_satellites(N_CONTEXTS);
+    stream = new(period_words, source);
+    bring_up(period_words, 12);
+    reg_check(REG_ID, ID_VALUE, 32'hFFFFFFFF, "ID");
+    reg_check(REG_RESULT_CTRL, RESULT_CTRL_INIT, 32'hFFFFFFFF, "RESULT_CTRL");
+
+    for (int c = 0; c < N_CONTEXTS; c++)
+      program_channel(c, 20);
+    check_channel_regs(0, 20);
+    check_channel_regs(N_CONTEXTS - 1, 20);
+    for (int c = 0; c < N_CONTEXTS; c++)
+      start_channel(c);
+    core_cycles(4 * period_words + 64);
+    for (int c = 0; c < N_CONTEXTS; c += 7)
+      reg_check(ctx_reg(c, CTX_CTRL), 32'h5, 32'h7, $sformatf("context %0d CTRL", c));
+
+    // eight epochs, the first from the channel starts
+    epochs(8, board.channel[0].start_time, EPOCH_CYCLES);
+    drain_packets(real'(EPOCH_CYCLES) * core_period);
+
+    lost = board.missing_packets($realtime, 1'b1);
+    rate = board.lowest_rate();
+    $display("FIGURE channel_msps %0.3f", rate);
+    $display("FIGURE lost_results %0d", lost);
+    $display("FIGURE cycles %0d", int'($realtime / core_period));
+    if (lost != 0)
+      fail($sformatf("%0d result packets did not come", lost));
+    if (rate < 51.1)
+      fail($sformatf("lowest channel rate %0.3f Msps is below 51.1", rate));
+    foreach (board.channel[c])
+      if (board.channel[c].packets < 8)
+        fail($sformatf("context %0d gave %0d packets for 8 marks", c, board.channel[c].packets));
+
+    reg_check(REG_LOST_EPOCHS, 0, 32'hFFFFFFFF, "LOST_EPOCHS");
+    reg_check(REG_MARK_COUNT, 32'(marks_sent), 32'hFFFF, "MARK_COUNT");
+    reg_read(REG_LANE_STATUS, value);
+    if (value[4:0] != 5'h1F || value[23:16] != 0)
+      fail($sformatf("LANE_STATUS %h after a clean workload", value));
+    for (int c = 0; c < N_CONTEXTS; c++)
+      reg_check(ctx_reg(c, CTX_STATUS), 0, 32'hFFFFFFFF, $sformatf("context %0d STATUS", c));
+  endtask
+
+  // ==========================================================================
+  // Shared steps of the runs
+  // ==========================================================================
+  task automatic start_all(int count, int w_chips);
+    for (int c = 0; c < count; c++)
+      program_channel(c, w_chips);
+    for (int c = 0; c < count; c++)
+      start_channel(c);
+  endtask
+
+  // Marks one epoch apart. The first comes first_cycles after since, and
+  // never less than an epoch after the previous mark; only the first epoch
+  // after a core reset may be shorter than the mark spacing.
+  task automatic epochs(int count, realtime since, int first_cycles);
+    int lead;
+    lead = first_cycles - int'(($realtime - since) / core_period);
+    if (marks_sent > 0 && EPOCH_CYCLES - int'(($realtime - last_mark) / core_period) > lead)
+      lead = EPOCH_CYCLES - int'(($realtime - last_mark) / core_period);
+    core_cycles((lead < 200) ? 200 : lead);
+    for (int m = 0; m < count; m++) begin
+      send_mark(1 + (m % 3));
+      if (m < count - 1)
+        core_cycles(EPOCH_CYCLES - 1 - (m % 3));
+    end
+  endtask
+
+  task automatic expect_all_packets(string what);
+    int lost;
+    drain_packets(real'(EPOCH_CYCLES) * core_period);
+    lost = board.missing_packets($realtime, 1'b1);
+    if (lost != 0)
+      fail($sformatf("%s: %0d result packets did not come", what, lost));
+  endtask
+
+  task automatic read_lane_status(output bit [31:0] value);
+    reg_read(REG_LANE_STATUS, value);
+  endtask
+
+  // Every register at its reset value
+  task automatic check_reset_values(string what);
+    bit [31:0] value;
+    reg_check(REG_ID, ID_VALUE, 32'hFFFFFFFF, {what, ": ID"});
+    reg_check(REG_ALIGN_WORD, 32'hB5, 32'hFF, {what, ": ALIGN_WORD"});
+    reg_check(REG_ALIGN_PERIOD, 32'h100, 32'h3FF, {what, ": ALIGN_PERIOD"});
+    reg_check(REG_RESULT_CTRL, RESULT_CTRL_INIT, 32'hFFFF_FF1F, {what, ": RESULT_CTRL"});
+    reg_check(REG_LOST_EPOCHS, 0, 32'hFFFFFFFF, {what, ": LOST_EPOCHS"});
+    reg_check(REG_MARK_COUNT, 0, 32'hFFFF, {what, ": MARK_COUNT"});
+    reg_read(REG_LANE_STATUS, value);
+    if (value[23:8] != 0)
+      fail($sformatf("%s: LANE_STATUS %h, counters not cleared", what, value));
+    for (int c = 0; c < N_CONTEXTS; c += N_CONTEXTS - 1) begin
+      reg_check(ctx_reg(c, CTX_CTRL), 0, 32'h7, $sformatf("%s: context %0d CTRL", what, c));
+      reg_check(ctx_reg(c, CTX_PRN), 1, 32'h3F, $sformatf("%s: context %0d PRN", what, c));
+      reg_check(ctx_reg(c, CTX_L1_FREQ), 0, 32'hFFFFFFFF, $sformatf("%s: context %0d L1_CARR_FREQ", what, c));
+      reg_check(ctx_reg(c, CTX_L2_FREQ), 0, 32'hFFFFFFFF, $sformatf("%s: context %0d L2_CARR_FREQ", what, c));
+      reg_check(ctx_reg(c, CTX_CODE_FREQ), 32'h33333333, 32'hFFFFFFFF, $sformatf("%s: context %0d CODE_FREQ", what, c));
+      reg_check(ctx_reg(c, CTX_W_CHIPS), 20, 32'h1F, $sformatf("%s: context %0d W_CHIPS", what, c));
+      reg_check(ctx_reg(c, CTX_L2_TAP), 32'h105, 32'h71F, $sformatf("%s: context %0d L2_TAP", what, c));
+      reg_check(ctx_reg(c, CTX_STATUS), 0, 32'hFFFFFFFF, $sformatf("%s: context %0d STATUS", what, c));
+    end
+  endtask
+
+  // Lanes sit within 3 ns of each other, with 1 ns of wander, so that a
+  // skew of 20 words stays just under 782 ns.
+  task automatic spread_lanes();
+    realtime base;
+    base = real'(rng.range(5000, 30000)) / 1000.0;
+    foreach (lane_phase[lane]) begin
+      lane_phase[lane]  = base + real'(rng.range(0, 3000)) / 1000.0;
+      lane_wander[lane] = 1.0;
+    end
+  endtask
+
+  // ==========================================================================
+  // Run: align (alignment value as data, skews to the window's edge)
+  // ==========================================================================
+  task automatic run_align();
+    int      skew [4];
+    int      early;
+    int      late;
+    realtime lock_time;
+    realtime released;
+    int      used [4];
+
+    period_words = 256;
+    make_satellites(4);
+    stream = new(period_words, source);
+    stream.inject_percent = 3;
+    spread_lanes();
+    used = '{0, N_CONTEXTS / 4 + 1, N_CONTEXTS / 2, N_CONTEXTS - 1};
+
+    for (int pass = 0; pass < 3; pass++) begin
+      // the earliest lane needs the largest phase for the skew to stay within 20 words
+      early = 0;
+      late  = 0;
+      foreach (lane_phase[lane]) begin
+        if (lane_phase[lane] > lane_phase[early])
+          early = lane;
+        if (lane_phase[lane] < lane_phase[late])
+          late = lane;
+      end
+      foreach (skew[lane])
+        skew[lane] = rng.range(0, 19);
+      if (pass != 1) begin
+        skew[early] = 20;
+        skew[late]  = 0;
+      end
+      stream.inject_percent = (pass == 2) ? 8 : 3;
+      core_rst_n = 1'b0;
+      apb_rst_n  = 1'b0;
+      lane_rst_n = 4'b0000;
+      flush_packets();
+      board.core_reset();
+      marks_sent = 0;
+      #(200.0);
+      set_skews(skew);
+      core_rst_n = 1'b1;
+      apb_rst_n  = 1'b1;
+      lane_rst_n = 4'b1111;
+      released   = $realtime;
+      wait_bridge(50, "align");
+      wait_lock(released, $sformatf("align pass %0d", pass), lock_time);
+
+      // pairing, through exact packets of four channels on four engines
+      for (int k = 0; k < 4; k++) begin
+        sat_prn[used[k]]  = sat_prn[k];
+        sat_l1[used[k]]   = sat_l1[k];
+        sat_l2[used[k]]   = sat_l2[k];
+        sat_code[used[k]] = sat_code[k];
+        program_channel(used[k], 20);
+      end
+      foreach (used[k])
+        start_channel(used[k]);
+      epochs(1, $realtime, 4000);
+      expect_all_packets($sformatf("align pass %0d", pass));
+      foreach (used[k])
+        if (board.channel[used[k]].packets == 0)
+          fail($sformatf("align pass %0d: no packet from context %0d", pass, used[k]));
+    end
+  endtask
+
+  // ==========================================================================
+  // Run: slip (a lane moves, within and beyond the window)
+  // ==========================================================================
+  task automatic watch_lanes(realtime length, output bit common_fell, output bit [3:0] lanes_fell,
+                             output bit [31:0] last);
+    bit [31:0] value;
+    realtime   started;
+    started     = $realtime;
+    common_fell = 1'b0;
+    lanes_fell  = '0;
+    while ($realtime - started < length) begin
+      read_lane_status(value);
+      if (!value[4])
+        common_fell = 1'b1;
+      lanes_fell |= ~value[3:0];
+    end
+    last = value;
+  endtask
+
+  task automatic run_slip();
+    int        skew [4];
+    int        latest;
+    bit        common_fell;
+    bit [3:0]  lanes_fell;
+    bit [31:0] earlier_status;
+    bit [31:0] later_status;
+    realtime   lock_time;
+    realtime   restored;
+    realtime   period_ns;
+    bit [31:0] words [16];
+
+    period_words = 64;
+    period_ns    = real'(period_words) * lane_period;
+    make_satellites(2);
+    stream = new(period_words, source);
+    spread_lanes();
+    bring_up(period_words, 6);
+    start_all(2, 20);
+    core_cycles(3000);
+
+    // latest lane moves 3 words earlier, inside the start margin
+    latest = 0;
+    foreach (stream.offset[lane])
+      if (stream.offset[lane] < stream.offset[latest])
+        latest = lane;
+    read_lane_status(earlier_status);
+    board.disturb();
+    stream.offset[latest] += 3;
+    watch_lanes(5.0 * period_ns, common_fell, lanes_fell, later_status);
+    if (!lanes_fell[latest])
+      fail($sformatf("slip: lane %0d moved 3 words and was never marked misaligned", latest));
+    if (common_fell)
+      fail("slip: common alignment dropped for a move inside the start margin");
+    if (later_status[3:0] != 4'hF)
+      fail($sformatf("slip: lane %0d did not rejoin after moving 3 words (LANE_STATUS %h)", latest, later_status));
+    if (later_status[23:16] == earlier_status[23:16])
+      fail("slip: misalignment count did not increment");
+    if (later_status[15:8] != earlier_status[15:8])
+      fail("slip: common alignment restarted for a move inside the start margin");
+
+    // one lane moves 25 words later, beyond the window
+    read_lane_status(earlier_status);
+    stream.offset[(latest + 1) % 4] -= 25;
+    watch_lanes(8.0 * period_ns, common_fell, lanes_fell, later_status);
+    if (later_status[23:16] == earlier_status[23:16])
+      fail("slip: misalignment count did not increment for a move beyond the window");
+    if (later_status[15:8] == earlier_status[15:8])
+      fail("slip: common alignment never restarted with a skew beyond the window");
+    if (later_status[4])
+      fail($sformatf("slip: common alignment running with a skew of %0d words (LANE_STATUS %h)",
+                     skew_words(), later_status));
+
+    // back inside the window
+    stream.offset[(latest + 1) % 4] += 25 - 2;
+    restored = $realtime;
+    // The search under way when the lane moves back may have to run out
+    // first, so one more period is allowed than after a reset.
+    wait_lock(restored, "slip recovery", lock_time, 4.0);
+    send_mark(1);
+    core_cycles(3000);
+
+    // packets of the disturbed epoch: flags only
+    drain_packets(20000.0);
+    foreach (board.loose[i]) begin
+      words = board.loose[i].words;
+      if (!words[1][1] || !words[1][2])
+        fail($sformatf("slip: packet of context %0d after a lane restart is not flagged incomplete in both bands (word 1 %h)",
+                       words[0][28:24], words[1]));
+    end
+    if (board.loose.size() < 2)
+      fail($sformatf("slip: %0d packets for the disturbed epoch, expected 2", board.loose.size()));
+
+    // restart both channels and check them exactly
+    for (int c = 0; c < 2; c++) begin
+      reg_write(ctx_reg(c, CTX_CTRL), 32'h0);
+      start_channel(c);
+    end
+    epochs(1, $realtime, 4000);
+    expect_all_packets("slip");
+  endtask
+
+  // ==========================================================================
+  // Run: bridge (each reset alone in every phase of a transfer)
+  // ==========================================================================
+  task automatic run_bridge();
+    logic [31:0] read_data;
+    apb_status_t status;
+    bit [31:0]   value;
+    bit [31:0]   result_ctrl;
+    bit [31:0]   discarded;
+    bit [31:0]   discarded_after;
+    int          prn;
+    int          new_prn;
+    realtime     reset_at;
+    realtime     ended;
+    bit          write;
+    bit          counting;
+    apb_status_t interrupted;
+    int          outcomes [4] = '{0, 0, 0, 0};
+
+    period_words = 64;
+    make_satellites(1);
+    stream = new(period_words, source);
+    bring_up(period_words, 8);
+
+    // map and access rules
+    reg_error(1'b0, 16'h0040, 0, "read of an unmapped global offset");
+    reg_error(1'b0, 16'h2000, 0, "read between pages");
+    reg_error(1'b0, ctx_reg(N_CONTEXTS, CTX_CTRL), 0, "read past the last context");
+    reg_error(1'b0, 16'h4000 + 16'(sqm_pkg::N_ENGINES) * 16'h400, 0, "read past the last engine window");
+    reg_error(1'b0, 16'h8800, 0, "read past the state window");
+    reg_error(1'b1, REG_ID, 32'h12345678, "write to ID");
+    reg_error(1'b1, REG_LANE_STATUS, 32'h0, "write to LANE_STATUS");
+    reg_error(1'b1, ctx_reg(4, CTX_STATUS), 32'hFFFF, "write to STATUS");
+    reg_error(1'b1, 16'h4000, 32'h1, "write to an engine window");
+    reg_check(REG_ID, ID_VALUE, 32'hFFFFFFFF, "ID after a write attempt");
+    reg_write(ctx_reg(4, CTX_CODE_PHASE), 32'h1234);
+    reg_check(ctx_reg(4, CTX_CODE_PHASE), 0, 32'hFFFFFFFF, "CODE_PHASE read");
+
+    // a running channel counts CODE_PHASE writes as discarded intervals
+    program_channel(0, 20);
+    start_channel(0);
+    board.disturb();
+    core_cycles(4 * period_words * 2);
+    reg_read(ctx_reg(0, CTX_CTRL), value);
+    counting = value[2];
+    if (!counting)
+      fail("bridge: context 0 is not running, so CODE_PHASE writes cannot be counted");
+    result_ctrl = 32'h0042_A309;
+    reg_write(REG_RESULT_CTRL, result_ctrl);
+    prn = 9;
+    reg_write(ctx_reg(3, CTX_PRN), 32'(prn));
+
+    // apb_rst_n alone, over every phase of a transfer
+    for (int step = 0; step < 28; step++) begin
+      write    = step % 2;
+      new_prn  = 10 + (step % 20);
+      reg_read(ctx_reg(0, CTX_STATUS), discarded);
+      reset_at = -20.0 + real'(step) * 13.3;
+      fork
+        begin
+          if (write)
+            apb.transfer(1'b1, ctx_reg(0, CTX_CODE_PHASE), 32'(rng.next()), read_data, status);
+          else
+            apb.transfer(1'b0, REG_ALIGN_PERIOD, 32'h0, read_data, status);
+          ended = $realtime;
+        end
+        begin
+          @(posedge apb_clk);
+          #(1.0 + 20.0 + reset_at);
+          pulse_apb_reset(APB_RESET_NS);
+        end
+      join
+      interrupted = status;
+      outcomes[status]++;
+      if (status == APB_TIMEOUT || status == APB_ERROR)
+        fail($sformatf("apb reset step %0d: interrupted transfer ended %s", step, status_name(status)));
+      if (status == APB_OK && !write && read_data[9:0] != 10'(period_words))
+        fail($sformatf("apb reset step %0d: interrupted read returned %h", step, read_data));
+
+      // first cycle after the reset ends
+      apb.transfer(1'b0, REG_RESULT_CTRL, 32'h0, read_data, status, 1'b1);
+      if (status != APB_ERROR || read_data != 0)
+        fail($sformatf("apb reset step %0d: access in the first cycle after release ended %s with %h",
+                       step, status_name(status), read_data));
+      wait_bridge(40, $sformatf("apb reset step %0d", step));
+      reg_check(REG_RESULT_CTRL, result_ctrl, 32'hFFFF_FF1F, $sformatf("apb reset step %0d: first read", step));
+      reg_read(ctx_reg(0, CTX_STATUS), discarded_after);
+      if (counting && write && (discarded_after[15:0] - discarded[15:0] > 1 ||
+                    (interrupted == APB_OK && discarded_after[15:0] == discarded[15:0])))
+        fail($sformatf("apb reset step %0d: CODE_PHASE write that ended %s counted %0d discarded intervals",
+                       step, status_name(interrupted), discarded_after[15:0] - discarded[15:0]));
+      if (counting && !write && discarded_after[15:0] != discarded[15:0])
+        fail($sformatf("apb reset step %0d: discarded intervals changed without a write", step));
+      reg_write(ctx_reg(0, CTX_CODE_PHASE), 32'(rng.next()));
+      reg_read(ctx_reg(0, CTX_STATUS), discarded);
+      if (counting && discarded[15:0] != discarded_after[15:0] + 16'd1)
+        fail($sformatf("apb reset step %0d: one CODE_PHASE write counted %0d discarded intervals",
+                       step, discarded[15:0] - discarded_after[15:0]));
+      reg_write(ctx_reg(3, CTX_PRN), 32'(new_prn));
+      reg_check(ctx_reg(3, CTX_PRN), 32'(new_prn), 32'h3F, $sformatf("apb reset step %0d: PRN", step));
+    end
+
+    note($sformatf("apb reset: 28 phases, interrupted transfers %0d completed, %0d dropped",
+                   outcomes[APB_OK], outcomes[APB_ABORTED]));
+    outcomes = '{0, 0, 0, 0};
+
+    // core_rst_n alone, over every phase of a transfer
+    for (int step = 0; step < 28; step++) begin
+      write    = step % 2;
+      new_prn  = 10 + (step % 20);
+      reg_write(REG_RESULT_CTRL, result_ctrl);
+      reset_at = -20.0 + real'(step) * 13.3;
+      fork
+        begin
+          if (write)
+            apb.transfer(1'b1, ctx_reg(3, CTX_PRN), 32'(new_prn), read_data, status);
+          else
+            apb.transfer(1'b0, REG_RESULT_CTRL, 32'h0, read_data, status);
+          ended = $realtime;
+        end
+        begin
+          @(posedge apb_clk);
+          #(1.0 + 20.0 + reset_at);
+          reset_at = $realtime;
+          pulse_core_reset(CORE_RESET_NS);
+        end
+      join
+      outcomes[status]++;
+      if (status == APB_TIMEOUT || status == APB_ABORTED)
+        fail($sformatf("core reset step %0d: interrupted transfer ended %s", step, status_name(status)));
+      else if (status == APB_ERROR && read_data != 0)
+        fail($sformatf("core reset step %0d: error read returned %h", step, read_data));
+      else if (status == APB_OK && ended > reset_at + 4.0 * apb_period)
+        fail($sformatf("core reset step %0d: transfer completed OK %0.1f ns after core_rst_n was asserted",
+                       step, ended - reset_at));
+      else if (status == APB_OK && !write && read_data != result_ctrl)
+        fail($sformatf("core reset step %0d: interrupted read returned %h", step, read_data));
+      if (ended > reset_at + 6.0 * apb_period && ended < reset_at + CORE_RESET_NS)
+        fail($sformatf("core reset step %0d: transfer took %0.1f ns to end after core_rst_n",
+                       step, ended - reset_at));
+
+      apb.transfer(1'b0, REG_ID, 32'h0, read_data, status, 1'b1);
+      if (status != APB_ERROR || read_data != 0)
+        fail($sformatf("core reset step %0d: access in the first cycle after release ended %s with %h",
+                       step, status_name(status), read_data));
+      wait_bridge(40, $sformatf("core reset step %0d", step));
+      reg_check(REG_RESULT_CTRL, RESULT_CTRL_INIT, 32'hFFFF_FF1F, $sformatf("core reset step %0d: first read", step));
+      reg_check(ctx_reg(3, CTX_PRN), 1, 32'h3F, $sformatf("core reset step %0d: PRN after reset", step));
+      reg_write(ctx_reg(3, CTX_PRN), 32'(new_prn + 1));
+      reg_check(ctx_reg(3, CTX_PRN), 32'(new_prn + 1), 32'h3F, $sformatf("core reset step %0d: PRN", step));
+    end
+    note($sformatf("core reset: 28 phases, interrupted transfers %0d completed, %0d ended with PSLVERR",
+                   outcomes[APB_OK], outcomes[APB_ERROR]));
+  endtask
+
+  // ==========================================================================
+  // Run: stall (res_ready held low over epochs)
+  // ==========================================================================
+  task automatic run_stall();
+    int        count;
+    int        missing;
+    int        total;
+    bit [31:0] value;
+
+    count        = 6;
+    period_words = 64;
+    make_satellites(count);
+    stream = new(period_words, source);
+    bring_up(period_words, 8);
+    start_all(count, 20);
+
+    // three epochs with the stream stopped, then two more to let every
+    // satellite send a packet that reports the losses
+    ready_mode = 2;
+    epochs(3, $realtime, 3000);
+    core_cycles(4000);
+    ready_mode    = 1;
+    ready_percent = 60;
+    epochs(2, $realtime, EPOCH_CYCLES);
+    for (int k = 0; k < EPOCH_CYCLES / 200; k++) begin
+      bit done;
+      core_cycles(200);
+      done = 1'b1;
+      for (int c = 0; c < count; c++)
+        if (board.channel[c].previous_mark < marks_sent)
+          done = 1'b0;
+      if (done)
+        break;
+    end
+
+    // every epoch either came whole or is counted as lost
+    total = 0;
+    for (int c = 0; c < count; c++) begin
+      if (board.channel[c].previous_mark < marks_sent)
+        fail($sformatf("stall: context %0d has no packet for the last mark", c));
+      missing = marks_sent - board.channel[c].packets;
+      total  += missing;
+      reg_read(ctx_reg(c, CTX_STATUS), value);
+      if (value[31:16] != 16'(missing))
+        fail($sformatf("stall: context %0d STATUS counts %0d lost epochs, %0d packets are missing",
+                       c, value[31:16], missing));
+    end
+    reg_check(REG_LOST_EPOCHS, 32'(total), 32'hFFFFFFFF, "stall: LOST_EPOCHS");
+    if (total == 0)
+      fail("stall: no epoch was lost while res_ready was held low");
+    if (board.lost_flags == 0 && total != 0)
+      fail("stall: no packet carried the lost flag");
+    note($sformatf("stall: %0d epochs lost over %0d contexts, %0d packets flagged", total, count, board.lost_flags));
+  endtask
+
+  // ==========================================================================
+  // Run: drain (CODE_PHASE and W_CHIPS writes during the drain)
+  // ==========================================================================
+  task automatic drain_write(int c, int kind, output bit written);
+    longint      found [$];
+    longint      now_sample;
+    longint      target;
+    longint      boundary;
+    bit [31:0]   value;
+    realtime     setup;
+    write_kind_t write_kind;
+
+    written = 1'b0;
+    if (board.writes_pending(c))
+      return;
+    now_sample = board.channel_sample_at(c, $realtime);
+    board.predict_boundaries(c, now_sample + 800, found);
+    target   = -1;
+    boundary = -1;
+    foreach (found[i]) begin
+      if (found[i] > now_sample + 60) begin
+        boundary = found[i];
+        target   = found[i] + longint'(rng.range(1, 30));
+        break;
+      end
+    end
+    if (target < 0)
+      return;
+    while (board.channel_sample_at(c, $realtime + apb_period) < target)
+      #(core_period);
+    if (kind == 0) begin
+      value      = rng.next();
+      write_kind = WRITE_CODE_PHASE;
+    end else begin
+      value      = 32'((board.channel[c].w_chips == 16) ? 31 : 16);
+      write_kind = WRITE_W_CHIPS;
+      board.channel[c].w_chips = int'(value);
+    end
+    setup = $realtime;
+    reg_write(ctx_reg(c, (kind == 0) ? CTX_CODE_PHASE : CTX_W_CHIPS), value);
+    board.add_write(c, write_kind, value, setup, apb.done_time, boundary);
+    written = 1'b1;
+  endtask
+
+  task automatic run_drain(int w_base);
+    int count;
+    int phase_writes [N_CONTEXTS];
+    realtime epoch_start;
+
+    count        = 6;
+    period_words = 64;
+    make_satellites(count);
+    stream = new(period_words, source);
+    bring_up(period_words, 8);
+    start_all(count, w_base);
+    foreach (phase_writes[c])
+      phase_writes[c] = 0;
+
+    for (int e = 0; e < 3; e++) begin
+      epoch_start = $realtime;
+      core_cycles(3000);
+      for (int c = 0; c < count; c++) begin
+        int kind;
+        bit written;
+        kind = (c + e) % 2;
+        drain_write(c, kind, written);
+        if (kind == 0 && written)
+          phase_writes[c]++;
+      end
+      core_cycles(((e == 0) ? 6000 : EPOCH_CYCLES) - 1 - int'(($realtime - epoch_start) / core_period));
+      send_mark(1);
+    end
+    expect_all_packets("drain");
+    begin
+      int aimed;
+      int hits;
+      board.drain_summary(aimed, hits);
+      note($sformatf("drain: %0d of %0d CODE_PHASE writes took effect within the drain after their boundary",
+                     hits, aimed));
+      if (hits == 0)
+        fail("drain: no CODE_PHASE write took effect during a drain");
+    end
+    for (int c = 0; c < count; c++) begin
+      bit [31:0] value;
+      reg_read(ctx_reg(c, CTX_STATUS), value);
+      if (value[15:0] != 16'(phase_writes[c]))
+        fail($sformatf("drain: context %0d counts %0d discarded intervals after %0d CODE_PHASE writes",
+                       c, value[15:0], phase_writes[c]));
+      reg_check(ctx_reg(c, CTX_W_CHIPS), 32'(board.channel[c].w_chips), 32'h1F,
+                $sformatf("drain: context %0d W_CHIPS", c));
+    end
+  endtask
+
+  // ==========================================================================
+  // Run: resets (each reset alone in mid-traffic)
+  // ==========================================================================
+  // Lane reset at the minimum length, then a register access in the first
+  // APB cycle after it ends
+  task automatic lane_reset_step(int lane);
+    logic [31:0] read_data;
+    apb_status_t status;
+    pulse_lane_reset(lane, LANE_RESET_NS);
+    apb.transfer(1'b0, REG_LANE_STATUS, 32'h0, read_data, status, 1'b1);
+    if (status != APB_OK)
+      fail($sformatf("lane %0d reset: register access right after it ended %s", lane, status_name(status)));
+    else if (read_data[lane])
+      fail($sformatf("lane %0d reset: LANE_STATUS %h still shows the lane aligned", lane, read_data));
+  endtask
+
+  task automatic run_resets();
+    int          count;
+    logic [31:0] read_data;
+    apb_status_t status;
+    realtime     epoch_start;
+    realtime     lock_time;
+    realtime     released;
+
+    count        = 4;
+    period_words = 64;
+    make_satellites(count);
+    stream = new(period_words, source);
+    bring_up(period_words, 8);
+    start_all(count, 20);
+
+    // epoch 1: lanes 0 and 3, then the APB side with a transfer in flight
+    epoch_start = board.channel[0].start_time;
+    core_cycles(2500);
+    lane_reset_step(0);
+    core_cycles(2500);
+    lane_reset_step(3);
+    core_cycles(1000);
+    fork
+      apb.transfer(1'b0, REG_ID, 32'h0, read_data, status);
+      begin
+        apb_cycles(4);
+        pulse_apb_reset(APB_RESET_NS);
+      end
+    join
+    apb.transfer(1'b0, REG_ID, 32'h0, read_data, status, 1'b1);
+    if (status != APB_ERROR)
+      fail($sformatf("apb reset: access in the first cycle after it ended %s", status_name(status)));
+    wait_bridge(40, "apb reset");
+    core_cycles(EPOCH_CYCLES - int'(($realtime - epoch_start) / core_period));
+    send_mark(1);
+
+    // epoch 2: lanes 1 and 2
+    epoch_start = $realtime;
+    core_cycles(2500);
+    lane_reset_step(1);
+    core_cycles(2500);
+    lane_reset_step(2);
+    core_cycles(EPOCH_CYCLES - int'(($realtime - epoch_start) / core_period));
+    send_mark(1);
+
+    // core reset while the packets of that mark leave and a transfer runs
+    for (int k = 0; k < 20000 && !res_valid; k++)
+      core_cycles(1);
+    if (!res_valid)
+      fail("resets: no packet left after the second mark");
+    core_cycles(5);
+    fork
+      apb.transfer(1'b0, REG_MARK_COUNT, 32'h0, read_data, status);
+      begin
+        apb_cycles(3);
+        pulse_core_reset(CORE_RESET_NS);
+      end
+    join
+    if (status == APB_OK && read_data[15:0] != 2)
+      fail($sformatf("core reset: interrupted MARK_COUNT read returned %h", read_data));
+    apb.transfer(1'b0, REG_ID, 32'h0, read_data, status, 1'b1);
+    if (status != APB_ERROR)
+      fail($sformatf("core reset: access in the first cycle after it ended %s", status_name(status)));
+    wait_bridge(40, "core reset");
+    check_reset_values("core reset");
+
+    // back to work from reset
+    reg_write(REG_ALIGN_PERIOD, 32'(period_words));
+    released = $realtime;
+    wait_lock(released, "after core reset", lock_time);
+    start_all(count, 20);
+    epochs(1, $realtime, 4000);
+    expect_all_packets("resets");
+  endtask
+
+  // ==========================================================================
+  // Run: minreset (minimum lengths, random start, every cycle of a transfer)
+  // ==========================================================================
+  task automatic run_minreset();
+    logic [31:0] read_data;
+    apb_status_t status;
+    realtime     lock_time;
+    realtime     released;
+    bit [31:0]   earlier_status;
+    bit [31:0]   later_status;
+    bit          common_fell;
+    bit [3:0]    lanes_fell;
+
+    period_words = 64;
+    make_satellites(2);
+    stream = new(period_words, source);
+
+    // all resets together at their minimum lengths from the random start
+    core_rst_n = 1'b0;
+    apb_rst_n  = 1'b0;
+    lane_rst_n = 4'b0000;
+    fork
+      begin
+        #(APB_RESET_NS);
+        apb_rst_n = 1'b1;
+      end
+      begin
+        #(LANE_RESET_NS);
+        lane_rst_n = 4'b1111;
+      end
+      begin
+        #(CORE_RESET_NS);
+        core_rst_n = 1'b1;
+      end
+    join
+    wait_bridge(50, "minimum resets together");
+    check_reset_values("minimum resets together");
+    if (res_valid)
+      fail("res_valid is 1 after reset");
+    reg_write(REG_ALIGN_PERIOD, 32'(period_words));
+    released = $realtime;
+    wait_lock(released, "minimum resets together", lock_time);
+
+    // lane 1 reset in each core cycle of a word's crossing
+    for (int k = 0; k < 8; k++) begin
+      read_lane_status(earlier_status);
+      @(posedge lane_clk[1]);
+      #(real'(k) * core_period + 0.3);
+      lane_rst_n[1] = 1'b0;
+      #(LANE_RESET_NS);
+      lane_rst_n[1] = 1'b1;
+      watch_lanes(4.0 * real'(period_words) * lane_period, common_fell, lanes_fell, later_status);
+      if (later_status[3:0] != 4'hF || !later_status[4])
+        fail($sformatf("lane reset at cycle %0d of a crossing: lane 1 did not rejoin (LANE_STATUS %h)", k, later_status));
+      if (common_fell || later_status[15:8] != earlier_status[15:8])
+        fail($sformatf("lane reset at cycle %0d of a crossing: common alignment restarted", k));
+    end
+
+    // core reset in each core cycle of a word's crossing, with a transfer running
+    for (int k = 0; k < 8; k++) begin
+      fork
+        apb.transfer(1'b0, REG_ALIGN_PERIOD, 32'h0, read_data, status);
+        begin
+          @(posedge lane_clk[2]);
+          #(real'(k) * core_period + 0.3);
+          pulse_core_reset(CORE_RESET_NS);
+        end
+      join
+      if (status == APB_TIMEOUT || status == APB_ABORTED)
+        fail($sformatf("core reset at cycle %0d: transfer ended %s", k, status_name(status)));
+      wait_bridge(40, $sformatf("core reset at cycle %0d", k));
+      reg_check(REG_ALIGN_PERIOD, 32'h100, 32'h3FF, $sformatf("core reset at cycle %0d: ALIGN_PERIOD", k));
+      reg_check(REG_MARK_COUNT, 0, 32'hFFFF, $sformatf("core reset at cycle %0d: MARK_COUNT", k));
+    end
+
+    // APB reset in each APB cycle of a transfer
+    for (int k = 0; k < 16; k++) begin
+      reg_write(REG_ALIGN_WORD, 32'hB5);
+      fork
+        apb.transfer(1'b1, ctx_reg(5, CTX_PRN), 32'(k + 2), read_data, status);
+        begin
+          @(posedge apb_clk);
+          #(real'(k) * apb_period + 3.0);
+          pulse_apb_reset(APB_RESET_NS);
+        end
+      join
+      wait_bridge(40, $sformatf("apb reset at cycle %0d", k));
+      reg_read(ctx_reg(5, CTX_PRN), later_status);
+      if (status == APB_OK && later_status[5:0] != 6'(k + 2))
+        fail($sformatf("apb reset at cycle %0d: completed write lost (PRN %0d)", k, later_status[5:0]));
+      reg_write(ctx_reg(5, CTX_PRN), 32'h1);
+    end
+
+    // all together again, then a channel from scratch
+    fork
+      pulse_core_reset(CORE_RESET_NS);
+      pulse_apb_reset(APB_RESET_NS);
+      begin
+        lane_rst_n = 4'b0000;
+        #(LANE_RESET_NS);
+        lane_rst_n = 4'b1111;
+      end
+    join
+    wait_bridge(50, "minimum resets together, second time");
+    reg_write(REG_ALIGN_PERIOD, 32'(period_words));
+    released = $realtime;
+    wait_lock(released, "minimum resets together, second time", lock_time);
+    start_all(2, 20);
+    epochs(1, $realtime, 4000);
+    expect_all_packets("minreset");
+  endtask
+
+  // ==========================================================================
+  // Main
+  // ==========================================================================
+  // Resets start released, and the run asserts them once every reset
+  // synchronizer has passed the release (150 ns, three lane clocks). A
+  // two-state simulator starts each synchronizer output at a value, so a
+  // reset held from time 0 may never make the falling edge that the
+  // asynchronous resets behind it wait for, and flops on gated clocks then
+  // keep their start values.
+  initial begin
+    // Assertions wait for the first reset: from a random start state they
+    // would judge flops that no reset has reached yet.
+    $assertoff;
+    core_rst_n = 1'b1;
+    apb_rst_n  = 1'b1;
+    lane_rst_n = 4'b1111;
+    time_mark  = 1'b0;
+    clocks_on  = 1'b0;
+    marks_sent = 0;
+    watchdog_ns = 0.0;
+
+    if (!$value$plusargs("test=%s", test_name))
+      test_name = "workload";
+    if (!$value$plusargs("seed=%d", seed))
+      seed = 1;
+    begin
+      real period;
+      if ($value$plusargs("period_ns=%f", period))
+        core_period = period;
+    end
+    verbose     = $test$plusargs("verbose");
+    lane_period = 4.0 * core_period;
+    rng         = new(seed);
+    board       = new();
+    apb_phase   = real'(rng.range(0, 19000)) / 1000.0;
+    // Lanes share one phase unless a run needs them apart, because every
+    // separate event time costs a full evaluation of the design.
+    begin
+      realtime phase;
+      phase = real'(rng.range(1000, 38000)) / 1000.0;
+      foreach (lane_phase[lane]) begin
+        lane_phase[lane]  = phase;
+        lane_wander[lane] = 0.0;
+      end
+    end
+    clocks_on = 1'b1;
+    note($sformatf("run %s, seed %0d, core period %0.3f ns", test_name, seed, core_period));
+    lanes_ready = 1'b1;
+    #150.0;
+    fork
+      begin
+        wait (!core_rst_n && !apb_rst_n && lane_rst_n == 4'b0000);
+        core_cycles(4);
+        $asserton;
+      end
+    join_none
+
+    case (test_name)
+      "workload": begin
+        watchdog_ns = 1.3e6;
+        run_workload();
+      end
+      "align": begin
+        watchdog_ns = 0.5e6;
+        run_align();
+      end
+      "slip": begin
+        watchdog_ns = 0.4e6;
+        run_slip();
+      end
+      "bridge": begin
+        watchdog_ns = 0.4e6;
+        run_bridge();
+      end
+      "stall": begin
+        watchdog_ns = 0.6e6;
+        run_stall();
+      end
+      "drain": begin
+        int w_base;
+        if (!$value$plusargs("wchips=%d", w_base))
+          w_base = 16;
+        watchdog_ns = 0.5e6;
+        run_drain(w_base);
+      end
+      "resets": begin
+        watchdog_ns = 0.5e6;
+        run_resets();
+      end
+      "minreset": begin
+        watchdog_ns = 0.4e6;
+        run_minreset();
+      end
+      default: fail($sformatf("unknown test %s", test_name));
+    endcase
+    finish_run();
+  end
+
+endmodule
