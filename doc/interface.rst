@@ -6,7 +6,7 @@ Penobscot-SQM interface specification
 ==========
 
 Penobscot-SQM takes four deserialized sample lanes from the RF and ADC chip,
-tracks up to 20 satellites in 10 correlator engines and sends one result
+tracks up to 12 satellites in 6 correlator engines and sends one result
 packet per satellite and epoch on a 32-bit valid/ready stream. An APB3 port
 programs the channels. This document gives what is seen at the ports and in
 the registers, fully enough to verify the block from. Internal structure is
@@ -195,14 +195,14 @@ The 16-bit byte address space is divided as follows.
 Address            Page                                 Access
 =================  ===================================  ======
 0x0000 to 0x003F   global registers                     RW/RO
-0x1000 to 0x14FF   context pages, 0x40 bytes each,      RW/RO
+0x1000 to 0x12FF   context pages, 0x40 bytes each,      RW/RO
                    context c at 0x1000 + 0x40 c
-0x4000 to 0x67FF   engine SRAM windows, 0x400 bytes     RO
+0x4000 to 0x57FF   engine SRAM windows, 0x400 bytes     RO
                    each, engine e at 0x4000 + 0x400 e
 0x8000 to 0x87FF   state SRAM window                    RO
 =================  ===================================  ======
 
-Context c (0 to 19) is served by engine c/2, as context A when c is even and
+Context c (0 to 11) is served by engine c/2, as context A when c is even and
 context B when c is odd. Any other address ends with ``apb_pslverr``.
 
 5.2 Global registers
@@ -213,7 +213,7 @@ The global page holds the following registers.
 ======  ===============  ======  ==========  =================================================
 Offset  Name             Access  Reset       Fields
 ======  ===============  ======  ==========  =================================================
-0x00    ``ID``           RO      0x53514D0A  [31:8] 0x53514D, [7:0] engine count
+0x00    ``ID``           RO      0x53514D06  [31:8] 0x53514D, [7:0] engine count
 0x04    ``ALIGN_WORD``   RW      0x000000B5  [7:0] alignment word
 0x08    ``ALIGN_PERIOD`` RW      0x00000100  [9:0] words between alignment words, 64 to 1023
 0x0C    ``LANE_STATUS``  RO      0           [3:0] lane aligned, [4] common alignment running,

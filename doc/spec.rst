@@ -7,7 +7,7 @@ Penobscot-SQM design specification
 
 Penobscot-SQM is the semi-codeless P(Y) signal quality monitor of a
 dual-frequency GNSS ground reference receiver. It takes four deserialized
-sample lanes (L1 I, L1 Q, L2 I and L2 Q), tracks up to 20 satellites in 10
+sample lanes (L1 I, L1 Q, L2 I and L2 Q), tracks up to 12 satellites in 6
 correlator engines, estimates the W bit from the L1 prompt, accumulates
 W-despread correlations, and computes tracking discriminators, deformation
 ratios and code-carrier divergence for every satellite. Results leave on a
@@ -16,9 +16,13 @@ behaviour at the ports and registers is given in the Penobscot-SQM interface
 specification, which this document does not repeat.
 
 The block is built on sky130hd as one flat level, ``penobscot_sqm``. The
-sizing parameter ``N_ENGINES`` (package ``sqm_pkg``) is 10, so the block
-serves 20 satellite contexts. The architecture accepts 6 to 12 engines, but
-the two-row floorplan of section 9 holds at most 10.
+sizing parameter ``N_ENGINES`` (package ``sqm_pkg``) is 6, so the block
+serves 12 satellite contexts. The architecture accepts 6 to 12 engines and
+was planned at 10. Trial synthesis gave about 12,000 cells per engine on a
+base of about 15,400, or 135,000 cells at 10 engines, and 6 is the count
+within 6 to 10 that comes nearest to the planned 83,000 cells. It also keeps
+the core at 58% utilization well under 7 mm2, which 10 engines of this size
+would exceed. The two-row floorplan of section 9 holds up to 10 engines.
 
 The units are listed below.
 
@@ -27,7 +31,7 @@ Unit                    Module               Function
 ======================  ===================  =============================================
 lane receiver           ``sqm_lane_rx``      elastic and deskew buffers, alignment
 sample broadcast        ``sqm_broadcast``    7-cycle sample and time-mark distribution
-correlator engine (10)  ``sqm_engine``       two contexts, NCOs, P code, taps, W despread,
+correlator engine (6)   ``sqm_engine``       two contexts, NCOs, P code, taps, W despread,
                                              integrator drain
 shared unit             ``sqm_shared``       discriminators, ratios, divergence, results
 APB port                ``sqm_apb_*``        APB3 front end and bridge to the core

@@ -1,0 +1,33 @@
+=====================
+Penobscot-SQM runs
+=====================
+
+1 Runs
+======
+
+Every run that decided something has a record in this folder. The table
+below lists them with the furthest stage that each reached. Slacks are in
+ns at ss_100C_1v60 in the functional mode. At synthesis, WNS and TNS time
+the netlist as written, before layout buffers its high-fanout nets, and the
+figure in parentheses is the synthesis estimate of the layout. Run 3
+builds for a late derate of 10%, the others for 5%. Area is that of the
+standard cells, without the SRAMs.
+
+===  ====================  ========  ==========  ==============  =========  ======  ========  ===  ==========  =======
+No.  Record                Engines   Stage       WNS             TNS        Hold    Overflow  DRC  Area (mm2)  Cells
+===  ====================  ========  ==========  ==============  =========  ======  ========  ===  ==========  =======
+1    trial_synthesis       10        synthesis   -4.68 (+0.01)   -4,416     n/a     n/a       n/a  1.54        135,113
+2    trial_synthesis       6         synthesis   -4.63 (+0.10)   -3,726     n/a     n/a       n/a  0.99        86,816
+3    trial_synthesis       6         synthesis   -4.46 (+0.22)   -3,689     n/a     n/a       n/a  0.99        89,379
+===  ====================  ========  ==========  ==============  =========  ======  ========  ===  ==========  =======
+
+2 Records
+=========
+
+The records are listed below.
+
+====================  ====================================================
+Record                Decision
+====================  ====================================================
+trial_synthesis       cell count at 10 engines, and ``N_ENGINES`` = 6
+====================  ====================================================
