@@ -66,9 +66,9 @@ SR-4   medium    Both banks of one satellite queued back to  Programs do not ove
                  back let the second program read states     starts after the previous one has written   satellite queued while ``res_ready`` is
                  before the first had written them           its states and packet                       low, packets compared with the model
 SR-5   high      An asynchronous ``apb_rst_n`` or            The core sees ``apb_rst_n`` and             ``+test=bridge`` and ``+test=minreset``:
-                 ``lane_rst_nN`` cleared part of a word      ``lane_rst_nN`` only through synchronizers, resets at every phase of a transfer; the
-                 that running core logic was capturing       assertion included; the held APB address    sign-off crossings check of the reset
-                                                             and data have no reset                      scheme
+                 ``lane_rst_nN`` cleared part of a word      ``lane_rst_nN`` only through                resets at every phase of a transfer; the
+                 that running core logic was capturing       synchronizers, assertion included; the      sign-off crossings check of the reset
+                                                             held APB address and data have no reset     scheme
 SR-6   medium    After a short ``apb_rst_n``, an SRAM        An outstanding-access flag that only core   ``+test=bridge``: APB resets at every
                  window read still waiting behind the drain  reset and the response clear; transfers     phase of a transfer, first access returns
                  answered the next transfer                  end with ``apb_pslverr`` while it is set    its own data

@@ -23,34 +23,34 @@ Bit 0 is the least significant bit.
 
 The block has the 209 signal ports below.
 
-=================  ====  =====  ==========  ==============================================
-Port               Dir   Width  Clock       Function
-=================  ====  =====  ==========  ==============================================
-``lane_clk0..3``   in    1      own         recovered word clock of lane N, 25.575 MHz
-``lane_rst_n0..3`` in    1      async       lane N reset, active low
-``lane_data0..3``  in    8      lane_clkN   lane N word, two 4-bit samples
-``apb_clk``        in    1      own         APB clock, 50 MHz
-``apb_rst_n``      in    1      async       APB reset, active low
-``apb_psel``       in    1      apb_clk     APB select
-``apb_penable``    in    1      apb_clk     APB enable
-``apb_pwrite``     in    1      apb_clk     APB write
-``apb_paddr``      in    16     apb_clk     APB byte address
-``apb_pwdata``     in    32     apb_clk     APB write data
-``apb_prdata``     out   32     apb_clk     APB read data
-``apb_pready``     out   1      apb_clk     APB ready
-``apb_pslverr``    out   1      apb_clk     APB error
-``time_mark``      in    1      core_clk    epoch time mark, one pulse of 1 or more cycles
-``res_valid``      out   1      core_clk    result word valid
-``res_ready``      in    1      core_clk    result word accepted
-``res_last``       out   1      core_clk    last word of a packet
-``res_data``       out   32     core_clk    result word
-``core_clk``       in    1      own         core clock, 102.3 MHz
-``core_rst_n``     in    1      async       core reset, active low
-``scan_mode``      in    1      static      test mode, 0 in functional operation
-``scan_en``        in    1      core_clk    scan shift enable, 0 in functional operation
-``scan_in``        in    21     per chain   scan chain inputs
-``scan_out``       out   21     per chain   scan chain outputs
-=================  ====  =====  ==========  ==============================================
+===================  ====  =====  ==========  ==============================================
+Port                 Dir   Width  Clock       Function
+===================  ====  =====  ==========  ==============================================
+``lane_clk0..3``     in    1      own         recovered word clock of lane N, 25.575 MHz
+``lane_rst_n0..3``   in    1      async       lane N reset, active low
+``lane_data0..3``    in    8      lane_clkN   lane N word, two 4-bit samples
+``apb_clk``          in    1      own         APB clock, 50 MHz
+``apb_rst_n``        in    1      async       APB reset, active low
+``apb_psel``         in    1      apb_clk     APB select
+``apb_penable``      in    1      apb_clk     APB enable
+``apb_pwrite``       in    1      apb_clk     APB write
+``apb_paddr``        in    16     apb_clk     APB byte address
+``apb_pwdata``       in    32     apb_clk     APB write data
+``apb_prdata``       out   32     apb_clk     APB read data
+``apb_pready``       out   1      apb_clk     APB ready
+``apb_pslverr``      out   1      apb_clk     APB error
+``time_mark``        in    1      core_clk    epoch time mark, one pulse of 1 or more cycles
+``res_valid``        out   1      core_clk    result word valid
+``res_ready``        in    1      core_clk    result word accepted
+``res_last``         out   1      core_clk    last word of a packet
+``res_data``         out   32     core_clk    result word
+``core_clk``         in    1      own         core clock, 102.3 MHz
+``core_rst_n``       in    1      async       core reset, active low
+``scan_mode``        in    1      static      test mode, 0 in functional operation
+``scan_en``          in    1      core_clk    scan shift enable, 0 in functional operation
+``scan_in``          in    21     per chain   scan chain inputs
+``scan_out``         out   21     per chain   scan chain outputs
+===================  ====  =====  ==========  ==============================================
 
 2.2 Clocks
 ----------
@@ -59,13 +59,13 @@ The clocks are listed below. The lane clocks are frequency-locked to
 ``core_clk`` through the station reference, but their phase wanders, so they
 are treated as asynchronous to the core and to each other.
 
-=============  =========  ==========  =================================
-Clock          Frequency  Period      Relation
-=============  =========  ==========  =================================
-``core_clk``   102.3 MHz  9.775 ns    main clock, twice the sample rate
-``lane_clkN``  25.575 MHz 39.100 ns   asynchronous
-``apb_clk``    50 MHz     20.000 ns   asynchronous
-=============  =========  ==========  =================================
+=============  ==========  ==========  =================================
+Clock          Frequency   Period      Relation
+=============  ==========  ==========  =================================
+``core_clk``   102.3 MHz   9.775 ns    main clock, twice the sample rate
+``lane_clkN``  25.575 MHz  39.100 ns   asynchronous
+``apb_clk``    50 MHz      20.000 ns   asynchronous
+=============  ==========  ==========  =================================
 
 In scan shift every clock port is driven at 40 ns.
 
@@ -210,20 +210,20 @@ context B when c is odd. Any other address ends with ``apb_pslverr``.
 
 The global page holds the following registers.
 
-======  ===============  ======  ==========  =================================================
-Offset  Name             Access  Reset       Fields
-======  ===============  ======  ==========  =================================================
-0x00    ``ID``           RO      0x53514D06  [31:8] 0x53514D, [7:0] engine count
-0x04    ``ALIGN_WORD``   RW      0x000000B5  [7:0] alignment word
-0x08    ``ALIGN_PERIOD`` RW      0x00000100  [9:0] words between alignment words, 64 to 1023
-0x0C    ``LANE_STATUS``  RO      0           [3:0] lane aligned, [4] common alignment running,
-                                             [15:8] restarts of common alignment (wraps),
-                                             [23:16] lane misalignments (wraps)
-0x10    ``RESULT_CTRL``  RW      0x009A8408  [4:0] ``RESULT_SHIFT``, [11:8] ``K1``,
-                                             [15:12] ``K2``, [31:16] ``CMC_SCALE``
-0x14    ``LOST_EPOCHS``  RO      0           [31:0] epochs lost over all satellites
-0x18    ``MARK_COUNT``   RO      0           [15:0] time marks received
-======  ===============  ======  ==========  =================================================
+======  ================  ======  ==========  =================================================
+Offset  Name              Access  Reset       Fields
+======  ================  ======  ==========  =================================================
+0x00    ``ID``            RO      0x53514D06  [31:8] 0x53514D, [7:0] engine count
+0x04    ``ALIGN_WORD``    RW      0x000000B5  [7:0] alignment word
+0x08    ``ALIGN_PERIOD``  RW      0x00000100  [9:0] words between alignment words, 64 to 1023
+0x0C    ``LANE_STATUS``   RO      0           [3:0] lane aligned, [4] common alignment running,
+                                              [15:8] restarts of common alignment (wraps),
+                                              [23:16] lane misalignments (wraps)
+0x10    ``RESULT_CTRL``   RW      0x009A8408  [4:0] ``RESULT_SHIFT``, [11:8] ``K1``,
+                                              [15:12] ``K2``, [31:16] ``CMC_SCALE``
+0x14    ``LOST_EPOCHS``   RO      0           [31:0] epochs lost over all satellites
+0x18    ``MARK_COUNT``    RO      0           [15:0] time marks received
+======  ================  ======  ==========  =================================================
 
 A write to ``ALIGN_WORD`` or ``ALIGN_PERIOD`` restarts the common alignment.
 ``ALIGN_PERIOD`` values below 64 are taken as 64.
@@ -274,12 +274,12 @@ accumulator to 48 bits, with the step sign-extended: the counter adds the
 carry out of the 32-bit sum and subtracts 1 on every sample while the step
 is negative. The three top bits of p(n) select the mixing values below.
 
-======  ===  ===  ===  ===  ===  ===  ===  ===
-p[31:29] 0    1    2    3    4    5    6    7
-======  ===  ===  ===  ===  ===  ===  ===  ===
-cos     2    1    -1   -2   -2   -1   1    2
-sin     1    2    2    1    -1   -2   -2   -1
-======  ===  ===  ===  ===  ===  ===  ===  ===
+==========  ===  ===  ===  ===  ===  ===  ===  ===
+p[31:29]    0    1    2    3    4    5    6    7
+==========  ===  ===  ===  ===  ===  ===  ===  ===
+cos         2    1    -1   -2   -2   -1   1    2
+sin         1    2    2    1    -1   -2   -2   -1
+==========  ===  ===  ===  ===  ===  ===  ===  ===
 
 The wiped sample is I' = I cos + Q sin and Q' = Q cos - I sin.
 
@@ -317,7 +317,7 @@ interval is the first sample of the next interval: the W boundary.
 
 Over each interval, a context sums for each tap the code sign times I' and
 times Q' of each valid sample: 22 L1 partials and 6 L2 partials. It also
-sums |I'| + |Q'| of the L1 prompt product, the prompt magnitude.
+sums ``abs(I') + abs(Q')`` of the L1 prompt product, the prompt magnitude.
 
 At the boundary the W estimate is w = +1 when the L1 prompt I partial is 0 or
 more, else -1. The 28 partials are multiplied by w, joined by the prompt
@@ -338,22 +338,22 @@ interval. A discarded interval adds no samples to the epoch's counts.
 Each context has two banks of 64 words in its engine's SRAM, at word address
 {context, bank, word}. The words are listed below.
 
-======  ==========================================================
-Word    Content
-======  ==========================================================
-0 - 21  L1 tap k I at word 2k, Q at word 2k + 1, despread sums
-22 - 27 L2 early I, early Q, prompt I, prompt Q, late I, late Q
-28      L1 prompt magnitude sum
-29      code phase at the closing boundary, {chip counter, a[31:16]}
-30      L1 carrier phase at the closing boundary, {cycles, p[31:16]}
-31      L2 carrier phase at the closing boundary, {cycles, p[31:16]}
-32      valid L1 samples integrated in the epoch, unsigned
-33      valid L2 samples integrated in the epoch, unsigned
-34      epoch word: [15:0] ``MARK_COUNT`` at the close,
-        [23:16] discarded intervals in the epoch (saturating),
-        [24] epochs were lost before this one, [25] L1 incomplete,
-        [26] L2 incomplete
-======  ==========================================================
+=======  ==========================================================
+Word     Content
+=======  ==========================================================
+0 - 21   L1 tap k I at word 2k, Q at word 2k + 1, despread sums
+22 - 27  L2 early I, early Q, prompt I, prompt Q, late I, late Q
+28       L1 prompt magnitude sum
+29       code phase at the closing boundary, {chip counter, a[31:16]}
+30       L1 carrier phase at the closing boundary, {cycles, p[31:16]}
+31       L2 carrier phase at the closing boundary, {cycles, p[31:16]}
+32       valid L1 samples integrated in the epoch, unsigned
+33       valid L2 samples integrated in the epoch, unsigned
+34       epoch word: [15:0] ``MARK_COUNT`` at the close,
+         [23:16] discarded intervals in the epoch (saturating),
+         [24] epochs were lost before this one, [25] L1 incomplete,
+         [26] L2 incomplete
+=======  ==========================================================
 
 Words 0 to 28 are 32-bit sums that wrap. The first interval of an epoch
 writes them without adding.
@@ -416,7 +416,7 @@ Word  Content
 Let S be ``RESULT_SHIFT``. r(v) is v shifted right arithmetically by S and
 saturated to -32768 to 32767. pow(I, Q) = r(I)^2 + r(Q)^2, unsigned.
 div(n, d) for a signed 32-bit n and an unsigned 32-bit d is 0 when d = 0,
-else sign(n) times the smaller of 32767 and floor(|n| 32768 / d).
+else sign(n) times the smaller of 32767 and floor(abs(n) 32768 / d).
 
 The discriminators are:
 

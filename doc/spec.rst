@@ -19,10 +19,9 @@ The block is built on sky130hd as one flat level, ``penobscot_sqm``. The
 sizing parameter ``N_ENGINES`` (package ``sqm_pkg``) is 6, so the block
 serves 12 satellite contexts. The architecture accepts 6 to 12 engines and
 was planned at 10. Trial synthesis gave about 12,000 cells per engine on a
-base of about 15,400, or 135,000 cells at 10 engines, and 6 is the count
-within 6 to 10 that comes nearest to the planned 83,000 cells. It also keeps
-the core at 58% utilization well under 7 mm2, which 10 engines of this size
-would exceed. The two-row floorplan of section 9 holds up to 10 engines.
+base of about 15,400, or 135,113 cells at 10 engines, and 6 is the count
+within 6 to 10 that comes nearest to the planned 83,000 cells. The two-row
+floorplan of section 9 holds up to 10 engines.
 
 The units are listed below.
 
@@ -45,14 +44,13 @@ time mark               ``sqm_time_mark``    pin register, edge detect, mark cou
 
 The block has six clocks, each created on its own port.
 
-=============  =========  ========  ==========================================
-Clock          Frequency  Period    Source
-=============  =========  ========  ==========================================
-``core_clk``   102.3 MHz  9.775 ns  chip PLL locked to the 10.23 MHz reference
-``lane_clk0``  25.575 MHz 39.100 ns recovered by the PHY
-to ``3``
-``apb_clk``    50 MHz     20.000 ns system bus
-=============  =========  ========  ==========================================
+=================================  ==========  =========  ==========================================
+Clock                              Frequency   Period     Source
+=================================  ==========  =========  ==========================================
+``core_clk``                       102.3 MHz   9.775 ns   chip PLL locked to the 10.23 MHz reference
+``lane_clk0`` to ``lane_clk3``     25.575 MHz  39.100 ns  recovered by the PHY
+``apb_clk``                        50 MHz      20.000 ns  system bus
+=================================  ==========  =========  ==========================================
 
 The lane clocks are frequency-locked to ``core_clk`` (four core cycles per
 lane word) but their phase wanders, so every crossing between them is
@@ -252,18 +250,19 @@ old response can never answer a new transfer.
 7 Memories
 ==========
 
-The block holds 11 SRAMs of the sky130_sram_macros library, each behind a
+The block holds 7 SRAMs of the sky130_sram_macros library, each behind a
 wrapper that uses port 0 alone.
 
-==================  =====================================  ===============  =======
-Instance            Macro                                  Size (um)        Use
-==================  =====================================  ===============  =======
-one per engine      sky130_sram_1kbyte_1rw1r_32x256_8      479.8 x 397.5    banks
-shared unit         sky130_sram_2kbyte_1rw1r_32x512_8      683.1 x 416.5    states
-==================  =====================================  ===============  =======
+====================  =====================================  ===============  =======
+Instance              Macro                                  Size (um)        Use
+====================  =====================================  ===============  =======
+one per engine (6)    sky130_sram_1kbyte_1rw1r_32x256_8      479.8 x 397.5    banks
+shared unit (1)       sky130_sram_2kbyte_1rw1r_32x512_8      683.1 x 416.5    states
+====================  =====================================  ===============  =======
 
 Both macros have a typical Liberty view only, so their timing and power are
-estimates. The plan takes 3 mW for each 256x32 and 4 mW for the 512x32.
+estimates. The plan takes 3 mW for each 256x32 and 4 mW for the 512x32, or
+22 mW for the seven.
 
 8 Resets
 ========
@@ -295,21 +294,45 @@ passes its reset pin through.
 9 Floorplan
 ===========
 
-The data flow runs from west to east. The first outline is 2,800 um by
-2,240 um (6.27 mm2, 1.25 to 1), fixed at RTL freeze.
+The data flow runs from west to east. The die is 1,800 um wide and 2,640 um
+tall (4.75 mm2, 1.47 to 1), and the core, inset to whole sites and rows, is
+1,779.76 um by 2,618.24 um (4.66 mm2). This outline is sized for six engines
+and is fixed at RTL freeze.
 
-- Engines 0 to 4 have their SRAMs in a row along the north edge (R0, port-0
-  edge facing south), and engines 5 to 9 along the south edge (MX, port-0
-  edge facing north), each flush with the core edge.
-- Each engine's logic is guided into a region just inside its SRAM's port-0
-  edge, sized from the trial synthesis for about 60% local density.
-- The channels between SRAMs are 60 um wide. The channel between engines 1
-  and 2 is 150 um and carries the APB and time-mark pins. The channel between
-  engines 6 and 7 is 150 um and carries the clock, reset and scan pins.
-- The spine between the rows holds the lane receiver at its west end, the
-  broadcast trunk along its centre line, the register bus in the middle, and
-  the shared unit with its SRAM at its east end. The result registers sit at
-  the east edge.
+Engines 0 to 2 have their SRAMs in a row along the north edge (R0, port-0
+edge facing south), and engines 3 to 5 along the south edge (MX, port-0 edge
+facing north), each flush with the core edge and counted from the west. The
+channel between the first and second SRAM of each row is 60 um wide, and the
+channel between the second and third is 150 um. Each offset is rounded up to
+the 0.46 um site, so the SRAMs are placed at the positions below.
+
+============  ============  ========================
+North (R0)    South (MX)    West edge from core (um)
+============  ============  ========================
+engine 0      engine 3      0
+engine 1      engine 4      540.04
+engine 2      engine 5      1,170.24
+============  ============  ========================
+
+The wide channel between engines 1 and 2 carries the APB and time-mark
+pins, and the one between engines 4 and 5 carries the clock, reset and scan
+pins. Every channel, and the strip east of each row's last SRAM, has a soft
+placement blockage.
+
+Each engine's logic is guided into a region just inside its SRAM's port-0
+edge, as wide as the SRAM. Its height is the largest engine's cell area,
+grown by 10% for the tree and repair, at 60% local density, rounded up to a
+whole row. It is capped so that the spine keeps the state SRAM's height and
+a 40 um corridor above and below it, which gives at most 660.96 um. The
+6-engine netlist gives regions of 479.8 um by 617.4 um.
+
+The spine between the engine regions holds the lane receiver in a region
+from the west core edge to 250 um from the die edge, the broadcast trunk
+along its centre line and the register bus in the middle. The 512x32 SRAM
+(R0) is flush with the east core edge, centred in the spine. The APB front
+end and the time-mark register are guided into a region 150 um deep below
+the wide north channel, and the result registers into a band 100 um wide at
+the east core edge below the state SRAM.
 
 Signals route on met1 to met4. The grid uses met1 rails, met4 straps over
 the standard cells and met5 straps over the whole die, the SRAMs included.
@@ -349,9 +372,9 @@ reads.
 11.2 Shared unit
 ----------------
 
-The shortest epoch is 10,000 core cycles. Twenty satellites then leave 500
-cycles per program, against 35 bank reads of about 8 cycles each and about
-60 cycles of arithmetic and state access.
+The shortest epoch is 10,000 core cycles. Twelve satellites then leave 833
+cycles per program (500 at the planned 20), against 35 bank reads of about 8
+cycles each and about 60 cycles of arithmetic and state access.
 
 11.3 Lane buffer
 ----------------
@@ -365,11 +388,28 @@ periods of 256 words and 24 words are 792 words, or 3,168 core cycles.
 11.4 Area
 ---------
 
-The plan estimates 83,000 cells and 31,000 flops at 10 engines, or about
-1.36 mm2 of cells after the clock trees and repair. The macros take 2.19
-mm2 (ten 0.191 mm2 and one 0.285 mm2), so 3.55 mm2 is placed. At 58%
-utilization the core is 6.12 mm2, under the 7 mm2 bound. The measured
-figures are in the run records.
+The plan took 83,000 cells and 31,000 flops at 10 engines, or about 1.36
+mm2 of cells after the clock trees and repair, with 2.19 mm2 of macros and a
+core of 6.12 mm2 at 58% utilization. Trial synthesis at 6 engines gives the
+figures below. Cells, registers and cell area are measured on the
+synthesized netlist, before scan, clock trees and repair. The rest are
+estimates.
+
+==============================  =====================  ==========================
+Figure                          6 engines              Basis
+==============================  =====================  ==========================
+cells                           86,816                 measured, 5% late derate
+cells                           89,379                 measured, 10% late derate
+registers                       25,655 / 25,943        measured, 5% / 10% derate
+standard-cell area              0.99 mm2               measured
+cell area after repair          about 1.1 mm2          estimate
+SRAM area                       1.43 mm2               six 0.191 and one 0.285
+core at 58% utilization         about 4.4 mm2          estimate
+==============================  =====================  ==========================
+
+The SRAM area comes from the macro outlines. Every SRAM figure for timing
+and power rests on their typical-only views and is an estimate. The core of
+section 9 (4.66 mm2) covers the estimate and stays under the 7 mm2 bound.
 
 11.5 Timing
 -----------
@@ -389,7 +429,7 @@ The reference model (``sqm_model_pkg``) is written from this specification
 and the interface specification. The self-checking top-level testbench
 drives the four lanes, the APB port, the time mark and the result stream,
 and compares every result packet with the model. Its runs cover the
-sustained workload on all 20 satellites, which measures the throughput and
+sustained workload on all 12 satellites, which measures the throughput and
 gives the activity for power, and each case of the design review. An RTL
 assertion holds the 7-cycle broadcast latency in every run.
 
