@@ -4,6 +4,9 @@
 
 include tools/tools.mk
 include tools/pnr.mk
+include tools/xprop.mk
+
+.DEFAULT_GOAL := all
 
 PLATFORM_DIR := $(FLOW_HOME)/platforms/sky130hd
 MACRO_VIEWS  := $(BUILD_DIR)/macros
@@ -119,3 +122,53 @@ clock-report:
 	LAYOUT_DB=$(FLOW_RESULTS)/$(or $(STAGE_DB),4_cts.odb) CONSTRAINTS=$(SYNTH_SDC) PLATFORM_DIR=$(PLATFORM_DIR) \
 	  CORNER_LIBS="$(PDK_ROOT)/sky130A/libs.ref/sky130_fd_sc_hd/lib/sky130_fd_sc_hd__ss_100C_1v60.lib $(SRAMS:%=$(MACRO_VIEWS)/%_TT_1p8V_25C.lib)" \
 	  $(PNR_TCL) scripts/clock_report.tcl | tee $(BUILD_DIR)/clock_report.txt
+
+# ============================================================================
+# Continuous integration and sign-off
+# ============================================================================
+
+SIGNOFF        = signoff run signoff/$(DESIGN).toml
+SIGNOFF_CORES ?= 8
+CI_LAYOUT     ?= $(BUILD_DIR)/placed.def
+
+.PHONY: all ci ci-function ci-layout signoff
+
+all: views
+
+# Open items listed in signoff/pending end as SIGNOFF OPEN, which passes;
+# anything else that fails stops the run
+ci-function:
+	$(SIGNOFF) --only lock,design,bench,coverage,mutants,goals --out build/signoff/ci-function -j $(SIGNOFF_CORES)
+
+ci-layout: synth
+	$(MAKE) --no-print-directory place
+	$(SIGNOFF) --early $(CI_LAYOUT) --out build/signoff/ci-early -j $(SIGNOFF_CORES)
+	$(MAKE) --no-print-directory check-floorplan LAYOUT_DEF=$(CI_LAYOUT)
+	$(MAKE) --no-print-directory xprop
+
+ci: ci-function ci-layout
+
+signoff: views
+	$(SIGNOFF) -j $(SIGNOFF_CORES)
+	$(MAKE) --no-print-directory clock-report STAGE_DB=6_final.odb
+	$(MAKE) --no-print-directory gray-report
+	$(MAKE) --no-print-directory xprop
+
+# ============================================================================
+# Gray pointer report
+# ============================================================================
+
+# Parasitics come from the sign-off extraction of the same layout
+PARASITICS  = build/signoff/$(DESIGN)/parasitics
+REPORT_SPEF = $(if $(wildcard $(PARASITICS)/ss_100C_1v60.spef),SLOW_SPEF=$(PARASITICS)/ss_100C_1v60.spef FAST_SPEF=$(PARASITICS)/ff_n40C_1v95.spef)
+REPORT_TOOL = LAYOUT_DEF=$(LAYOUT_DEF) $(REPORT_SPEF) CHECK_THREADS=4 $(OPEN_TOOL)
+
+.PHONY: gray-report gray-report-fault
+
+gray-report:
+	$(REPORT_TOOL) scripts/gray_report.tcl > $(BUILD_DIR)/gray_report.txt 2>&1; status=$$?; \
+	  grep -v "^\[INFO" $(BUILD_DIR)/gray_report.txt; exit $$status
+
+# A spread limit of 1 ps must fail the report
+gray-report-fault:
+	! GRAY_MAX_SPREAD_NS=0.001 $(REPORT_TOOL) scripts/gray_report.tcl > $(BUILD_DIR)/gray_report_fault.txt 2>&1

@@ -19,6 +19,8 @@ No.  Record                Engines   Stage       WNS             TNS        Hold
 1    trial_synthesis       10        synthesis   -4.68 (+0.01)   -4,416     n/a     n/a       n/a  1.54        135,113
 2    trial_synthesis       6         synthesis   -4.63 (+0.10)   -3,726     n/a     n/a       n/a  0.99        86,816
 3    trial_synthesis       6         synthesis   -4.46 (+0.22)   -3,689     n/a     n/a       n/a  0.99        89,379
+4    first_placement       10        global rt.  not read        not read   n/a     4,300     n/a  n/a         135,113
+5    first_placement       6         global rt.  -0.57           -12.2      +0.46   807       n/a  n/a         89,379
 ===  ====================  ========  ==========  ==============  =========  ======  ========  ===  ==========  =======
 
 2 Records
@@ -30,4 +32,6 @@ The records are listed below.
 Record                Decision
 ====================  ====================================================
 trial_synthesis       cell count at 10 engines, and ``N_ENGINES`` = 6
+first_placement       outline 1,800 x 2,640 um at 6 engines; engine register
+                      response registered
 ====================  ====================================================

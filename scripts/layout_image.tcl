@@ -21,4 +21,8 @@ foreach net [[ord::get_db_block] getNets] {
 }
 
 # Only a picture of a given width is written without a display.
-save_image -width 1400 $::env(LAYOUT_IMAGE)
+set image_width 1400
+if {[info exists ::env(LAYOUT_IMAGE_WIDTH)]} {
+  set image_width $::env(LAYOUT_IMAGE_WIDTH)
+}
+save_image -width $image_width $::env(LAYOUT_IMAGE)
