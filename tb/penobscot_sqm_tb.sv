@@ -623,7 +623,20 @@ module penobscot_sqm_tb;
     spread_lanes();
     used = '{0, N_CONTEXTS / 4 + 1, N_CONTEXTS / 2, N_CONTEXTS - 1};
 
-    for (int pass = 0; pass < 3; pass++) begin
+    for (int pass = 0; pass < 4; pass++) begin
+      // Pass 3 makes lane 2 the earliest lane, so that its buffer fills to the window's edge
+      if (pass == 3) begin
+        realtime highest;
+        int      top;
+        top = 0;
+        foreach (lane_phase[lane])
+          if (lane_phase[lane] > lane_phase[top])
+            top = lane;
+        highest         = lane_phase[top];
+        lane_phase[top] = lane_phase[2];
+        lane_phase[2]   = highest;
+      end
+
       // the earliest lane needs the largest phase for the skew to stay within 20 words
       early = 0;
       late  = 0;
@@ -713,13 +726,26 @@ module penobscot_sqm_tb;
     start_all(2, 20);
     core_cycles(3000);
 
-    // latest lane moves 3 words earlier, inside the start margin
+    // Latest lane moves 2 words later. The start margin of 4 words keeps
+    // its alignment word ahead of word 0, so it rejoins alone.
     latest = 0;
     foreach (stream.offset[lane])
       if (stream.offset[lane] < stream.offset[latest])
         latest = lane;
     read_lane_status(earlier_status);
     board.disturb();
+    stream.offset[latest] -= 2;
+    watch_lanes(5.0 * period_ns, common_fell, lanes_fell, later_status);
+    if (!lanes_fell[latest])
+      fail($sformatf("slip: lane %0d moved 2 words later and was never marked misaligned", latest));
+    if (common_fell || later_status[15:8] != earlier_status[15:8])
+      fail($sformatf("slip: common alignment restarted when the latest lane moved 2 words later (LANE_STATUS %h, before %h)",
+                     later_status, earlier_status));
+    if (later_status[3:0] != 4'hF)
+      fail($sformatf("slip: lane %0d did not rejoin after moving 2 words later (LANE_STATUS %h)", latest, later_status));
+
+    // latest lane moves 3 words earlier, inside the start margin
+    read_lane_status(earlier_status);
     stream.offset[latest] += 3;
     watch_lanes(5.0 * period_ns, common_fell, lanes_fell, later_status);
     if (!lanes_fell[latest])
@@ -1281,6 +1307,171 @@ module penobscot_sqm_tb;
   endtask
 
   // ==========================================================================
+  // Run: restart (idle marks, restarts among running channels, windows)
+  // ==========================================================================
+  // The window holds 35 words per bank at word address {context, bank, word}
+  function automatic bit [15:0] engine_window(int c, int bank, int word);
+    return 16'h4000 + 16'(c / 2) * 16'h400 + 16'(4 * ((c % 2) * 128 + bank * 64 + word));
+  endfunction
+
+  function automatic bit [15:0] state_window(int c, int word);
+    return 16'h8000 + 16'(4 * (16 * c + word));
+  endfunction
+
+  // Last closed bank of every channel against the model's bank
+  task automatic check_engine_windows();
+    bit [31:0] value;
+    bit [31:0] epoch_word [2];
+    int        bank;
+    int        compared;
+    compared = 0;
+    for (int c = 0; c < N_CONTEXTS; c++) begin
+      sqm_tb_channel ch;
+      ch = board.channel[c];
+      if (!ch.exact || !ch.bank_known || ch.bank_mark != ch.previous_mark) begin
+        note($sformatf("context %0d: no checked bank to compare with its engine window", c));
+        continue;
+      end
+      for (int b = 0; b < 2; b++)
+        reg_read(engine_window(c, b, 34), epoch_word[b]);
+      bank = -1;
+      for (int b = 0; b < 2; b++)
+        if (epoch_word[b] == ch.last_bank[34])
+          bank = b;
+      if (bank < 0) begin
+        fail($sformatf("context %0d: neither bank holds the epoch word %h of mark %0d (banks read %h %h)",
+                       c, ch.last_bank[34], ch.bank_mark, epoch_word[0], epoch_word[1]));
+        continue;
+      end
+      for (int k = 0; k < 34; k++) begin
+        reg_read(engine_window(c, bank, k), value);
+        if (value != ch.last_bank[k])
+          fail($sformatf("context %0d bank %0d word %0d reads %h in the engine window, the model has %h",
+                         c, bank, k, value, ch.last_bank[k]));
+      end
+      compared++;
+    end
+    if (compared < N_CONTEXTS / 2)
+      fail($sformatf("engine windows: only %0d banks could be compared", compared));
+  endtask
+
+  // The slot layout is not given, so each state must appear among the slot's 16 words
+  task automatic check_state_window();
+    bit [31:0] words [16];
+    bit [31:0] states [4];
+    string     names [4];
+    int        compared;
+    names    = '{"x_prev", "c", "f1", "f2"};
+    compared = 0;
+    for (int c = 0; c < N_CONTEXTS; c++) begin
+      sqm_tb_channel ch;
+      ch = board.channel[c];
+      if (!ch.exact || !ch.bank_known || !ch.slot.valid)
+        continue;
+      states = '{ch.slot.x_prev, ch.slot.c, ch.slot.f1, ch.slot.f2};
+      for (int k = 0; k < 16; k++)
+        reg_read(state_window(c, k), words[k]);
+      foreach (states[i]) begin
+        bit found;
+        found = 1'b0;
+        foreach (words[k])
+          found |= (words[k] == states[i]);
+        if (!found)
+          fail($sformatf("context %0d: %s %h of the model is not in the state window slot", c, names[i], states[i]));
+      end
+      compared++;
+    end
+    if (compared < N_CONTEXTS / 2)
+      fail($sformatf("state window: only %0d slots could be compared", compared));
+  endtask
+
+  // Packets of the last mark from every other channel, and some time for
+  // any late one of the stopped channels
+  task automatic wait_mark_packets(int stopped [2], string what);
+    int waiting;
+    for (int k = 0; k < 100; k++) begin
+      waiting = 0;
+      foreach (board.channel[c])
+        if (board.channel[c].running && c != stopped[0] && c != stopped[1] &&
+            board.channel[c].previous_mark < marks_sent)
+          waiting++;
+      if (waiting == 0)
+        break;
+      core_cycles(200);
+    end
+    if (waiting != 0)
+      fail($sformatf("%s: %0d channels gave no packet for mark %0d", what, waiting, marks_sent));
+    core_cycles(2000);
+  endtask
+
+  // Stop right after a mark, so that the close is usually still pending,
+  // then restart once any packet of that close has come.
+  task automatic run_restart();
+    realtime epoch_start;
+    int      restarted [2];
+
+    period_words = 256;
+    make_satellites(N_CONTEXTS);
+    stream = new(period_words, source);
+    bring_up(period_words, 12);
+
+    // marks with no channel running
+    for (int m = 0; m < 70; m++) begin
+      send_mark(1 + m % 2);
+      core_cycles(150);
+    end
+    reg_check(REG_MARK_COUNT, 32'(marks_sent), 32'hFFFF, "MARK_COUNT after idle marks");
+
+    // A small RESULT_SHIFT leaves the L2 discriminators nonzero
+    reg_write(REG_RESULT_CTRL, 32'h009A_7303);
+    board.result_shift = 3;
+    board.k1           = 3;
+    board.k2           = 7;
+
+    // Context 9 runs 2.86 samples per chip, so that its P code passes the
+    // X1B and X2B short cycle of 4,093 chips in the run.
+    sat_code[9] = 32'h5999999A;
+    for (int c = 0; c < N_CONTEXTS; c++)
+      program_channel(c, (c == 9) ? 31 : 20);
+    for (int c = 0; c < N_CONTEXTS; c++)
+      start_channel(c);
+    epochs(1, board.channel[0].start_time, EPOCH_CYCLES);
+
+    // lane 0 reset in mid-epoch
+    epoch_start = $realtime;
+    core_cycles(4000);
+    lane_reset_step(0);
+    core_cycles(EPOCH_CYCLES - int'(($realtime - epoch_start) / core_period));
+    send_mark(1);
+
+    // stop two channels during the close, restart them later
+    restarted = '{6, 0};
+    foreach (restarted[i])
+      reg_write(ctx_reg(restarted[i], CTX_CTRL), 32'h0);
+    wait_mark_packets(restarted, "restart");
+    foreach (restarted[i])
+      reg_check(ctx_reg(restarted[i], CTX_CTRL), 32'h0, 32'h7, $sformatf("context %0d CTRL after stop", restarted[i]));
+    foreach (restarted[i])
+      start_channel(restarted[i]);
+    epochs(3, $realtime, 4000);
+
+    // Every channel stops once its last epoch has closed, so that most of
+    // the packet programs read their banks from idle engines.
+    core_cycles(1500);
+    for (int c = 0; c < N_CONTEXTS; c++)
+      reg_write(ctx_reg(c, CTX_CTRL), 32'h0);
+    expect_all_packets("restart");
+    foreach (board.channel[c])
+      if (board.channel[c].packets < 2)
+        fail($sformatf("context %0d gave %0d packets", c, board.channel[c].packets));
+
+    // windows
+    check_state_window();
+    check_engine_windows();
+    reg_check(REG_MARK_COUNT, 32'(marks_sent), 32'hFFFF, "MARK_COUNT");
+  endtask
+
+  // ==========================================================================
   // Main
   // ==========================================================================
   // Resets start released, and the run asserts them once every reset
@@ -1368,6 +1559,10 @@ module penobscot_sqm_tb;
       "resets": begin
         watchdog_ns = 0.5e6;
         run_resets();
+      end
+      "restart": begin
+        watchdog_ns = 1.2e6;
+        run_restart();
       end
       "minreset": begin
         watchdog_ns = 0.4e6;

@@ -84,6 +84,11 @@ package sqm_tb_scoreboard;
     sqm_tb_write    writes [$];
     sqm_slot_state  slot;
 
+    // bank of the last packet that matched the model
+    bit             bank_known;
+    int             bank_mark;
+    bit [31:0]      last_bank [35];
+
     int             previous_mark;
     int             previous_close;
     int             packets;
@@ -101,6 +106,8 @@ package sqm_tb_scoreboard;
       l2_tap     = 5;
       l2_spacing = 1;
       slot       = new();
+      bank_known = 1'b0;
+      bank_mark  = 0;
       lowest_rate = 1.0e9;
     endfunction
   endclass
@@ -198,6 +205,7 @@ package sqm_tb_scoreboard;
       ch.invalid2_now       = 1'b0;
       ch.discarded_seen     = '0;
       ch.slot               = new();
+      ch.bank_known         = 1'b0;
       ch.previous_mark      = mark_time.size();
       ch.previous_close     = -1;
       trace($sformatf("context %0d starts at word %0d", c, start_word));
@@ -831,6 +839,11 @@ package sqm_tb_scoreboard;
       if (differences(got, expected) != 0) begin
         report_mismatch(c, mark_count, got, expected, bank);
         packets_failed++;
+        ch.bank_known = 1'b0;
+      end else begin
+        ch.bank_known = 1'b1;
+        ch.bank_mark  = mark_count;
+        ch.last_bank  = bank;
       end
 
       // rate of integrated samples
