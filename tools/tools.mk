@@ -36,24 +36,56 @@ $(SYNTH_NETLIST): design.json $(RTL_FILES) $(SYNTH_SDC) tools/synth.tcl
 # Equivalence
 # ============================================================================
 
-# EQUIV_NETLIST is the synthesized netlist by default; CI passes the routed
-# one. The checker refuses paths through links and inputs beside its job, so
-# it runs in the real build folder with its inputs one folder below.
+# EQUIV_NETLIST is the synthesized netlist by default. EQUIV_DEF names a
+# layout DEF instead, whose netlist is written first (CI passes the last DEF
+# of the layout flow). The checker refuses paths through links and inputs
+# beside its job, so it runs in the real build folder with its inputs one
+# folder below.
 EQUIV_NETLIST ?= $(SYNTH_NETLIST)
+EQUIV_DEF     ?=
+EQUIV_THREADS ?= 6
+EQUIV_SOURCE   = $(if $(EQUIV_DEF),$(EQUIV_DEF),$(EQUIV_NETLIST))
 EQUIV_DIR      = $(realpath build)/$(DESIGN)/equiv
+FAULT_DIR      = $(realpath build)/$(DESIGN)/equiv_fault
 
 # Fill, tap, decap and antenna cells carry no logic and are left out
 PHYSICAL_CELLS = sky130_*__fill_* sky130_*__tapvpwrvgnd_* sky130_*__decap_* sky130_*__diode_*
 
-equiv: $(EQUIV_NETLIST) $(SYNTH_NETLIST)
-	rm -rf $(EQUIV_DIR)
-	mkdir -p $(EQUIV_DIR)/in
+# Reference, netlist copy, stages and job in folder $(1)
+define equiv_inputs
+	rm -rf $(1)
+	mkdir -p $(1)/in
 	$(GATESYN) ref --top $(DESIGN) --lib $(CELL_LIB) $(SRAM_LIBS:%=--lib %) --remove-port scan_out \
-	  --findings $(EQUIV_DIR)/in/ref.findings -o $(EQUIV_DIR)/in/ref.v $(RTL_FILES) > $(EQUIV_DIR)/ref.log 2>&1 \
-	  || { tail -n 20 $(EQUIV_DIR)/ref.log; exit 1; }
-	$(PYTHON) tools/strip_ports.py $(EQUIV_NETLIST) $(DESIGN) $(EQUIV_DIR)/in/netlist.v --port scan_out \
-	  $(PHYSICAL_CELLS:%=--drop-cell '%')
-	cp -r $(BUILD_DIR)/synth_stages $(EQUIV_DIR)/in/stages
-	sed -e 's|@PDK_ROOT@|$(PDK_ROOT)|' -e 's|@THREADS@|$(SYNTH_THREADS)|' tools/equiv.yaml > $(EQUIV_DIR)/job.yaml
+	  --findings $(1)/in/ref.findings -o $(1)/in/ref.v $(RTL_FILES) > $(1)/ref.log 2>&1 \
+	  || { tail -n 20 $(1)/ref.log; exit 1; }
+	$(if $(EQUIV_DEF),LAYOUT_DEF=$(EQUIV_DEF) LAYOUT_NETLIST=$(1)/layout.v $(OPEN_TOOL) tools/layout_netlist.tcl \
+	  > $(1)/layout_netlist.log 2>&1 || { tail -n 20 $(1)/layout_netlist.log; exit 1; },cp $(EQUIV_NETLIST) $(1)/source.v)
+	$(PYTHON) tools/strip_ports.py $(1)/$(if $(EQUIV_DEF),layout.v,source.v) $(DESIGN) $(1)/in/netlist.v \
+	  --port scan_out $(PHYSICAL_CELLS:%=--drop-cell '%')
+	cp -r $(BUILD_DIR)/synth_stages $(1)/in/stages
+	sed -e 's|@PDK_ROOT@|$(PDK_ROOT)|' -e 's|@THREADS@|$(EQUIV_THREADS)|' tools/equiv.yaml > $(1)/job.yaml
+endef
+
+.PHONY: equiv-fault
+
+equiv: $(EQUIV_SOURCE) $(SYNTH_NETLIST)
+	$(call equiv_inputs,$(EQUIV_DIR))
 	cd $(EQUIV_DIR) && $(EQCHECK) --config job.yaml > run.log 2>&1; status=$$?; \
 	  grep -h "Verdict" eqcheck.log | tail -n 1; exit $$status
+
+# The same job on a copy with one gate changed must find the difference.
+# With the unread golden registers left unpaired the checker ends such a
+# run as 2 and names the differing point, so exit 1, or exit 2 naming a
+# point that differs, counts as the expected failure.
+equiv-fault: $(EQUIV_SOURCE) $(SYNTH_NETLIST)
+	$(call equiv_inputs,$(FAULT_DIR))
+	$(PYTHON) tools/equiv_fault.py $(FAULT_DIR)/in/netlist.v $(FAULT_DIR)/in/faulty.v
+	mv $(FAULT_DIR)/in/faulty.v $(FAULT_DIR)/in/netlist.v
+	cd $(FAULT_DIR) && $(EQCHECK) --config job.yaml > run.log 2>&1; status=$$?; \
+	  verdict=$$(grep -h "Verdict" eqcheck.log | tail -n 1); echo "$$verdict"; \
+	  case $$status in \
+	    1) echo "equiv-fault: the changed gate was found" ;; \
+	    2) echo "$$verdict" | grep -q "differs" || { echo "equiv-fault: no answer"; exit 1; }; \
+	       echo "equiv-fault: the changed gate was found" ;; \
+	    *) echo "equiv-fault: exit $$status, the changed gate was not found"; exit 1 ;; \
+	  esac
