@@ -61,10 +61,11 @@ place: $(FLOW_INPUTS)
 	$(MAKE) --no-print-directory layout-def STAGE_DB=3_place.odb STAGE_DEF=placed.def
 
 cts: $(FLOW_INPUTS)
-	$(FLOW) cts
+	$(FLOW) place
+	$(FLOW) CORNERS="$(CTS_CORNERS)" cts
 	$(MAKE) --no-print-directory layout-def STAGE_DB=4_cts.odb STAGE_DEF=cts.def
 
-grt: $(FLOW_INPUTS)
+grt: cts
 	$(FLOW) grt
 	$(MAKE) --no-print-directory layout-def STAGE_DB=5_1_grt.odb STAGE_DEF=grt.def
 
@@ -75,6 +76,8 @@ route: $(FLOW_INPUTS)
 final: $(FLOW_INPUTS)
 	$(FLOW) finish
 	cp $(FLOW_RESULTS)/6_final.def $(BUILD_DIR)/final.def
+	cp $(FLOW_RESULTS)/6_final.gds $(BUILD_DIR)/final.gds
+	cp $(FLOW_RESULTS)/6_final.v   $(BUILD_DIR)/final.v
 
 .PHONY: layout-def
 layout-def:
@@ -85,14 +88,25 @@ layout-def:
 # Hand-off views
 # ============================================================================
 
+# Each corner's timing view is written in a session of its own, since with
+# both corners loaded the fast view takes the slow clock-to-output times.
+# The driving cells name the slow library, so the views' constraints leave
+# them out.
+VIEW_CORNERS = slow fast
+
 views: final
-	$(FLOW) generate_abstract
+	ln -f $(FLOW_RESULTS)/6_final.odb  $(FLOW_RESULTS)/6_views.odb
+	ln -f $(FLOW_RESULTS)/6_final.spef $(FLOW_RESULTS)/6_views.spef
+	grep -v "^set_driving_cell" $(FLOW_RESULTS)/6_final.sdc > $(FLOW_RESULTS)/6_views.sdc
+	for corner in $(VIEW_CORNERS); do \
+	  $(FLOW) ABSTRACT_SOURCE=6_views CORNERS=$$corner do-generate_abstract || exit 1; \
+	  cp $(FLOW_RESULTS)/$(DESIGN)_$$corner.lib $(BUILD_DIR)/$(DESIGN)_$$corner.lib; \
+	done
 	cp $(FLOW_RESULTS)/6_final.gds  $(BUILD_DIR)/$(DESIGN).gds
 	cp $(FLOW_RESULTS)/6_final.v    $(BUILD_DIR)/$(DESIGN).v
 	cp $(FLOW_RESULTS)/6_final.spef $(BUILD_DIR)/$(DESIGN).spef
 	cp $(FLOW_RESULTS)/6_final.sdc  $(BUILD_DIR)/$(DESIGN).sdc
 	cp $(FLOW_RESULTS)/$(DESIGN).lef $(BUILD_DIR)/$(DESIGN).lef
-	cp $(FLOW_RESULTS)/$(DESIGN).lib $(BUILD_DIR)/$(DESIGN).lib
 
 # ============================================================================
 # Own checks and reports

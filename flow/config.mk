@@ -45,9 +45,11 @@ export FAST_LIB_FILES = $(CELL_LIBS)/sky130_fd_sc_hd__ff_n40C_1v95.lib $(SRAM_LI
 # ----------------------------------------------------------------------------
 # Floorplan
 # ----------------------------------------------------------------------------
-# Die for six engines, 1.47 to 1, with the core on whole sites and rows
-export DIE_AREA  = 0 0 1800 2640
-export CORE_AREA = 10.12 10.88 1789.88 2629.12
+# Core of 3,999 sites by 1,001 rows (5.009 mm2), sized for 58% with the
+# measured cell area, 1.48 to 1. Its top edge lies 1.2 um above a 6.9 um
+# grid line, which the north SRAM row needs to route.
+export DIE_AREA  = 0 0 1859.78 2744.48
+export CORE_AREA = 10.12 10.88 1849.66 2733.60
 
 export POST_FLOORPLAN_TCL  = $(FLOW_DIR)/scan_swap.tcl
 export MACRO_PLACEMENT_TCL = $(FLOW_DIR)/floorplan.tcl
@@ -66,7 +68,7 @@ export PRE_DETAIL_PLACE_TCL  = $(FLOW_DIR)/placement.tcl
 # Clock tree
 # ----------------------------------------------------------------------------
 export SKIP_CTS_REPAIR_TIMING = 1
-export PRE_CTS_TCL            = $(FLOW_DIR)/placement.tcl
+export PRE_CTS_TCL            = $(FLOW_DIR)/pre_cts.tcl
 export POST_CTS_TCL           = $(FLOW_DIR)/cts.tcl
 export HOLD_SLACK_MARGIN      = 0.15
 

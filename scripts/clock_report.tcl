@@ -4,8 +4,8 @@
 
 # Run on a flow database after the tree, with LAYOUT_DB, CORNER_LIBS,
 # PLATFORM_DIR and CONSTRAINTS in the environment. A clock's insertion
-# delay is the latest arrival at a register clock pin, and its skew the
-# spread of the arrivals, clock gates left out.
+# delay is the latest arrival at a register or SRAM clock pin, and its skew
+# the spread of the arrivals, clock gates left out.
 foreach lib $::env(CORNER_LIBS) {
   read_liberty $lib
 }
@@ -31,8 +31,10 @@ set limits {
 }
 
 set arrivals {}
-foreach pin [get_pins -hierarchical */CLK] {
-  if {![string match {*df*} [get_property [get_property $pin instance] ref_name]]} {
+set sram_pins [get_pins -quiet -of_objects [get_cells -hierarchical -filter "ref_name =~ sky130_sram_*"] -filter "name =~ clk*"]
+foreach pin [concat [get_pins -hierarchical */CLK] $sram_pins] {
+  set master [get_property [get_property $pin instance] ref_name]
+  if {![string match {*df*} $master] && ![string match sky130_sram_* $master]} {
     continue
   }
   set arrival [get_property $pin arrival_max_rise]

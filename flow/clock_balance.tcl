@@ -1,0 +1,141 @@
+# ============================================================================
+# clock_balance.tcl : core_clk leaf arrivals into one window
+# ============================================================================
+
+# The tree builder leaves core_clk arrivals spread over more than 1.2 ns at
+# the slow corner. Each tree entry (a leaf buffer, or the clock gate above
+# it) whose registers arrive more than balance_window before the latest
+# register gets delay buffers in front, one a round, while its own latest
+# register stays ahead of the latest of all. Moving late leaves up the tree
+# instead overloaded the upper nets and made the latest arrival later.
+set balance_clock   core_clk
+set balance_window  0.52
+set balance_rounds  8
+set delay_master    sky130_fd_sc_hd__clkbuf_4
+set delay_step      0.30
+
+set block [ord::get_db_block]
+set db_delay_master [[ord::get_db] findMaster $delay_master]
+
+proc clock_input {inst} {
+  foreach pin {A CLK} {
+    set iterm [$inst findITerm $pin]
+    if {$iterm ne "NULL" && [$iterm getNet] ne "NULL"} {
+      return $iterm
+    }
+  }
+  return NULL
+}
+
+proc is_tree_buffer {inst} {
+  return [string match sky130_fd_sc_hd__clkbuf_* [[$inst getMaster] getName]]
+}
+
+proc net_driver {net} {
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} {
+      return [$iterm getInst]
+    }
+  }
+  return NULL
+}
+
+# Leaf drivers with the earliest and latest arrival of their sinks
+proc leaf_arrivals {clock} {
+  set leaves {}
+  set srams [get_cells -hierarchical -filter "ref_name =~ sky130_sram_*"]
+  foreach pin [concat [get_pins -hierarchical */CLK] [get_pins -of_objects $srams -filter "name == clk0"]] {
+    set inst [[ord::get_db_block] findInst [get_full_name [get_property $pin instance]]]
+    set master [[$inst getMaster] getName]
+    if {![string match *df* $master] && ![string match sky130_sram_* $master]} {
+      continue
+    }
+    if {[get_name [lindex [get_property $pin clocks] 0]] ne $clock} {
+      continue
+    }
+    set arrival [get_property $pin arrival_max_rise]
+    set driver [net_driver [[$inst findITerm [get_property $pin lib_pin_name]] getNet]]
+    if {$arrival eq "" || $driver eq "NULL"} {
+      continue
+    }
+    set name [$driver getName]
+    if {[dict exists $leaves $name]} {
+      lassign [dict get $leaves $name] low high
+      dict set leaves $name [list [expr {min($low, $arrival)}] [expr {max($high, $arrival)}]]
+    } else {
+      dict set leaves $name [list $arrival $arrival]
+    }
+  }
+  return $leaves
+}
+
+# The cell above a leaf driver that the tree builder placed: the driver
+# itself, or the clock gate between it and the tree
+proc tree_entry {leaf} {
+  set entry $leaf
+  set above [net_driver [[clock_input $leaf] getNet]]
+  if {$above ne "NULL" && [string match sky130_fd_sc_hd__sdlclkp_* [[$above getMaster] getName]]} {
+    set entry $above
+  }
+  return $entry
+}
+
+set added 0
+for {set round 0} {$round < $balance_rounds} {incr round} {
+  estimate_parasitics -placement
+  set leaves [leaf_arrivals $balance_clock]
+  set latest 0.0
+  dict for {name span} $leaves {
+    set latest [expr {max($latest, [lindex $span 1])}]
+  }
+  set earliest_allowed [expr {$latest - $balance_window}]
+  set early 0
+
+  # One span for each tree entry, over all the leaves behind it
+  set entries {}
+  dict for {name span} $leaves {
+    lassign $span low high
+    set entry [tree_entry [$block findInst $name]]
+    set key [$entry getName]
+    if {[dict exists $entries $key]} {
+      lassign [dict get $entries $key] - entry_low entry_high
+      set low  [expr {min($low, $entry_low)}]
+      set high [expr {max($high, $entry_high)}]
+    }
+    dict set entries $key [list $entry $low $high]
+  }
+
+  dict for {key item} $entries {
+    lassign $item entry low high
+    set input [clock_input $entry]
+
+    # One delay buffer a round in front of an early entry, as long as its
+    # latest register stays before the latest of all
+    if {$low >= $earliest_allowed || $high + $delay_step > $latest} {
+      continue
+    }
+    set buffer  [odb::dbInst_create $block $db_delay_master "clock_delay_${added}"]
+    set delayed [odb::dbNet_create $block "clock_delay_net_${added}"]
+    $delayed setSigType CLOCK
+    [$buffer findITerm A] connect [$input getNet]
+    [$buffer findITerm X] connect $delayed
+    $input disconnect
+    $input connect $delayed
+
+    # The buffer joins the entry's region, or legalizing pushes it out
+    if {[$entry getGroup] ne "NULL"} {
+      [$entry getGroup] addInst $buffer
+    }
+    lassign [$entry getLocation] x y
+    $buffer setLocation $x $y
+    $buffer setPlacementStatus PLACED
+    incr added
+    incr early
+  }
+  utl::info FLW 401 [format "Round %d: latest %.3f ns, %d early entries delayed." $round $latest $early]
+  if {$early == 0} {
+    break
+  }
+  detailed_placement
+}
+utl::info FLW 402 "Clock balance: $added delay buffers."
