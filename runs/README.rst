@@ -10,8 +10,10 @@ below lists them with the furthest stage that each reached. Slacks are in
 ns at ss_100C_1v60 in the functional mode. At synthesis, WNS and TNS time
 the netlist as written, before layout buffers its high-fanout nets, and the
 figure in parentheses is the synthesis estimate of the layout. Run 3
-builds for a late derate of 10%, the others for 5%. Area is that of the
-standard cells, without the SRAMs.
+builds for a late derate of 10%, the others for 5%. Layout slacks are in
+the functional mode unless marked (f), which is the flow's own mode with
+the test pins free. Hold is at ff_n40C_1v95. Area is that of the standard
+cells, without the SRAMs and taps.
 
 ===  ====================  ========  ==========  ==============  =========  ======  ========  ===  ==========  =======
 No.  Record                Engines   Stage       WNS             TNS        Hold    Overflow  DRC  Area (mm2)  Cells
