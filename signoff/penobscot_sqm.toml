@@ -5,6 +5,9 @@
 include = "signoff/penobscot_sqm.limits.toml"
 design  = "design.json"
 
+# About 90,000 cells with eleven SRAMs: every tool gets twice its stock time
+patience = 2
+
 [files]
 synth = "build/penobscot_sqm/synth.v"
 def   = "build/penobscot_sqm/final.def"
