@@ -4,6 +4,7 @@
     "rtl/sqm_pkg.sv",
     "rtl/sqm_sync.sv",
     "rtl/sqm_reset_sync.sv",
+    "rtl/sqm_reset_branch.sv",
     "rtl/sqm_clock_gate.sv",
     "rtl/sqm_sram_256x32.sv",
     "rtl/sqm_sram_512x32.sv",

@@ -59,6 +59,26 @@ module penobscot_sqm (
     .rst_out_n (core_rst_sync_n)
   );
 
+  // One retimed copy of the core reset per engine, one for the shared unit
+  // and one for the units between them, so that no reset net spans the die.
+  // A single net from the synchronizer to about 17,000 registers took 9 ns
+  // of buffering on the routed layout and missed recovery.
+  localparam int RB_SHARED  = N_ENGINES;
+  localparam int RB_FRONT   = N_ENGINES + 1;
+  localparam int N_BRANCHES = N_ENGINES + 2;
+
+  logic [N_BRANCHES-1:0] core_rst_branch_n;
+
+  for (genvar b = 0; b < N_BRANCHES; b++) begin : g_core_reset
+    sqm_reset_branch u_branch (
+      .clk        (core_clk),
+      .rst_pin_n  (core_rst_n),
+      .rst_sync_n (core_rst_sync_n),
+      .scan_mode  (scan_mode),
+      .rst_out_n  (core_rst_branch_n[b])
+    );
+  end
+
   // ---------------------------------------------------------------- APB front end and bridge
   logic        request_toggle;
   logic [15:2] request_address;
@@ -96,7 +116,7 @@ module penobscot_sqm (
 
   sqm_apb_bridge u_apb_bridge (
     .clk             (core_clk),
-    .rst_n           (core_rst_sync_n),
+    .rst_n           (core_rst_branch_n[RB_FRONT]),
     .apb_rst_n       (apb_rst_n),
     .request_toggle  (request_toggle),
     .response_toggle (response_toggle),
@@ -128,7 +148,7 @@ module penobscot_sqm (
 
   sqm_reg_fabric u_reg_fabric (
     .clk           (core_clk),
-    .rst_n         (core_rst_sync_n),
+    .rst_n         (core_rst_branch_n[RB_FRONT]),
     .scan_en       (scan_en),
     .access        (access),
     .address       (request_address),
@@ -176,7 +196,7 @@ module penobscot_sqm (
 
   sqm_global_regs u_global_regs (
     .clk            (core_clk),
-    .rst_n          (core_rst_sync_n),
+    .rst_n          (core_rst_branch_n[RB_FRONT]),
     .scan_en        (scan_en),
     .req            (global_req),
     .write          (global_write),
@@ -202,7 +222,7 @@ module penobscot_sqm (
   // ---------------------------------------------------------------- time mark
   sqm_time_mark u_time_mark (
     .clk        (core_clk),
-    .rst_n      (core_rst_sync_n),
+    .rst_n      (core_rst_branch_n[RB_FRONT]),
     .scan_en    (scan_en),
     .time_mark  (time_mark),
     .mark_pulse (mark_pulse),
@@ -214,7 +234,7 @@ module penobscot_sqm (
 
   sqm_lane_rx u_lane_rx (
     .core_clk       (core_clk),
-    .core_rst_n     (core_rst_sync_n),
+    .core_rst_n     (core_rst_branch_n[RB_FRONT]),
     .core_rst_pin_n (core_rst_n),
     .scan_mode      (scan_mode),
     .scan_en        (scan_en),
@@ -238,7 +258,7 @@ module penobscot_sqm (
 
   sqm_broadcast u_broadcast (
     .clk               (core_clk),
-    .rst_n             (core_rst_sync_n),
+    .rst_n             (core_rst_branch_n[RB_FRONT]),
     .read_sample       (read_sample),
     .mark_in_pulse     (mark_pulse),
     .mark_in_count     (mark_count),
@@ -264,7 +284,7 @@ module penobscot_sqm (
       .ENGINE (e)
     ) u_engine (
       .clk               (core_clk),
-      .rst_n             (core_rst_sync_n),
+      .rst_n             (core_rst_branch_n[e]),
       .scan_en           (scan_en),
       .stage6_sample     (engine_sample[e]),
       .mark_pulse        (engine_mark_pulse[e]),
@@ -292,8 +312,8 @@ module penobscot_sqm (
 
     // Fixed sample latency: six register transfers from the read register
     // to the engine input register
-    a_sample_depth : assert property (@(posedge core_clk) disable iff (!core_rst_sync_n || scan_mode)
-      $past(core_rst_sync_n, 8) |-> (u_engine.input_sample == $past(read_sample, 6)));
+    a_sample_depth : assert property (@(posedge core_clk) disable iff (!core_rst_branch_n[e] || scan_mode)
+      $past(core_rst_branch_n[e], 8) |-> (u_engine.input_sample == $past(read_sample, 6)));
   end
 
   // ---------------------------------------------------------------- bank read stages
@@ -307,7 +327,7 @@ module penobscot_sqm (
 
   sqm_bank_fabric u_bank_fabric (
     .clk                 (core_clk),
-    .rst_n               (core_rst_sync_n),
+    .rst_n               (core_rst_branch_n[RB_FRONT]),
     .scan_en             (scan_en),
     .shared_bank_req     (shared_bank_req),
     .shared_bank_addr    (shared_bank_addr),
@@ -328,7 +348,7 @@ module penobscot_sqm (
   // ---------------------------------------------------------------- shared unit
   sqm_shared u_shared (
     .clk               (core_clk),
-    .rst_n             (core_rst_sync_n),
+    .rst_n             (core_rst_branch_n[RB_SHARED]),
     .scan_en           (scan_en),
     .result_shift      (result_shift),
     .k1                (k1),
@@ -360,7 +380,7 @@ module penobscot_sqm (
   assign scan_out = '0;
 
   // ---------------------------------------------------------------- register bus check
-  a_single_ack : assert property (@(posedge core_clk) disable iff (!core_rst_sync_n)
+  a_single_ack : assert property (@(posedge core_clk) disable iff (!core_rst_branch_n[RB_FRONT])
     $onehot0({engine_ack, shared_ack, global_ack}));
 
 endmodule
