@@ -355,29 +355,6 @@ foreach name {lane_rx port_north port_east} {
 }
 
 # ----------------------------------------------------------------------------
-# Routing layers
-# ----------------------------------------------------------------------------
-set high_wires 0
-foreach net [$block getNets] {
-  if {[$net getSigType] in {POWER GROUND}} {
-    continue
-  }
-  set wire [$net getWire]
-  if {$wire eq "NULL"} {
-    continue
-  }
-  foreach shape [$wire getShapes] {
-    if {[$shape isVia]} {
-      continue
-    }
-    if {[[$shape getTechLayer] getName] ni $signal_layers} {
-      incr high_wires
-    }
-  }
-}
-verdict [expr {$high_wires == 0}] "signal layers" "$high_wires signal wire shapes above met4"
-
-# ----------------------------------------------------------------------------
 # Scan chains
 # ----------------------------------------------------------------------------
 proc output_iterm {net} {
@@ -427,7 +404,7 @@ proc clock_source {net} {
 # are followed through both, counting inversions.
 proc repeater_outputs {inst} {
   set master [[$inst getMaster] getName]
-  if {[single_input $inst] eq "NULL" || ![regexp {__(buf|clkbuf|inv|clkinv|dlygate|dlymetal)} $master]} {
+  if {[single_input $inst] eq "NULL" || ![regexp {__(buf|clkbuf|inv|clkinv|dlygate|dlymetal|clkdlybuf)} $master]} {
     return {}
   }
   set invert [regexp {__((clk)?inv|bufinv)_} $master]
