@@ -53,6 +53,9 @@ foreach inst [$block getInsts] {
   }
 }
 
+set limit [expr {[info exists ::env(UTILIZATION_LIMIT)] ? $::env(UTILIZATION_LIMIT) : 58.0}]
+set over  {}
+
 set core_area   [expr {double([$core dx]) * [$core dy]}]
 set utilization [expr {100.0 * ($cell_area + $tap_area + $macro_area) / $core_area}]
 
@@ -62,7 +65,10 @@ puts [format "Core        %8.0f x %-8.0f um   %10.0f um2" \
 puts [format "Macros      %10.0f um2" [um2 $macro_area]]
 puts [format "Cells       %10.0f um2   %d instances" [um2 $cell_area] $cell_count]
 puts [format "Taps        %10.0f um2" [um2 $tap_area]]
-puts [format "Utilization %10.1f %%   (cells, taps and macros over the core)" $utilization]
+puts [format "Utilization %10.1f %%   (cells, taps and macros over the core, limit %.1f %%)" $utilization $limit]
+if {$utilization > $limit} {
+  lappend over core
+}
 puts ""
 
 # ----------------------------------------------------------------------------
@@ -125,9 +131,13 @@ foreach entry [lsort -dictionary -index 0 $regions] {
       }
     }
   }
+  set density [expr {$rows > 0 ? 100.0 * $inside / $rows : 0}]
   puts [format "%-14s %28s %12.0f %12.0f %7.1f%% %9d" [$region getName] \
     [format "%.0f %.0f %.0f %.0f" {*}[lmap value $edge {expr {$value / double($dbu)}}]] \
-    [um2 $inside] [um2 $rows] [expr {$rows > 0 ? 100.0 * $inside / $rows : 0}] $outside]
+    [um2 $inside] [um2 $rows] $density $outside]
+  if {[string match engine_* [$region getName]] && $density > $limit} {
+    lappend over [$region getName]
+  }
 }
 
 # Everything outside the regions, the SRAM channels and the spine included
@@ -154,3 +164,10 @@ foreach blockage [$block getBlockages] {
 }
 puts [format "%-14s %28s %12.0f %12.0f %7.1f%%" "channels" "" [um2 $channel_cells] [um2 $channel_rows] \
   [expr {$channel_rows > 0 ? 100.0 * $channel_cells / $channel_rows : 0}]]
+
+puts ""
+if {[llength $over] > 0} {
+  puts "utilization: FAIL, over [format %.1f $limit] %: [join $over {, }]"
+  exit 1
+}
+puts "utilization: PASS, core and engine regions within [format %.1f $limit] %"
