@@ -62,6 +62,7 @@ export POST_PDN_TCL        = $(FLOW_DIR)/supply_pins.tcl
 # ----------------------------------------------------------------------------
 export PLACE_DENSITY         = 0.60
 export POST_GLOBAL_PLACE_TCL = $(FLOW_DIR)/scan_stitch.tcl
+export PRE_RESIZE_TCL        = $(FLOW_DIR)/sram_buffers.tcl
 export PRE_DETAIL_PLACE_TCL  = $(FLOW_DIR)/placement.tcl
 
 # ----------------------------------------------------------------------------

@@ -33,8 +33,8 @@ source $::env(FLOW_HOOKS)/netlist_query.tcl
 set channel          60.0
 set wide_channel     150.0
 set wide_after       1
-set region_density   0.60
-set region_growth    1.10
+set region_density   0.55
+set region_growth    1.15
 set lane_reach       250.0
 set north_mouth      150.0
 set result_band      100.0
