@@ -21,8 +21,10 @@ PNR_MAKE = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
 # because at the slow corner it took 0.59 ns on trunk loads. Marking the
 # gate copies as leaves (set_cts_config -leaf_gates) cut the skew to 0.86
 # ns but raised the latest arrival to 5.1 ns and the slew at registers
-# to 0.63 ns, so it is not used.
-PNR_CTS_ARGS = -max_skew 0.4 -no_timing -no_tree_balance -max_slew 0.2 \
+# to 0.63 ns, so it is not used. With -max_slew alone, 4,092 register clock
+# pins of the first routed layout were over the 150 ps that sign-off allows
+# at the typical corner; -max_sink_slew holds the register pins themselves.
+PNR_CTS_ARGS = -max_skew 0.4 -no_timing -no_tree_balance -max_slew 0.2 -max_sink_slew 0.2 \
   -buf_list {sky130_fd_sc_hd__clkbuf_8 sky130_fd_sc_hd__clkbuf_16}
 
 PNR_MAKE += CTS_ARGS="$(PNR_CTS_ARGS)"
