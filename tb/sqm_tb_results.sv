@@ -20,6 +20,10 @@ module sqm_tb_results (
   logic        held_last;
   int          reset_cycles;
 
+  // The stream means nothing until the first core reset, since a netlist may
+  // start from any state
+  bit          reset_seen = 1'b0;
+
   initial begin
     res_ready = 1'b0;
     count     = 0;
@@ -36,7 +40,11 @@ module sqm_tb_results (
       1:       res_ready = rng.chance(ready_percent);
       default: res_ready = 1'b0;
     endcase
-    if (!rst_n) begin
+    if (!reset_seen && rst_n !== 1'b0) begin
+      count   = 0;
+      waiting = 1'b0;
+    end else if (!rst_n) begin
+      reset_seen = 1'b1;
       if (count != 0)
         packets_dropped++;
       count     = 0;
