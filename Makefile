@@ -5,6 +5,7 @@
 include tools/tools.mk
 include tools/pnr.mk
 include tools/xprop.mk
+include tools/scan.mk
 
 .DEFAULT_GOAL := all
 
@@ -25,7 +26,7 @@ LAYOUT_LEFS = $(PLATFORM_DIR)/lef/sky130_fd_sc_hd_merged.lef $(SRAMS:%=$(MACRO_V
 OPEN_TOOL   = TECH_LEF=$(PLATFORM_DIR)/lef/sky130_fd_sc_hd.tlef LAYOUT_LEFS="$(LAYOUT_LEFS)" \
   QT_QPA_PLATFORM=offscreen openroad -no_init -no_splash -exit
 
-.PHONY: macros floorplan place cts grt route final views picture check-floorplan utilization \
+.PHONY: macros floorplan place cts grt route final views picture check-floorplan utilization utilization-fault \
   placed-timing clock-report
 
 # ============================================================================
@@ -121,7 +122,13 @@ check-floorplan:
 	  $(OPEN_TOOL) scripts/check_floorplan.tcl
 
 utilization:
-	LAYOUT_DEF=$(LAYOUT_DEF) $(OPEN_TOOL) scripts/utilization.tcl | grep -v "^\[INFO ODB" | tee $(BUILD_DIR)/utilization.txt
+	LAYOUT_DEF=$(LAYOUT_DEF) $(OPEN_TOOL) scripts/utilization.tcl > $(BUILD_DIR)/utilization.log 2>&1; status=$$?; \
+	  grep -v "^\[INFO ODB" $(BUILD_DIR)/utilization.log | tee $(BUILD_DIR)/utilization.txt; exit $$status
+
+# A limit of 50% must fail the report
+utilization-fault:
+	! LAYOUT_DEF=$(LAYOUT_DEF) UTILIZATION_LIMIT=50 $(OPEN_TOOL) scripts/utilization.tcl > $(BUILD_DIR)/utilization_fault.log 2>&1
+	grep "utilization: FAIL" $(BUILD_DIR)/utilization_fault.log
 
 picture:
 	LAYOUT_DEF=$(LAYOUT_DEF) LAYOUT_IMAGE=$(realpath $(BUILD_DIR))/layout.png \
@@ -143,7 +150,6 @@ clock-report:
 
 SIGNOFF        = signoff run signoff/$(DESIGN).toml
 SIGNOFF_CORES ?= 8
-CI_LAYOUT     ?= $(BUILD_DIR)/placed.def
 
 .PHONY: all ci ci-function ci-layout signoff
 
@@ -154,18 +160,35 @@ all: views
 ci-function:
 	$(SIGNOFF) --only lock,design,bench,coverage,mutants,goals --out build/signoff/ci-function -j $(SIGNOFF_CORES)
 
+# The layout goes to GDS at full size. Sign-off then judges its constraints,
+# macros, supplies, routing and slack, and the own reports run on it. An own
+# report that fails passes CI only where signoff/pending lists its miss.
+CI_CHECKS = macros,grid,routing,sdc,constrained,exceptions,slack,electrical
+CI_OUT    = build/signoff/ci-layout
+
 ci-layout: synth
-	$(MAKE) --no-print-directory place
-	$(SIGNOFF) --early $(CI_LAYOUT) --out build/signoff/ci-early -j $(SIGNOFF_CORES)
-	$(MAKE) --no-print-directory check-floorplan LAYOUT_DEF=$(CI_LAYOUT)
+	$(MAKE) --no-print-directory final
+	$(MAKE) --no-print-directory equiv EQUIV_DEF=$(BUILD_DIR)/final.def
+	$(SIGNOFF) --only $(CI_CHECKS) --out $(CI_OUT) -j $(SIGNOFF_CORES)
+	$(MAKE) --no-print-directory check-floorplan LAYOUT_DEF=$(BUILD_DIR)/final.def
+	$(MAKE) --no-print-directory scan-chains scan-shift
+	$(MAKE) --no-print-directory clock-report STAGE_DB=6_final.odb || $(call listed,core_clk_tree)
+	$(MAKE) --no-print-directory gray-report PARASITICS=$(CI_OUT)/parasitics
+	$(MAKE) --no-print-directory utilization LAYOUT_DEF=$(BUILD_DIR)/final.def || $(call listed,utilization)
 	$(MAKE) --no-print-directory xprop
+
+# A miss passes only under its own row of signoff/pending
+listed = { grep -q "^$(1) " signoff/pending && echo "ci: $(1) is over its limit, as signoff/pending lists"; }
 
 ci: ci-function ci-layout
 
 signoff: views
 	$(SIGNOFF) -j $(SIGNOFF_CORES)
-	$(MAKE) --no-print-directory clock-report STAGE_DB=6_final.odb
+	$(MAKE) --no-print-directory check-floorplan LAYOUT_DEF=$(BUILD_DIR)/final.def
+	$(MAKE) --no-print-directory scan-chains scan-shift
+	$(MAKE) --no-print-directory clock-report STAGE_DB=6_final.odb || $(call listed,core_clk_tree)
 	$(MAKE) --no-print-directory gray-report
+	$(MAKE) --no-print-directory utilization LAYOUT_DEF=$(BUILD_DIR)/final.def || $(call listed,utilization)
 	$(MAKE) --no-print-directory xprop
 
 # ============================================================================
@@ -173,7 +196,7 @@ signoff: views
 # ============================================================================
 
 # Parasitics come from the sign-off extraction of the same layout
-PARASITICS  = build/signoff/$(DESIGN)/parasitics
+PARASITICS ?= build/signoff/$(DESIGN)/parasitics
 REPORT_SPEF = $(if $(wildcard $(PARASITICS)/ss_100C_1v60.spef),SLOW_SPEF=$(PARASITICS)/ss_100C_1v60.spef FAST_SPEF=$(PARASITICS)/ff_n40C_1v95.spef)
 REPORT_TOOL = LAYOUT_DEF=$(LAYOUT_DEF) $(REPORT_SPEF) CHECK_THREADS=4 $(OPEN_TOOL)
 
