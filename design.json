@@ -121,6 +121,7 @@
       "+test=drain +wchips=16 +seed=6",
       "+test=drain +wchips=31 +seed=7",
       "+test=resets +seed=8",
+      "+test=rejoin +seed=11",
       "+test=restart +seed=10",
       "+test=minreset +seed=9 +verilator+rand+reset+2 +verilator+seed+9"
     ],

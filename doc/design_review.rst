@@ -74,11 +74,27 @@ SR-6   medium    After a short ``apb_rst_n``, an SRAM        An outstanding-acce
                  answered the next transfer                  end with ``apb_pslverr`` while it is set    its own data
 =====  ========  ==========================================  ==========================================  ==========================================
 
-3 Open points
-=============
+3 Test notes
+============
 
-The bench does not yet reach a boundary that falls during a drain because
-the interval is shorter than the drain, since that needs a code rate far
-above the P-code rate, so that discard is not tested at block level. The
-bench does not read the engine or state SRAM windows with data, so SR-6 is
-covered only for register transfers.
+A boundary that meets the drain of the previous interval is run in
+``+test=drain +wchips=16``. One channel is alone on its engine and runs 16
+chips in 24 samples (``CODE_FREQ`` 0xAAAAAAAB). One interval is shorter than
+the 29-sample drain of an interval and two are longer than the 35-sample
+drain at a close, so every second boundary is discarded. Its packets are compared with
+the model and ``STATUS`` with the discards.
+
+``+test=drain +wchips=31`` covers SR-6 for SRAM window reads. It asserts
+``apb_rst_n`` while an engine window read still waits behind a drain, and the
+transfers that follow must end with ``apb_pslverr`` until the first one that
+is served, which must read the ``ID`` register.
+
+``+test=rejoin`` moves one lane later, during a lane reset, in steps of one
+core cycle from 3.25 words. The last step that still rejoins has the lane
+confirm its alignment word just as word 0 is due, and that step is repeated
+after an identical bring-up with exact packets. The next step must restart
+the common alignment.
+
+The bench does not reach bit 20 of ``LOST_EPOCHS``. At the shortest epoch of
+10,000 cycles and one lost epoch per satellite and epoch, 2^20 lost epochs
+take 874 million core cycles, or 8.5 s of operation.

@@ -119,11 +119,25 @@ module penobscot_sqm_tb;
 
   realtime apb_phase;
 
+  // Each half period is rounded to the 1 ps time step, so the core clock
+  // slips against the lanes by about 1 ps per cycle, a slow wander that most
+  // runs keep. With exact_clock set, edges are placed from the start time
+  // instead and the lanes stay at a fixed phase of four core cycles per word.
+  bit exact_clock = 1'b0;
+
   initial begin
+    realtime origin;
+    longint  edges;
     core_clk = 1'b0;
     wait (clocks_on);
+    origin = $realtime;
+    edges  = 0;
     forever begin
-      #(core_period / 2.0);
+      edges++;
+      if (exact_clock)
+        #(origin + real'(edges) * core_period / 2.0 - $realtime);
+      else
+        #(core_period / 2.0);
       core_clk = ~core_clk;
     end
   end
@@ -1054,19 +1068,37 @@ module penobscot_sqm_tb;
     written = 1'b1;
   endtask
 
+  // A channel alone on its engine runs 16 chips in 24 samples. One interval
+  // is shorter than the drain of an interval (29 samples) and two are longer
+  // than the drain at a close (35 samples), so every second boundary meets
+  // the drain and is discarded.
+  localparam int        COLLIDE_CONTEXT = 8;
+  localparam bit [31:0] COLLIDE_CODE    = 32'hAAAAAAAB;
+
   task automatic run_drain(int w_base);
     int count;
     int phase_writes [N_CONTEXTS];
     realtime epoch_start;
+    bit      collide;
 
     count        = 6;
+    collide      = (w_base == 16);
     period_words = 64;
-    make_satellites(count);
+    make_satellites(collide ? count + 1 : count);
     stream = new(period_words, source);
     bring_up(period_words, 8);
     start_all(count, w_base);
     foreach (phase_writes[c])
       phase_writes[c] = 0;
+    if (collide) begin
+      sat_prn[COLLIDE_CONTEXT]  = sat_prn[count];
+      sat_l1[COLLIDE_CONTEXT]   = sat_l1[count];
+      sat_l2[COLLIDE_CONTEXT]   = sat_l2[count];
+      sat_code[COLLIDE_CONTEXT] = COLLIDE_CODE;
+      program_channel(COLLIDE_CONTEXT, 16);
+      board.channel[COLLIDE_CONTEXT].drain_hold = 36;
+      start_channel(COLLIDE_CONTEXT);
+    end
 
     for (int e = 0; e < 3; e++) begin
       epoch_start = $realtime;
@@ -1101,6 +1133,106 @@ module penobscot_sqm_tb;
       reg_check(ctx_reg(c, CTX_W_CHIPS), 32'(board.channel[c].w_chips), 32'h1F,
                 $sformatf("drain: context %0d W_CHIPS", c));
     end
+    if (collide)
+      check_collisions();
+    else
+      window_reset_trials();
+  endtask
+
+  // Discards of the short-interval channel: exact packets, and STATUS
+  // between the count of the checked epochs and that plus one for every
+  // 48 samples since
+  task automatic check_collisions();
+    sqm_tb_channel ch;
+    bit [31:0]     value;
+    longint        since;
+    int            lowest;
+    int            highest;
+    ch = board.channel[COLLIDE_CONTEXT];
+    reg_write(ctx_reg(COLLIDE_CONTEXT, CTX_CTRL), 32'h0);
+    reg_read(ctx_reg(COLLIDE_CONTEXT, CTX_STATUS), value);
+    since   = board.channel_sample_at(COLLIDE_CONTEXT, $realtime) + board.margin - ch.model.slot_index;
+    lowest  = ch.collisions;
+    highest = ch.collisions + int'(since / 48) + 1;
+    note($sformatf("drain: context %0d discarded %0d intervals at the drain over %0d checked packets, STATUS %0d",
+                   COLLIDE_CONTEXT, ch.collisions, ch.packets, value[15:0]));
+    if (ch.packets < 2 || ch.collisions < 2 * ch.packets)
+      fail($sformatf("drain: context %0d gave %0d packets with %0d discards at the drain",
+                     COLLIDE_CONTEXT, ch.packets, ch.collisions));
+    if (int'(value[15:0]) < lowest || int'(value[15:0]) > highest)
+      fail($sformatf("drain: context %0d STATUS counts %0d discarded intervals, expected %0d to %0d",
+                     COLLIDE_CONTEXT, value[15:0], lowest, highest));
+  endtask
+
+  // An engine window read held behind a drain when apb_rst_n arrives. The
+  // read's response must never answer a later transfer, which reads the ID.
+  // Trials go on until the response of one was still due after the bridge
+  // had left reset, so that later transfers met the outstanding access.
+  task automatic window_reset_trials();
+    logic [31:0] read_data;
+    apb_status_t status;
+    int          usual;
+    int          held;
+    int          refused;
+    int          outlived;
+    bit          fired;
+
+    apb.transfer(1'b0, engine_window(N_CONTEXTS - 1, 0, 0), 32'h0, read_data, status);
+    if (status != APB_OK)
+      fail($sformatf("window read of an idle engine ended %s", status_name(status)));
+    usual    = apb.wait_cycles;
+    held     = 0;
+    outlived = 0;
+    for (int k = 0; k < 60 && (held < 3 || outlived == 0); k++) begin
+      fired = 1'b0;
+      fork
+        apb.transfer(1'b0, engine_window(k % 2, 0, k % 35), 32'h0, read_data, status);
+        begin
+          apb_cycles(usual + 6);
+          #(real'(rng.range(1, 19)));
+          if (apb.busy) begin
+            fired = 1'b1;
+            pulse_apb_reset(APB_RESET_NS);
+          end
+        end
+      join
+      if (!fired)
+        continue;
+      // a read that was already ending when the reset came counts as served
+      if (status == APB_OK)
+        note("window read reset: the read ended as apb_rst_n was asserted");
+      else
+        held++;
+      if (status == APB_ERROR || status == APB_TIMEOUT)
+        fail($sformatf("window read held behind a drain ended %s across apb_rst_n", status_name(status)));
+      apb.transfer(1'b0, REG_ID, 32'h0, read_data, status, 1'b1);
+      if (status != APB_ERROR || read_data != 0)
+        fail($sformatf("window read reset: access in the first cycle after release ended %s with %h",
+                       status_name(status), read_data));
+      refused = 0;
+      forever begin
+        apb.transfer(1'b0, REG_ID, 32'h0, read_data, status);
+        if (status == APB_OK)
+          break;
+        if (status != APB_ERROR || read_data != 0 || refused > 60) begin
+          fail($sformatf("window read reset: ID read ended %s with %h after %0d refusals",
+                         status_name(status), read_data, refused));
+          break;
+        end
+        refused++;
+      end
+      if (status == APB_OK && read_data != ID_VALUE)
+        fail($sformatf("window read reset: first access after the reset read %h, not the ID", read_data));
+      if (refused > 0)
+        outlived++;
+      note($sformatf("window read reset %0d: %0d transfers refused before the first one served", held, refused));
+      reg_write(ctx_reg(N_CONTEXTS - 1, CTX_PRN), 32'(held + 20));
+      reg_check(ctx_reg(N_CONTEXTS - 1, CTX_PRN), 32'(held + 20), 32'h3F, "window read reset: PRN");
+    end
+    if (held == 0)
+      fail("window read reset: no engine window read was still waiting for the port");
+    else if (outlived == 0)
+      fail("window read reset: no held read was still outstanding once the bridge had left reset");
   endtask
 
   // ==========================================================================
@@ -1307,6 +1439,119 @@ module penobscot_sqm_tb;
   endtask
 
   // ==========================================================================
+  // Run: rejoin (a lane that relocks later, up to the edge of the margin)
+  // ==========================================================================
+  // All resets leave together a fixed time after a lane 0 edge, so that a
+  // second bring-up puts word 0 in the same core cycle against the lanes.
+  task automatic fixed_phase_resets();
+    core_rst_n = 1'b0;
+    apb_rst_n  = 1'b0;
+    lane_rst_n = 4'b0000;
+    flush_packets();
+    board.core_reset();
+    marks_sent = 0;
+    #(200.0);
+    @(posedge lane_clk[0]);
+    #(5.0);
+    core_rst_n = 1'b1;
+    apb_rst_n  = 1'b1;
+    lane_rst_n = 4'b1111;
+  endtask
+
+  task automatic fixed_phase_bring_up(string what);
+    realtime lock_time;
+    realtime released;
+    fixed_phase_resets();
+    wait_bridge(50, what);
+    reg_write(REG_ALIGN_PERIOD, 32'(period_words));
+    released = $realtime;
+    wait_lock(released, what, lock_time);
+  endtask
+
+  // Lane reset, during which the lane moves to delay core cycles behind its
+  // place at bring-up. The lane then either rejoins at a word 0 or restarts
+  // the common alignment.
+  task automatic relock_late(int lane, realtime home, int delay, output bit restarted);
+    bit [31:0] earlier;
+    bit [31:0] value;
+    bit        joined;
+    realtime   started;
+    string     outcome;
+
+    read_lane_status(earlier);
+    lane_rst_n[lane] = 1'b0;
+    board.lane_invalid(lane, $realtime);
+    lane_phase[lane] = home + real'(delay) * core_period;
+    #(LANE_RESET_NS);
+    lane_rst_n[lane] = 1'b1;
+    started   = $realtime;
+    restarted = 1'b0;
+    joined    = 1'b0;
+    while (!restarted && !joined && $realtime - started < 5.0 * real'(period_words) * lane_period) begin
+      read_lane_status(value);
+      restarted = (value[15:8] != earlier[15:8]);
+      joined    = value[lane] && value[4];
+    end
+    if (!restarted && !joined)
+      fail($sformatf("rejoin: lane %0d, %0d cycles late, neither rejoined nor restarted the alignment (LANE_STATUS %h)",
+                     lane, delay, value));
+    outcome = restarted ? "restarted the common alignment" : "rejoined";
+    note($sformatf("rejoin: lane %0d relocked %0d core cycles late and %s", lane, delay, outcome));
+  endtask
+
+  // A lane that moved by less than the start margin of 4 words rejoins, and
+  // one that moved by more restarts the common alignment. The last delay
+  // that rejoins has the lane confirm its word just as word 0 is due, and
+  // that epoch is then repeated with exact packets.
+  task automatic run_rejoin();
+    realtime home;
+    int      limit;
+    bit      restarted;
+
+    period_words = 64;
+    make_satellites(2);
+    stream = new(period_words, source);
+    home = lane_phase[3];
+
+    // sweep of lane 3 from 3.25 to 5 words late
+    fixed_phase_bring_up("rejoin sweep");
+    limit     = -1;
+    restarted = 1'b0;
+    for (int delay = 13; delay <= 20 && !restarted; delay++) begin
+      relock_late(3, home, delay, restarted);
+      if (!restarted)
+        limit = delay;
+    end
+    if (limit < 0)
+      fail("rejoin: a lane 13 cycles late, within the start margin, restarted the common alignment");
+    if (!restarted)
+      fail("rejoin: a lane 20 cycles late, beyond the start margin, never restarted the common alignment");
+
+    // same bring-up, then the last delay that rejoins with channels running
+    lane_phase[3] = home;
+    fixed_phase_bring_up("rejoin");
+    start_all(2, 20);
+    core_cycles(2 * period_words * 4);
+    relock_late(3, home, limit, restarted);
+    if (restarted)
+      fail($sformatf("rejoin: lane 3 at %0d cycles restarted after the second bring-up", limit));
+    relock_late(0, home, limit - 1, restarted);
+    if (restarted)
+      fail($sformatf("rejoin: lane 0 at %0d cycles restarted the common alignment", limit - 1));
+    epochs(1, $realtime, 500);
+    expect_all_packets("rejoin");
+    foreach (board.channel[c])
+      if (c < 2 && board.channel[c].packets == 0)
+        fail($sformatf("rejoin: no packet from context %0d", c));
+
+    // one cycle more must restart again, or the sweep did not find the edge
+    board.disturb();
+    relock_late(3, home, limit + 1, restarted);
+    if (!restarted)
+      fail($sformatf("rejoin: lane 3 at %0d cycles rejoined after the second bring-up", limit + 1));
+  endtask
+
+  // ==========================================================================
   // Run: restart (idle marks, restarts among running channels, windows)
   // ==========================================================================
   // The window holds 35 words per bank at word address {context, bank, word}
@@ -1502,6 +1747,7 @@ module penobscot_sqm_tb;
         core_period = period;
     end
     verbose     = $test$plusargs("verbose");
+    exact_clock = (test_name == "rejoin");
     lane_period = 4.0 * core_period;
     rng         = new(seed);
     board       = new();
@@ -1567,6 +1813,10 @@ module penobscot_sqm_tb;
       "minreset": begin
         watchdog_ns = 0.4e6;
         run_minreset();
+      end
+      "rejoin": begin
+        watchdog_ns = 0.4e6;
+        run_rejoin();
       end
       default: fail($sformatf("unknown test %s", test_name));
     endcase

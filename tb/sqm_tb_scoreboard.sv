@@ -94,6 +94,12 @@ package sqm_tb_scoreboard;
     int             packets;
     real            lowest_rate;
 
+    // A boundary closer than drain_hold samples to the last drained one
+    // meets the drain and is discarded; 0 leaves drain timing out.
+    int             drain_hold;
+    longint         last_kept;
+    int             collisions;
+
     function new(int index);
       id         = index;
       running    = 1'b0;
@@ -109,6 +115,9 @@ package sqm_tb_scoreboard;
       bank_known = 1'b0;
       bank_mark  = 0;
       lowest_rate = 1.0e9;
+      drain_hold = 0;
+      last_kept  = 0;
+      collisions = 0;
     endfunction
   endclass
 
@@ -208,6 +217,8 @@ package sqm_tb_scoreboard;
       ch.bank_known         = 1'b0;
       ch.previous_mark      = mark_time.size();
       ch.previous_close     = -1;
+      ch.last_kept          = -longint'(ch.drain_hold);
+      ch.collisions         = 0;
       trace($sformatf("context %0d starts at word %0d", c, start_word));
     endfunction
 
@@ -346,6 +357,12 @@ package sqm_tb_scoreboard;
         record.invalid2   = ch.invalid2_now;
         if (index != n)
           fail($sformatf("model boundary index %0d at slot %0d", index, n));
+        if (ch.drain_hold > 0 && n - ch.last_kept < longint'(ch.drain_hold)) begin
+          record.discarded = 1'b1;
+          ch.collisions++;
+        end else begin
+          ch.last_kept = n;
+        end
         ch.records.push_back(record);
         ch.interval_first = n;
         ch.invalid1_now   = 1'b0;
