@@ -273,6 +273,12 @@ in each domain that it reaches. Core-domain logic that keeps running sees
 well as release, so that a reset of one side never clears part of a word
 that the core is using.
 
+The synchronized core reset is copied once for each engine, once for the
+shared unit and once for the units between them. Each copy is a register
+that asserts with the pin and releases one core clock after the
+synchronizer, so every region leaves reset in the same cycle and no reset
+net spans the die. In ``scan_mode`` each copy passes the pin through.
+
 ===============  =====================================  ================  ======
 Reset            Clears                                 Slowest clock     Min.
 ===============  =====================================  ================  ======
@@ -294,10 +300,16 @@ passes its reset pin through.
 9 Floorplan
 ===========
 
-The data flow runs from west to east. The die is 1,800 um wide and 2,640 um
-tall (4.75 mm2, 1.47 to 1), and the core, inset to whole sites and rows, is
-1,779.76 um by 2,618.24 um (4.66 mm2). This outline is sized for six engines
-and is fixed at RTL freeze.
+The data flow runs from west to east. The layout runs so far used a die
+1,859.78 um wide and 2,744.48 um tall (5.10 mm2, 1.48 to 1), with the core
+inset to whole sites and rows (1,839.54 um by 2,722.72 um). The core's top
+edge lies 1.2 um above a 6.9 um grid line, which the north SRAM row needs to
+route. On that outline the routed design fills 59.7% of the core.
+
+At RTL freeze (section 13) the outline for 58% is a core of 1,893.82 um by
+2,722.72 um (4,117 sites by 1,001 rows, 5.156 mm2) in a die of 1,914.06 um
+by 2,744.48 um (5.253 mm2, 1.43 to 1). Only the width grows, so the SRAM
+rows and the grid line under the north row stay where they are.
 
 Engines 0 to 2 have their SRAMs in a row along the north edge (R0, port-0
 edge facing south), and engines 3 to 5 along the south edge (MX, port-0 edge
@@ -321,10 +333,13 @@ placement blockage.
 
 Each engine's logic is guided into a region just inside its SRAM's port-0
 edge, as wide as the SRAM. Its height is the largest engine's cell area,
-grown by 10% for the tree and repair, at 60% local density, rounded up to a
+grown by 15% for the tree and repair, at 55% local density, rounded up to a
 whole row. It is capped so that the spine keeps the state SRAM's height and
-a 40 um corridor above and below it, which gives at most 660.96 um. The
-6-engine netlist gives regions of 479.8 um by 617.4 um.
+a 40 um corridor above and below it. The 6-engine netlist gives regions of
+479.8 um by 707.2 um, which the routed layout fills to 57.4 to 59.2%.
+
+Each SRAM read output has a buffer in the free row beside its pin, because
+the output allows only 27.6 fF, about 130 um of wire.
 
 The spine between the engine regions holds the lane receiver in a region
 from the west core edge to 250 um from the die edge, the broadcast trunk
@@ -438,3 +453,13 @@ utilization and region density, skew and insertion delay per clock, the Gray
 pointers' delay and bit spread at both corners, a scan shift simulation
 through every chain, and a short four-state simulation in which no control
 output is unknown after reset.
+
+13 RTL freeze
+=============
+
+The RTL is frozen at the state in which the full sign-off first ran with the
+reset branches of section 8, with ``N_ENGINES`` = 6. Later RTL changes need
+a reason from a sign-off report, a review or a failing test, and each is
+recorded in ``runs/`` with that reason. The frozen design's routed layout
+occupies 2.990 mm2 of cells, taps and SRAMs, which sets the 58% outline of
+section 9.
