@@ -131,8 +131,9 @@ deskew window (the lane has moved by more than the start margin), the common
 alignment of all four lanes is restarted. During that restart every sample
 of both bands is marked invalid.
 
-Alignment after reset takes at most three periods plus the skew, about
-3,100 core cycles at the reset period.
+Alignment after reset takes at most three periods plus the skew, 3,168
+core cycles at the reset period (792 words), and the pointer synchronizers
+add up to 3 cycles more (3,171 was the worst seen in the lane unit test).
 
 3.4 Band validity
 -----------------
