@@ -139,10 +139,18 @@ placed-timing:
 	  SLOW_LIBS="$(PDK_ROOT)/sky130A/libs.ref/sky130_fd_sc_hd/lib/sky130_fd_sc_hd__ss_100C_1v60.lib $(SRAMS:%=$(MACRO_VIEWS)/%_TT_1p8V_25C.lib)" \
 	  $(PNR_TCL) scripts/placed_timing.tcl | tee $(BUILD_DIR)/placed_timing.txt
 
+# Both corners, each from the sign-off extraction where it exists
+CLOCK_CORNERS = ss_100C_1v60 ff_n40C_1v95
+
 clock-report:
-	LAYOUT_DB=$(FLOW_RESULTS)/$(or $(STAGE_DB),4_cts.odb) CONSTRAINTS=$(SYNTH_SDC) PLATFORM_DIR=$(PLATFORM_DIR) \
-	  CORNER_LIBS="$(PDK_ROOT)/sky130A/libs.ref/sky130_fd_sc_hd/lib/sky130_fd_sc_hd__ss_100C_1v60.lib $(SRAMS:%=$(MACRO_VIEWS)/%_TT_1p8V_25C.lib)" \
-	  $(PNR_TCL) scripts/clock_report.tcl | tee $(BUILD_DIR)/clock_report.txt
+	@status=0; for corner in $(CLOCK_CORNERS); do \
+	  spef=$(PARASITICS)/$$corner.spef; [ -f $$spef ] && parasitics="LAYOUT_SPEF=$$spef" || parasitics=""; \
+	  env LAYOUT_DB=$(FLOW_RESULTS)/$(or $(STAGE_DB),4_cts.odb) CONSTRAINTS=$(SYNTH_SDC) PLATFORM_DIR=$(PLATFORM_DIR) \
+	    CORNER_LIBS="$(PDK_ROOT)/sky130A/libs.ref/sky130_fd_sc_hd/lib/sky130_fd_sc_hd__$$corner.lib $(SRAMS:%=$(MACRO_VIEWS)/%_TT_1p8V_25C.lib)" \
+	    $$parasitics $(PNR_TCL) scripts/clock_report.tcl > $(BUILD_DIR)/clock_report_$$corner.txt 2>&1 || status=1; \
+	  echo "clock_report at $$corner$${parasitics:+, extracted}"; \
+	  grep -v "^\[INFO\|^read \|^generated-by" $(BUILD_DIR)/clock_report_$$corner.txt; \
+	done; exit $$status
 
 # ============================================================================
 # Continuous integration and sign-off
@@ -172,7 +180,8 @@ ci-layout: synth
 	$(SIGNOFF) --only $(CI_CHECKS) --out $(CI_OUT) -j $(SIGNOFF_CORES)
 	$(MAKE) --no-print-directory check-floorplan LAYOUT_DEF=$(BUILD_DIR)/final.def
 	$(MAKE) --no-print-directory scan-chains scan-shift
-	$(MAKE) --no-print-directory clock-report STAGE_DB=6_final.odb || $(call listed,core_clk_tree)
+	$(MAKE) --no-print-directory clock-report STAGE_DB=6_final.odb PARASITICS=$(CI_OUT)/parasitics \
+	  || $(call listed,core_clk_tree)
 	$(MAKE) --no-print-directory gray-report PARASITICS=$(CI_OUT)/parasitics
 	$(MAKE) --no-print-directory utilization LAYOUT_DEF=$(BUILD_DIR)/final.def || $(call listed,utilization)
 	$(MAKE) --no-print-directory xprop
