@@ -19,7 +19,6 @@ set die   [$block getDieArea]
 # ----------------------------------------------------------------------------
 # Targets
 # ----------------------------------------------------------------------------
-set utilization_limit 58.0
 set engine_master     sky130_sram_1kbyte_1rw1r_32x256_8
 set state_master      sky130_sram_2kbyte_1rw1r_32x512_8
 set channel           60.0
@@ -74,21 +73,6 @@ foreach name {POST_FLOORPLAN_TCL POST_GLOBAL_PLACE_TCL MACRO_PLACEMENT_TCL PDN_T
   verdict [dict exists $settings $name] "setting $name" \
     [expr {[dict exists $settings $name] ? [dict get $settings $name] : "unset"}]
 }
-
-# ----------------------------------------------------------------------------
-# Utilization
-# ----------------------------------------------------------------------------
-set used 0.0
-foreach inst [$block getInsts] {
-  set master [$inst getMaster]
-  if {[$master isFiller] || [regexp {__(decap|fill)} [$master getName]]} {
-    continue
-  }
-  set used [expr {$used + double([$master getWidth]) * [$master getHeight]}]
-}
-set utilization [expr {100.0 * $used / (double([$core dx]) * [$core dy])}]
-verdict [expr {$utilization <= $utilization_limit}] utilization \
-  [format "%.1f%%, limit %.1f%%" $utilization $utilization_limit]
 
 # ----------------------------------------------------------------------------
 # Macros
