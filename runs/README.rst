@@ -23,7 +23,20 @@ No.  Record                Engines   Stage       WNS             TNS        Hold
 3    trial_synthesis       6         synthesis   -4.46 (+0.22)   -3,689     n/a     n/a       n/a  0.99        89,379
 4    first_placement       10        global rt.  not read        not read   n/a     4,300     n/a  n/a         135,113
 5    first_placement       6         global rt.  -0.57           -12.2      +0.46   807       n/a  n/a         89,379
+6    first_full_pass       6         sign-off    -0.66 (s)       -36.4 (s)  +0.071  581       0    1.39        89,672
+7    first_full_pass       6         routed      -1.95 (s)       -49.0 (s)  +0.075  n/a       n/a  n/a         89,629
+8    first_full_pass       6         routed      -0.029 (s)      -0.03 (s)  +0.055  907       0    1.50        89,629
+9    full_pass_2           6         sign-off    -0.029 (s)      -0.03 (s)  +0.055  907       0    1.50        89,622
 ===  ====================  ========  ==========  ==============  =========  ======  ========  ===  ==========  =======
+
+Run 6 is the whole sign-off on layout r8, run 7 the layout with the reset
+branches (exp2), and run 8 the layout with the SRAM read buffers, the last
+design-rule repair and the taller engine regions (exp4, and the same on a
+clean checkout). Figures marked (s) are the sign-off's, on its own
+extraction, in the functional mode; runs 7 and 8 were judged with
+``--only slack,electrical,clocks``. Run 9 is the whole sign-off on the
+layout of run 8 with the port buffers (commit 87b68eb); its shift-mode
+slack was -0.79 ns (recovery from the reset pins).
 
 2 Records
 =========
@@ -36,4 +49,10 @@ Record                Decision
 trial_synthesis       cell count at 10 engines, and ``N_ENGINES`` = 6
 first_placement       outline 1,800 x 2,640 um at 6 engines; engine register
                       response registered
+layout_clock_gates    clock gate copies at their register groups
+layout_tree_corner    the tree built at the slow corner alone
+layout_clock_balance  early leaves padded to the latest
+first_full_pass       reset branches, SRAM read buffers, taller regions,
+                      RTL freeze and the 58% outline
+full_pass_2           the whole sign-off on the landed layout: SIGNOFF OPEN
 ====================  ====================================================
