@@ -96,3 +96,8 @@ min = 51.1
 [[goal]]
 figure = "bench_lost_results"  # result packets that should have come and did not
 max = 0
+
+# Outline fixed at RTL freeze: the die that gives the frozen design 58% utilization
+[[goal]]
+figure = "die_area_um2"
+max = 5253100
