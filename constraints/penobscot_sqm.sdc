@@ -74,6 +74,10 @@ if {$test_free} {
   # high to select the chains and open every clock gate
   set_case_analysis 1 [get_ports scan_mode]
   set_case_analysis 1 [get_ports scan_en]
+
+  # The tester holds every reset inactive while the chains shift, and moves
+  # a reset only with the clocks stopped (doc/integration.rst, scan test)
+  set_case_analysis 1 [get_ports {core_rst_n lane_rst_n0 lane_rst_n1 lane_rst_n2 lane_rst_n3 apb_rst_n}]
 }
 
 # ============================================================================
@@ -209,10 +213,12 @@ if {$sqm_mode eq "func"} {
 
 # Every reset is asserted asynchronously and released through synchronizers
 # (bypassed in scan_mode), so its pin has no clock. Each path from it is
-# bounded to 8 ns and has no removal check.
-foreach reset {core_rst_n lane_rst_n0 lane_rst_n1 lane_rst_n2 lane_rst_n3 apb_rst_n} {
-  set_max_delay 8.000 -ignore_clock_latency -from [get_ports $reset]
-  set_false_path -hold -from [get_ports $reset]
+# bounded to 8 ns and has no removal check. In shift the pins are constant.
+if {$sqm_mode eq "func"} {
+  foreach reset {core_rst_n lane_rst_n0 lane_rst_n1 lane_rst_n2 lane_rst_n3 apb_rst_n} {
+    set_max_delay 8.000 -ignore_clock_latency -from [get_ports $reset]
+    set_false_path -hold -from [get_ports $reset]
+  }
 }
 
 # ============================================================================

@@ -135,9 +135,9 @@ apart.
 ========
 
 Every reset is asserted asynchronously at its pin and released through a
-synchronizer in each clock domain that it reaches. Paths from the reset pins
-are bounded to 8 ns and have no removal check, so the chip can drive them
-from any domain. The resets can be asserted in any order and alone.
+synchronizer in each clock domain that it reaches. In functional operation
+the paths from the reset pins are bounded to 8 ns and have no removal check,
+so the chip can drive them from any domain. The resets can be asserted in any order and alone.
 
 ===================  ===============  ==============================
 Reset                Minimum length   Slowest clock reached
@@ -161,8 +161,22 @@ of 256 words.
 Two modes are timed. In ``func`` both ``scan_mode`` and ``scan_en`` are 0.
 In ``shift`` both are 1, every clock port runs at 40 ns, and every port has
 8 ns in and out against its own clock. ``scan_mode`` passes every reset pin
-straight through its synchronizer, and the resets must be held inactive
-while the chains shift. ``scan_en`` also opens every clock gate.
+straight through its synchronizer, so a reset pin then reaches its registers
+directly. ``scan_en`` also opens every clock gate.
+
+The tester follows this procedure, and the shift mode's constraints hold the
+six reset pins at 1 to match it.
+
+1. With every clock stopped, set ``scan_mode`` to 1 and ``scan_en`` to 1.
+2. Hold ``core_rst_n``, ``lane_rst_n0`` to ``lane_rst_n3`` and ``apb_rst_n``
+   at 1 for the whole of each load and unload.
+3. Shift the chains at a clock period of 40 ns or more.
+4. A reset that the test applies is asserted and released with every clock
+   stopped, and the next clock edge follows the release by at least 40 ns.
+
+The reset paths are therefore not timed in the shift mode. Releasing a reset
+within 40 ns of a clock edge in scan mode is outside the procedure and is
+not covered by sign-off.
 
 The 21 chains shift on the rising edge of their clocks as listed below.
 
