@@ -45,11 +45,12 @@ export FAST_LIB_FILES = $(CELL_LIBS)/sky130_fd_sc_hd__ff_n40C_1v95.lib $(SRAM_LI
 # ----------------------------------------------------------------------------
 # Floorplan
 # ----------------------------------------------------------------------------
-# Core of 3,999 sites by 1,001 rows (5.009 mm2), sized for 58% with the
-# measured cell area, 1.48 to 1. Its top edge lies 1.2 um above a 6.9 um
-# grid line, which the north SRAM row needs to route.
-export DIE_AREA  = 0 0 1859.78 2744.48
-export CORE_AREA = 10.12 10.88 1849.66 2733.60
+# The outline fixed at RTL freeze: a core of 4,117 sites by 1,001 rows
+# (5.156 mm2), 58% full with the cell area of the frozen design's routed
+# layout, 1.43 to 1. Its top edge lies 1.2 um above a 6.9 um grid line,
+# which the north SRAM row needs to route.
+export DIE_AREA  = 0 0 1914.06 2744.48
+export CORE_AREA = 10.12 10.88 1903.94 2733.60
 
 export POST_FLOORPLAN_TCL  = $(FLOW_DIR)/scan_swap.tcl
 export MACRO_PLACEMENT_TCL = $(FLOW_DIR)/floorplan.tcl
@@ -60,7 +61,7 @@ export POST_PDN_TCL        = $(FLOW_DIR)/supply_pins.tcl
 # ----------------------------------------------------------------------------
 # Placement
 # ----------------------------------------------------------------------------
-export PLACE_DENSITY         = 0.60
+export PLACE_DENSITY         = 0.50
 export POST_GLOBAL_PLACE_TCL = $(FLOW_DIR)/scan_stitch.tcl
 export PRE_RESIZE_TCL        = $(FLOW_DIR)/sram_buffers.tcl
 export PRE_DETAIL_PLACE_TCL  = $(FLOW_DIR)/placement.tcl

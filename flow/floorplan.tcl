@@ -1,5 +1,5 @@
 # ============================================================================
-# floorplan.tcl : SRAM rows, channels, engine regions and pins
+# floorplan.tcl : SRAM columns, engine regions and pins
 # ============================================================================
 
 set block [ord::get_db_block]
@@ -30,15 +30,9 @@ source $::env(FLOW_HOOKS)/netlist_query.tcl
 # ----------------------------------------------------------------------------
 # Plan sizes
 # ----------------------------------------------------------------------------
-set channel          60.0
-set wide_channel     150.0
-set wide_after       1
-set region_density   0.55
-set region_growth    1.15
-set lane_reach       250.0
-set north_mouth      150.0
-set result_band      100.0
-set min_corridor     40.0
+set min_corridor 40.0
+set north_mouth  150.0
+set result_band  100.0
 
 # ----------------------------------------------------------------------------
 # SRAMs by query
@@ -74,26 +68,28 @@ for {set engine 0} {$engine < $engine_count} {incr engine} {
 utl::info FLW 105 "Floorplan for $engine_count engines."
 
 # ----------------------------------------------------------------------------
-# SRAM rows
+# SRAM columns
 # ----------------------------------------------------------------------------
 # The first half of the engines sits along the north edge and the rest along
-# the south edge, both counted from the west. Port 0 lies on the macro's
-# south edge in R0, so the south row is mirrored to face it north.
-set north_count [expr {($engine_count + 1) / 2}]
-set sram_width  [[[dict get $engine_srams 0 inst] getMaster] getWidth]
-set sram_height [[[dict get $engine_srams 0 inst] getMaster] getHeight]
-
-set row_x {}
-set x [$core xMin]
-for {set position 0} {$position < $north_count} {incr position} {
-  lappend row_x [snap [expr {$x - [$core xMin]}] $site_width]
-  set gap [expr {$position == $wide_after ? $wide_channel : $channel}]
-  set x [expr {[$core xMin] + [lindex $row_x end] + $sram_width + [to_dbu $gap]}]
+# the south edge, both counted from the west. The core is cut into one
+# column per engine of each row, and each SRAM is centred in its column, so
+# that every engine has the same strips of logic beside its SRAM. Port 0
+# lies on the macro's south edge in R0, so the south row is mirrored to face
+# it north.
+set north_count  [expr {($engine_count + 1) / 2}]
+set sram_width   [[[dict get $engine_srams 0 inst] getMaster] getWidth]
+set sram_height  [[[dict get $engine_srams 0 inst] getMaster] getHeight]
+set column_sites [expr {[$core dx] / $site_width / $north_count}]
+set column_width [expr {$column_sites * $site_width}]
+if {$column_width < $sram_width} {
+  utl::error FLW 106 "Columns of [to_um $column_width] um are narrower than an SRAM."
 }
 
-set row_end [expr {[$core xMin] + [lindex $row_x end] + $sram_width}]
-if {$row_end > [$core xMax]} {
-  utl::error FLW 106 "SRAM row ends at [to_um $row_end] um, beyond the core."
+set column_x {}
+for {set position 0} {$position < $north_count} {incr position} {
+  set x_low  [expr {[$core xMin] + $position * $column_width}]
+  set x_high [expr {$position == $north_count - 1 ? [$core xMax] : $x_low + $column_width}]
+  lappend column_x [list $x_low $x_high]
 }
 
 dict for {engine entry} $engine_srams {
@@ -107,9 +103,12 @@ dict for {engine entry} $engine_srams {
     set orient   MX
     set y        [$core yMin]
   }
+  lassign [lindex $column_x $position] x_low x_high
+  set strip [expr {int(($x_high - $x_low - $sram_width) / 2 / $site_width) * $site_width}]
   $inst setOrient $orient
-  $inst setLocation [expr {[$core xMin] + [lindex $row_x $position]}] $y
+  $inst setLocation [expr {$x_low + $strip}] $y
   $inst setPlacementStatus FIRM
+  dict set engine_srams $engine column [list $x_low $x_high]
 }
 
 # ----------------------------------------------------------------------------
@@ -157,63 +156,75 @@ dict set members port_east $result_flops
 # ----------------------------------------------------------------------------
 # Engine regions
 # ----------------------------------------------------------------------------
-# Each region lies inside its SRAM's port-0 edge, as wide as the SRAM, and
-# tall enough for the engine's cells at the planned local density once the
-# tree and repair have grown them. The placer keeps a group's cells inside
-# its region, while other cells may still enter it.
-set region_area 0
+# Each engine's region is the band of its column inside its SRAM's port-0
+# edge, sized for region_density once the tree and repair have grown its
+# cells. Engine cells grew by 22% from the floorplan to the routed layout of
+# the frozen design. The placer keeps a group's cells inside its region,
+# while other cells may still enter it.
+set region_density 0.50
+set growth         1.22
+
+proc share_of {members} {
+  return [expr {[cell_area $members] * $::floorplan_growth / $::floorplan_density}]
+}
+set ::floorplan_density $region_density
+set ::floorplan_growth  $growth
+
+set band_height 0
 dict for {engine entry} $engine_srams {
   set area [cell_area [dict get $members engine_$engine]]
   dict set engine_srams $engine cell_area $area
-  set region_area [expr {max($region_area, $area)}]
+  lassign [dict get $entry column] x_low x_high
+  set band [expr {[share_of [dict get $members engine_$engine]] / ($x_high - $x_low)}]
+  set band_height [expr {max($band_height, $band)}]
 }
 
-# The regions may not close the spine: the state SRAM needs its height and
-# a corridor on either side. A capped region is reported with its density.
-set spine_height  [expr {[$core dy] - 2 * $sram_height}]
-set state_height  [[[lindex $state_srams 0] getMaster] getHeight]
-set region_fit    [expr {($spine_height - $state_height - 2 * [to_dbu $min_corridor]) / 2}]
-set region_fit    [expr {int($region_fit / $row_height) * $row_height}]
-set region_height [snap [expr {$region_area * $region_growth / $region_density / $sram_width}] $row_height]
-if {$region_height > $region_fit} {
-  utl::warn FLW 107 [format "Engine regions of %.1f um capped at %.1f um, %.0f%% dense after growth." \
-    [to_um $region_height] [to_um $region_fit] \
-    [expr {100.0 * $region_area * $region_growth / $sram_width / $region_fit}]]
-  set region_height $region_fit
+# The bands may not close the spine: the state SRAM needs its height and a
+# corridor on either side
+set spine_height [expr {[$core dy] - 2 * $sram_height}]
+set state_height [[[lindex $state_srams 0] getMaster] getHeight]
+set band_fit     [expr {($spine_height - $state_height - 2 * [to_dbu $min_corridor]) / 2}]
+set band_height  [snap $band_height $row_height]
+if {$band_height > $band_fit} {
+  utl::error FLW 107 [format "Engine bands of %.1f um leave the state SRAM no room (at most %.1f um)." \
+    [to_um $band_height] [to_um $band_fit]]
 }
-utl::info FLW 108 [format "Engine regions %.1f x %.1f um." [to_um $sram_width] [to_um $region_height]]
+utl::info FLW 108 [format "Engine columns %.1f um wide, bands %.1f um tall." \
+  [to_um $column_width] [to_um $band_height]]
 
 dict for {engine entry} $engine_srams {
-  set box [[dict get $entry inst] getBBox]
+  lassign [dict get $entry column] x_low x_high
   if {$engine < $north_count} {
-    set y_low  [expr {[$box yMin] - $region_height}]
-    set y_high [$box yMin]
+    set y_low  [expr {[$core yMax] - $sram_height - $band_height}]
+    set y_high [expr {[$core yMax] - $sram_height}]
   } else {
-    set y_low  [$box yMax]
-    set y_high [expr {[$box yMax] + $region_height}]
+    set y_low  [expr {[$core yMin] + $sram_height}]
+    set y_high [expr {[$core yMin] + $sram_height + $band_height}]
   }
   set region [odb::dbRegion_create $block "engine_$engine"]
   $region setRegionType SUGGESTED
-  odb::dbBox_create $region [$box xMin] $y_low [$box xMax] $y_high
+  odb::dbBox_create $region $x_low $y_low $x_high $y_high
   set group [odb::dbGroup_create $region "engine_$engine"]
   foreach inst [dict get $members engine_$engine] {
     $group addInst $inst
   }
-  utl::info FLW 109 [format "Engine %d: %d cells, %.0f um2." $engine \
-    [llength [dict get $members engine_$engine]] [expr {[dict get $entry cell_area] / double($dbu * $dbu)}]]
+  set room [expr {double($x_high - $x_low) * ($y_high - $y_low)}]
+  utl::info FLW 109 [format "Engine %d: %d cells, %.0f um2, %.1f%% of its region." $engine \
+    [llength [dict get $members engine_$engine]] [expr {[dict get $entry cell_area] / double($dbu * $dbu)}] \
+    [expr {100.0 * [dict get $entry cell_area] / $room}]]
 }
 
 # ----------------------------------------------------------------------------
 # State SRAM
 # ----------------------------------------------------------------------------
 # The 512x32 SRAM closes the east end of the spine, centred between the
-# engine regions, so that engines 4 and 9 reach the spine through the
+# engine bands, so that engines 2 and 5 reach the spine through the
 # corridors above and below it. Its port-0 pins on the south and west edges
 # face the shared unit's logic.
 set state_sram   [lindex $state_srams 0]
 set state_master [$state_sram getMaster]
-set spine_top    [expr {[$core yMax] - $sram_height - $region_height}]
-set spine_bottom [expr {[$core yMin] + $sram_height + $region_height}]
+set spine_top    [expr {[$core yMax] - $sram_height - $band_height}]
+set spine_bottom [expr {[$core yMin] + $sram_height + $band_height}]
 set corridor     [expr {($spine_top - $spine_bottom - [$state_master getHeight]) / 2}]
 set state_y      [expr {[$core yMin] + [snap [expr {$spine_bottom + $corridor - [$core yMin]}] $row_height]}]
 $state_sram setOrient R0
@@ -223,9 +234,10 @@ $state_sram setPlacementStatus FIRM
 # ----------------------------------------------------------------------------
 # Port-side regions
 # ----------------------------------------------------------------------------
-# The lane receiver fills the west end of the spine, the APB front end and
-# the time-mark register sit at the mouth of the wide north channel, and
-# the result registers at the east edge below the state SRAM.
+# The lane receiver fills the west end of the spine, as wide as its share of
+# the free area, the APB front end and the time-mark register sit in the
+# north pin channel, and the result registers at the east edge below the
+# state SRAM.
 proc port_region {name box members} {
   lassign $box x_low y_low x_high y_high
   set region [odb::dbRegion_create [ord::get_db_block] $name]
@@ -240,15 +252,17 @@ proc port_region {name box members} {
     [llength $members] [expr {100.0 * [cell_area $members] / $room}]]
 }
 
+set lane_width [snap [expr {[share_of [dict get $members lane_rx]] / ($spine_top - $spine_bottom)}] $site_width]
 port_region lane_rx \
-  [list [$core xMin] $spine_bottom [expr {[$die xMin] + [to_dbu $lane_reach]}] $spine_top] \
+  [list [$core xMin] $spine_bottom [expr {[$core xMin] + $lane_width}] $spine_top] \
   [dict get $members lane_rx]
 
-set north_wide_low  [[[dict get $engine_srams $wide_after inst] getBBox] xMax]
-set north_wide_high [[[dict get $engine_srams [expr {$wide_after + 1}] inst] getBBox] xMin]
-set north_row_low   [expr {[$core yMax] - $sram_height}]
+# The pin channels lie between the SRAMs of positions 1 and 2
+set pin_channel  1
+set north_low    [[[dict get $engine_srams $pin_channel inst] getBBox] xMax]
+set north_high   [[[dict get $engine_srams [expr {$pin_channel + 1}] inst] getBBox] xMin]
 port_region port_north \
-  [list $north_wide_low [expr {$north_row_low - [to_dbu $north_mouth]}] $north_wide_high $north_row_low] \
+  [list $north_low [expr {[$core yMax] - [to_dbu $north_mouth]}] $north_high [$core yMax]] \
   [dict get $members port_north]
 
 port_region port_east \
@@ -256,41 +270,40 @@ port_region port_east \
   [dict get $members port_east]
 
 # ----------------------------------------------------------------------------
-# Channels
+# SRAM rows
 # ----------------------------------------------------------------------------
-# The placer fills the channels between SRAMs, and global routing then
-# overflows at their mouths, so each channel gets a soft blockage. The
-# strip at the east end of each row counts as a channel.
-foreach row {north south} {
-  if {$row eq "north"} {
-    set y_low  [expr {[$core yMax] - $sram_height}]
-    set y_high [$core yMax]
-    set first  0
-    set last   [expr {$north_count - 1}]
-  } else {
-    set y_low  [$core yMin]
-    set y_high [expr {[$core yMin] + $sram_height}]
-    set first  $north_count
-    set last   [expr {$engine_count - 1}]
+# The strips beside the SRAMs carry their side pins and the pin channels'
+# wires. Filled with logic, they stretched each engine over the SRAM row and
+# raised the placed wire length by 40%. Under soft blockages, legalization
+# packed about 300 tree and repair buffers into each strip, and global
+# routing overflowed at its mouth. The SRAM rows therefore keep no cell rows
+# except the APB front end's region in the north pin channel.
+set north_row_low [expr {[$core yMax] - $sram_height}]
+set south_row_high [expr {[$core yMin] + $sram_height}]
+set kept 0
+foreach row [$block getRows] {
+  set box [$row getBBox]
+  if {[$box yMin] < $north_row_low && [$box yMax] > $south_row_high} {
+    continue
   }
-  for {set engine $first} {$engine <= $last} {incr engine} {
-    set x_low [[[dict get $engine_srams $engine inst] getBBox] xMax]
-    if {$engine < $last} {
-      set x_high [[[dict get $engine_srams [expr {$engine + 1}] inst] getBBox] xMin]
-    } else {
-      set x_high [$core xMax]
-    }
-    if {$x_high > $x_low} {
-      create_blockage -soft -region [list [to_um $x_low] [to_um $y_low] [to_um $x_high] [to_um $y_high]]
-    }
+  set name   [$row getName]
+  set site   [$row getSite]
+  set orient [$row getOrient]
+  set y      [$box yMin]
+  odb::dbRow_destroy $row
+  if {$y >= [$core yMax] - [to_dbu $north_mouth]} {
+    set sites [expr {($north_high - $north_low) / $site_width}]
+    odb::dbRow_create $block $name $site $north_low $y $orient HORIZONTAL $sites $site_width
+    incr kept
   }
 }
+utl::info FLW 115 "SRAM rows cleared, $kept row pieces kept in the north pin channel."
 
 # ----------------------------------------------------------------------------
 # Pins
 # ----------------------------------------------------------------------------
 # Lanes on the west edge beside the lane receiver, APB and time mark in the
-# wide north channel, clock, reset and scan in the wide south channel, and
+# north pin channel, clock, reset and scan in the south pin channel, and
 # results on the east edge below the state SRAM.
 proc ports_matching {block patterns} {
   set names {}
@@ -405,8 +418,8 @@ proc place_edge {names edge layer_name centre pitch} {
   }
 }
 
-set south_wide_low   [[[dict get $engine_srams [expr {$north_count + $wide_after}] inst] getBBox] xMax]
-set south_wide_high  [[[dict get $engine_srams [expr {$north_count + $wide_after + 1}] inst] getBBox] xMin]
+set south_low        [[[dict get $engine_srams [expr {$north_count + $pin_channel}] inst] getBBox] xMax]
+set south_high       [[[dict get $engine_srams [expr {$north_count + $pin_channel + 1}] inst] getBBox] xMin]
 set spine_centre     [expr {($spine_top + $spine_bottom) / 2}]
 # Results centred on their band, but clear of the state SRAM's lower edge
 set result_span      [expr {([llength $east_order] + 1) * [to_dbu 2.04]}]
@@ -414,6 +427,6 @@ set result_centre    [expr {min(($spine_bottom + [[$state_sram getBBox] yMin]) /
   [[$state_sram getBBox] yMin] - [to_dbu 5.0] - $result_span / 2)}]
 
 place_edge $west_order  west  met3 $spine_centre [to_dbu 2.72]
-place_edge $north_order north met2 [expr {($north_wide_low + $north_wide_high) / 2}] [to_dbu 1.38]
-place_edge $south_order south met2 [expr {($south_wide_low + $south_wide_high) / 2}] [to_dbu 2.76]
+place_edge $north_order north met2 [expr {($north_low + $north_high) / 2}] [to_dbu 1.38]
+place_edge $south_order south met2 [expr {($south_low + $south_high) / 2}] [to_dbu 2.76]
 place_edge $east_order  east  met3 $result_centre [to_dbu 2.04]
