@@ -12,7 +12,19 @@ read_def $::env(LAYOUT_DEF)
 
 set block [ord::get_db_block]
 set dbu   [$block getDbUnitsPerMicron]
-set core  [$block getCoreArea]
+
+# The core is the box of the rows and the SRAMs, since the SRAM rows keep no
+# cell rows and the reader takes the core from the rows alone
+set core [$block getCoreArea]
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] isBlock]} {
+    set box [$inst getBBox]
+    $core set_xlo [expr {min([$core xMin], [$box xMin])}]
+    $core set_ylo [expr {min([$core yMin], [$box yMin])}]
+    $core set_xhi [expr {max([$core xMax], [$box xMax])}]
+    $core set_yhi [expr {max([$core yMax], [$box yMax])}]
+  }
+}
 
 proc um2 {area} {
   return [expr {$area / double($::dbu * $::dbu)}]
@@ -100,7 +112,7 @@ foreach inst $cells {
   lappend cell_boxes [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
 }
 
-puts [format "%-14s %28s %12s %12s %8s %9s" area box_um cells_um2 rows_um2 density outside]
+puts [format "%-14s %28s %12s %12s %8s" area box_um cells_um2 rows_um2 density]
 set region_cell_area 0.0
 set region_row_area  0.0
 set regions {}
@@ -121,21 +133,11 @@ foreach entry [lsort -dictionary -index 0 $regions] {
   set region_cell_area [expr {$region_cell_area + $inside}]
   set region_row_area  [expr {$region_row_area + $rows}]
 
-  # Members of the region's group placed outside its box
-  set outside 0
-  foreach group [$region getGroups] {
-    foreach inst [$group getInsts] {
-      set bbox [$inst getBBox]
-      if {[box_overlap $bbox {*}$edge] < double([$bbox getDX]) * [$bbox getDY]} {
-        incr outside
-      }
-    }
-  }
   set density [expr {$rows > 0 ? 100.0 * $inside / $rows : 0}]
-  puts [format "%-14s %28s %12.0f %12.0f %7.1f%% %9d" [$region getName] \
+  puts [format "%-14s %28s %12.0f %12.0f %7.1f%%" [$region getName] \
     [format "%.0f %.0f %.0f %.0f" {*}[lmap value $edge {expr {$value / double($dbu)}}]] \
-    [um2 $inside] [um2 $rows] $density $outside]
-  if {[string match engine_* [$region getName]] && $density > $limit} {
+    [um2 $inside] [um2 $rows] $density]
+  if {$density > $limit} {
     lappend over [$region getName]
   }
 }
@@ -150,24 +152,14 @@ puts [format "%-14s %28s %12.0f %12.0f %7.1f%%" "outside" "" [um2 $rest_cells] [
 puts [format "%-14s %28s %12.0f %12.0f %7.1f%%" "all rows" "" [um2 $all_cells] [um2 $all_rows] \
   [expr {100.0 * $all_cells / $all_rows}]]
 
-# Soft blockages: the SRAM channels
-set channel_cells 0.0
-set channel_rows  0.0
-foreach blockage [$block getBlockages] {
-  if {![$blockage isSoft]} {
-    continue
-  }
-  set box  [$blockage getBBox]
-  set edge [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
-  set channel_cells [expr {$channel_cells + [cell_area_in $cell_boxes {*}$edge]}]
-  set channel_rows  [expr {$channel_rows + [row_area {*}$edge]}]
-}
-puts [format "%-14s %28s %12.0f %12.0f %7.1f%%" "channels" "" [um2 $channel_cells] [um2 $channel_rows] \
-  [expr {$channel_rows > 0 ? 100.0 * $channel_cells / $channel_rows : 0}]]
+# Empty area: the core outside the SRAMs that holds no cell rows
+set empty [expr {$core_area - $macro_area - $all_rows}]
+puts [format "%-14s %28s %12s %12.0f" "empty" "no rows" "" [um2 $empty]]
+puts [format "%-14s %28s %12s %12.0f" "" "rows without cells" "" [um2 [expr {$all_rows - $all_cells}]]]
 
 puts ""
 if {[llength $over] > 0} {
   puts "utilization: FAIL, over [format %.1f $limit] %: [join $over {, }]"
   exit 1
 }
-puts "utilization: PASS, core and engine regions within [format %.1f $limit] %"
+puts "utilization: PASS, core and every region within [format %.1f $limit] %"
