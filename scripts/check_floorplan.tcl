@@ -21,9 +21,7 @@ set die   [$block getDieArea]
 # ----------------------------------------------------------------------------
 set engine_master     sky130_sram_1kbyte_1rw1r_32x256_8
 set state_master      sky130_sram_2kbyte_1rw1r_32x512_8
-set channel           60.0
-set wide_channel      150.0
-set lane_reach        250.0
+set lane_reach        320.0
 set keep_out          {4.0 2.0}
 set chain_count       21
 set scan_enable_fanout 64
@@ -123,16 +121,7 @@ dict for {engine inst} $engine_srams {
     [$inst getPlacementStatus]
 }
 
-# Channels in each row, west to east
-proc row_channels {engines} {
-  set gaps {}
-  for {set index 0} {$index < [llength $engines] - 1} {incr index} {
-    set west [[dict get $::engine_srams [lindex $engines $index]] getBBox]
-    set east [[dict get $::engine_srams [lindex $engines $index+1]] getBBox]
-    lappend gaps [expr {[$east xMin] - [$west xMax]}]
-  }
-  return $gaps
-}
+# Each SRAM centred in its column, so the channels of a row are equal
 set north_engines {}
 set south_engines {}
 for {set engine 0} {$engine < $engine_count} {incr engine} {
@@ -143,16 +132,25 @@ for {set engine 0} {$engine < $engine_count} {incr engine} {
   }
 }
 foreach row {north south} engines [list $north_engines $south_engines] {
+  set edges [list [$core xMin]]
+  foreach engine $engines {
+    set box [[dict get $engine_srams $engine] getBBox]
+    lappend edges [$box xMin] [$box xMax]
+  }
+  lappend edges [$core xMax]
+  set gaps {}
+  foreach {west east} $edges {
+    lappend gaps [um [expr {$east - $west}]]
+  }
   set ok 1
-  set widths {}
-  foreach gap [row_channels $engines] index [lrange $engines 0 end-1] {
-    set planned [expr {($index % $north_count) == 1 ? $wide_channel : $channel}]
-    if {abs([um $gap] - $planned) > 1.0} {
+  set outer [expr {([lindex $gaps 0] + [lindex $gaps end]) / 2}]
+  foreach gap $gaps index [lsearch -all $gaps *] {
+    set planned [expr {$index == 0 || $index == [llength $gaps] - 1 ? $outer : 2 * $outer}]
+    if {abs($gap - $planned) > 1.0} {
       set ok 0
     }
-    lappend widths [format %.1f [um $gap]]
   }
-  verdict $ok "$row channels" "$widths um"
+  verdict $ok "$row columns" "gaps [lmap gap $gaps {format %.1f $gap}] um"
 }
 
 if {[llength $state_srams] == 1} {
@@ -165,7 +163,7 @@ if {[llength $state_srams] == 1} {
 }
 
 # ----------------------------------------------------------------------------
-# Keep-outs and channel blockages
+# Keep-outs and engine regions
 # ----------------------------------------------------------------------------
 set halo_x [expr {round([lindex $keep_out 0] * $dbu)}]
 set halo_y [expr {round([lindex $keep_out 1] * $dbu)}]
@@ -191,34 +189,28 @@ foreach inst [$block getInsts] {
 }
 verdict [expr {$intruders == 0}] "SRAM keep-outs" "$intruders cells within [lindex $keep_out 0] x [lindex $keep_out 1] um"
 
-# Every gap between SRAMs of a row lies under a soft blockage
-set soft {}
-foreach blockage [$block getBlockages] {
-  if {[$blockage isSoft]} {
-    set box [$blockage getBBox]
-    lappend soft [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
-  }
-}
-set uncovered {}
+# Every engine region is its SRAM's column from the core edge inward, and
+# the regions of a row cover the core's width
 foreach engines [list $north_engines $south_engines] {
-  for {set index 0} {$index < [llength $engines] - 1} {incr index} {
-    set west [[dict get $engine_srams [lindex $engines $index]] getBBox]
-    set east [[dict get $engine_srams [lindex $engines $index+1]] getBBox]
-    set covered 0
-    foreach box $soft {
-      lassign $box x_low y_low x_high y_high
-      if {$x_low <= [$west xMax] && $x_high >= [$east xMin] \
-          && $y_low <= [$west yMin] && $y_high >= [$west yMax]} {
-        set covered 1
-      }
+  set covered 0
+  foreach engine $engines {
+    set region [$block findRegion engine_$engine]
+    if {$region eq "NULL"} {
+      verdict 0 "engine $engine region" "missing"
+      continue
     }
-    if {!$covered} {
-      lappend uncovered "[lindex $engines $index]-[lindex $engines $index+1]"
-    }
+    set box  [lindex [$region getBoundaries] 0]
+    set sram [[dict get $engine_srams $engine] getBBox]
+    set edge [expr {$engine < $north_count ? [near [$box yMax] [$core yMax]] : [near [$box yMin] [$core yMin]]}]
+    set ok [expr {$edge && [$box xMin] <= [$sram xMin] && [$box xMax] >= [$sram xMax] \
+      && [$box yMin] <= [$sram yMin] && [$box yMax] >= [$sram yMax]}]
+    verdict $ok "engine $engine region" [format "%.0f %.0f %.0f %.0f, holds its SRAM at the core edge" \
+      [um [$box xMin]] [um [$box yMin]] [um [$box xMax]] [um [$box yMax]]]
+    set covered [expr {$covered + [$box xMax] - [$box xMin]}]
   }
+  verdict [near $covered [$core dx]] "engine regions" \
+    [format "%.1f of %.1f um of the core's width" [um $covered] [um [$core dx]]]
 }
-verdict [expr {[llength $uncovered] == 0}] "channel blockages" \
-  "[llength $soft] soft blockages, uncovered channels: [expr {[llength $uncovered] ? $uncovered : {none}}]"
 
 # ----------------------------------------------------------------------------
 # Pins
@@ -309,8 +301,8 @@ verdict [expr {$supply_ok && $supply_pins > 0}] "supply pins" \
 # ----------------------------------------------------------------------------
 # Port-side regions
 # ----------------------------------------------------------------------------
-# The lane receiver lies within 250 um of the west edge, the APB front end
-# at the mouth of its channel and the result registers at the east edge.
+# The lane receiver lies within 320 um of the west edge, the APB front end
+# in the north pin channel and the result registers at the east edge.
 foreach name {lane_rx port_north port_east} {
   set region [$block findRegion $name]
   if {$region eq "NULL"} {
