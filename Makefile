@@ -26,7 +26,8 @@ LAYOUT_LEFS = $(PLATFORM_DIR)/lef/sky130_fd_sc_hd_merged.lef $(SRAMS:%=$(MACRO_V
 OPEN_TOOL   = TECH_LEF=$(PLATFORM_DIR)/lef/sky130_fd_sc_hd.tlef LAYOUT_LEFS="$(LAYOUT_LEFS)" \
   QT_QPA_PLATFORM=offscreen openroad -no_init -no_splash -exit
 
-.PHONY: macros floorplan place cts grt route final views picture check-floorplan utilization utilization-fault \
+.PHONY: macros floorplan place cts grt route final views picture check-floorplan check-floorplan-fault \
+  utilization utilization-fault \
   placed-timing clock-report
 
 # ============================================================================
@@ -121,6 +122,23 @@ check-floorplan:
 	LAYOUT_DEF=$(LAYOUT_DEF) FLOW_CONFIG=flow/config.mk \
 	  $(OPEN_TOOL) scripts/check_floorplan.tcl
 
+# A copy of the routed layout with one signal wire on met5, one met4 strap
+# on met3 and no VDD strap across the state SRAM must fail the three layer
+# tests. The check takes about two minutes, so make signoff runs this, not CI.
+LAYER_FAULT_DIR = $(BUILD_DIR)/layer_fault
+
+check-floorplan-fault:
+	mkdir -p $(LAYER_FAULT_DIR)
+	$(PYTHON) scripts/layer_fault.py $(BUILD_DIR)/final.def $(LAYER_FAULT_DIR)/final.def \
+	  --lef $(MACRO_VIEWS)/sky130_sram_2kbyte_1rw1r_32x512_8.lef | tee $(LAYER_FAULT_DIR)/faults.txt
+	! $(MAKE) --no-print-directory check-floorplan LAYOUT_DEF=$(LAYER_FAULT_DIR)/final.def \
+	  > $(LAYER_FAULT_DIR)/check_floorplan.txt 2>&1
+	net=$$(sed -n 's/^layer_fault: signal net \(.*\) has a wire on met5$$/\1/p' $(LAYER_FAULT_DIR)/faults.txt); \
+	  grep -F "1 outside met1 met2 met3 met4 $$net (1)" $(LAYER_FAULT_DIR)/check_floorplan.txt | grep "^FAIL  signal layers"
+	grep "^FAIL  grid layers .* 1 off plan .*VDD STRIPE on met3" $(LAYER_FAULT_DIR)/check_floorplan.txt
+	grep "^FAIL  SRAM straps .*u_state_sram.u_macro VDD" $(LAYER_FAULT_DIR)/check_floorplan.txt
+	grep "^check_floorplan: 3 failed" $(LAYER_FAULT_DIR)/check_floorplan.txt
+
 utilization:
 	LAYOUT_DEF=$(LAYOUT_DEF) $(OPEN_TOOL) scripts/utilization.tcl > $(BUILD_DIR)/utilization.log 2>&1; status=$$?; \
 	  grep -v "^\[INFO ODB" $(BUILD_DIR)/utilization.log | tee $(BUILD_DIR)/utilization.txt; exit $$status
@@ -194,6 +212,7 @@ ci: ci-function ci-layout
 signoff: views
 	$(SIGNOFF) -j $(SIGNOFF_CORES)
 	$(MAKE) --no-print-directory check-floorplan LAYOUT_DEF=$(BUILD_DIR)/final.def
+	$(MAKE) --no-print-directory check-floorplan-fault
 	$(MAKE) --no-print-directory scan-chains scan-shift
 	$(MAKE) --no-print-directory clock-report STAGE_DB=6_final.odb || $(call listed,core_clk_tree)
 	$(MAKE) --no-print-directory gray-report

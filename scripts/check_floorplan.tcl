@@ -3,8 +3,8 @@
 # ============================================================================
 
 # Run from the repository root as: openroad -exit scripts/check_floorplan.tcl,
-# with LAYOUT_DEF (placed or later), FLOW_CONFIG, TECH_LEF and LAYOUT_LEFS in
-# the environment.
+# with LAYOUT_DEF, FLOW_CONFIG, TECH_LEF and LAYOUT_LEFS in the environment.
+# The signal layer test needs a routed layout and fails on a placed one.
 read_lef $::env(TECH_LEF)
 foreach lef $::env(LAYOUT_LEFS) {
   read_lef $lef
@@ -337,6 +337,126 @@ foreach name {lane_rx port_north port_east} {
   verdict $ok "region $name" [format "%d cells, %d outside the box %.0f %.0f %.0f %.0f" $members $outside \
     [um [$box xMin]] [um [$box yMin]] [um [$box xMax]] [um [$box yMax]]]
 }
+
+# ----------------------------------------------------------------------------
+# Routing layers
+# ----------------------------------------------------------------------------
+# dbWire has no shape list in Tcl, so each wire is walked with the decoder.
+# A segment runs between two different points of one path, and a via may
+# land on li1 at a cell pin but must not reach above met4.
+set decoder      [odb::dbWireDecoder]
+set point_codes  [list $odb::dbWireDecoder_POINT $odb::dbWireDecoder_POINT_EXT]
+set path_codes   [list $odb::dbWireDecoder_PATH $odb::dbWireDecoder_JUNCTION \
+  $odb::dbWireDecoder_SHORT $odb::dbWireDecoder_VWIRE]
+set routed_nets  0
+set wire_shapes  0
+set stray_nets   {}
+set stray_shapes 0
+foreach net [$block getNets] {
+  if {[$net getSigType] in {POWER GROUND}} {
+    continue
+  }
+  set wire [$net getWire]
+  if {$wire eq "NULL"} {
+    continue
+  }
+  incr routed_nets
+  set strays 0
+  set last   {}
+  $decoder begin $wire
+  while {[set code [$decoder next]] != $odb::dbWireDecoder_END_DECODE} {
+    set layer ""
+    if {$code in $point_codes} {
+      set point [lrange [$decoder getPoint] 0 1]
+      if {$last ne "" && $point ne $last} {
+        set layer [[$decoder getLayer] getName]
+      }
+      set last $point
+    } elseif {$code == $odb::dbWireDecoder_RECT} {
+      set layer [[$decoder getLayer] getName]
+    } elseif {$code == $odb::dbWireDecoder_TECH_VIA} {
+      set layer [[[$decoder getTechVia] getTopLayer] getName]
+    } elseif {$code == $odb::dbWireDecoder_VIA} {
+      set layer [[[$decoder getVia] getTopLayer] getName]
+    } elseif {$code in $path_codes} {
+      set last {}
+    }
+    if {$layer ne ""} {
+      incr wire_shapes
+      if {$layer ni $signal_layers} {
+        incr strays
+      }
+    }
+  }
+  if {$strays > 0} {
+    lappend stray_nets "[$net getName] ($strays)"
+    incr stray_shapes $strays
+  }
+}
+if {$routed_nets == 0} {
+  verdict 0 "signal layers" "no routed signal wires, so the layers cannot be judged"
+} else {
+  verdict [expr {$stray_shapes == 0}] "signal layers" \
+    "$routed_nets routed nets, $wire_shapes segments, patches and vias, $stray_shapes outside $signal_layers\
+    [join [lrange $stray_nets 0 4] {, }]"
+}
+
+# ----------------------------------------------------------------------------
+# Power grid
+# ----------------------------------------------------------------------------
+# The met2 and met3 pieces are the fill of the met1 to met4 via stacks
+set grid_layers [dict create STRIPE {met4 met5} FOLLOWPIN {met1} DRCFILL {met2 met3}]
+set grid_shapes 0
+set grid_strays {}
+set straps      {}
+foreach net_name {VDD VSS} {
+  set net [$block findNet $net_name]
+  if {$net eq "NULL"} {
+    lappend grid_strays "no net $net_name"
+    continue
+  }
+  foreach swire [$net getSWires] {
+    foreach box [$swire getWires] {
+      if {[$box isVia]} {
+        continue
+      }
+      incr grid_shapes
+      set layer [[$box getTechLayer] getName]
+      set shape [$box getWireShapeType]
+      if {![dict exists $grid_layers $shape] || $layer ni [dict get $grid_layers $shape]} {
+        lappend grid_strays "$net_name $shape on $layer"
+      } elseif {$shape eq "STRIPE"} {
+        dict lappend straps $net_name/$layer [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+      }
+    }
+  }
+}
+verdict [expr {[llength $grid_strays] == 0 && $grid_shapes > 0}] "grid layers" \
+  "$grid_shapes supply shapes, [llength $grid_strays] off plan (straps met4 and met5, rails met1)\
+  [join [lrange [lsort -unique $grid_strays] 0 4] {, }]"
+
+# Both supplies cross every SRAM on met5
+set bare_srams {}
+foreach inst [concat [dict values $engine_srams] $state_srams] {
+  set box [$inst getBBox]
+  foreach net_name {VDD VSS} {
+    set crossing 0
+    if {[dict exists $straps $net_name/met5]} {
+      foreach strap [dict get $straps $net_name/met5] {
+        lassign $strap x_low y_low x_high y_high
+        if {$x_low <= [$box xMin] && $x_high >= [$box xMax] && $y_low >= [$box yMin] && $y_high <= [$box yMax]} {
+          incr crossing
+        }
+      }
+    }
+    if {$crossing == 0} {
+      lappend bare_srams "[$inst getName] $net_name"
+    }
+  }
+}
+verdict [expr {[llength $bare_srams] == 0}] "SRAM straps" \
+  "met5 straps of VDD and VSS across [expr {[dict size $engine_srams] + [llength $state_srams]}] SRAMs,\
+  missing on [expr {[llength $bare_srams] ? [join [lrange $bare_srams 0 3] {, }] : {none}}]"
 
 # ----------------------------------------------------------------------------
 # Scan chains
