@@ -28,7 +28,7 @@ OPEN_TOOL   = TECH_LEF=$(PLATFORM_DIR)/lef/sky130_fd_sc_hd.tlef LAYOUT_LEFS="$(L
 
 .PHONY: macros floorplan place cts grt route final views picture check-floorplan check-floorplan-fault \
   utilization utilization-fault \
-  placed-timing clock-report
+  placed-timing clock-report clock-report-fault
 
 # ============================================================================
 # Flow inputs
@@ -159,16 +159,47 @@ placed-timing:
 
 # Both corners, each from the sign-off extraction where it exists
 CLOCK_CORNERS = ss_100C_1v60 ff_n40C_1v95
+CLOCK_TOOL    = CONSTRAINTS=$(SYNTH_SDC) PLATFORM_DIR=$(PLATFORM_DIR) $(PNR_TCL)
+corner_libs   = $(PDK_ROOT)/sky130A/libs.ref/sky130_fd_sc_hd/lib/sky130_fd_sc_hd__$(1).lib \
+  $(SRAMS:%=$(MACRO_VIEWS)/%_TT_1p8V_25C.lib)
 
 clock-report:
 	@status=0; for corner in $(CLOCK_CORNERS); do \
 	  spef=$(PARASITICS)/$$corner.spef; [ -f $$spef ] && parasitics="LAYOUT_SPEF=$$spef" || parasitics=""; \
-	  env LAYOUT_DB=$(FLOW_RESULTS)/$(or $(STAGE_DB),4_cts.odb) CONSTRAINTS=$(SYNTH_SDC) PLATFORM_DIR=$(PLATFORM_DIR) \
-	    CORNER_LIBS="$(PDK_ROOT)/sky130A/libs.ref/sky130_fd_sc_hd/lib/sky130_fd_sc_hd__$$corner.lib $(SRAMS:%=$(MACRO_VIEWS)/%_TT_1p8V_25C.lib)" \
-	    $$parasitics $(PNR_TCL) scripts/clock_report.tcl > $(BUILD_DIR)/clock_report_$$corner.txt 2>&1 || status=1; \
+	  env LAYOUT_DB=$(FLOW_RESULTS)/$(or $(STAGE_DB),4_cts.odb) CORNER_LIBS="$(call corner_libs,$$corner)" \
+	    $$parasitics $(CLOCK_TOOL) scripts/clock_report.tcl > $(BUILD_DIR)/clock_report_$$corner.txt 2>&1 || status=1; \
 	  echo "clock_report at $$corner$${parasitics:+, extracted}"; \
 	  grep -v "^\[INFO\|^read \|^generated-by" $(BUILD_DIR)/clock_report_$$corner.txt; \
 	done; exit $$status
+
+# The pending row excuses insertion delay and skew only. Each corner's report
+# must have run to its end, with every sink clocked and every clock reaching
+# sinks.
+CLOCK_REPORTS = $(CLOCK_CORNERS:%=$(BUILD_DIR)/clock_report_%.txt)
+clock_limits_only = { ! grep -q "unclocked sinks$$\|reach no sink" $(CLOCK_REPORTS) \
+  && [ $$(cat $(CLOCK_REPORTS) | grep -c "^clock_report: .* their limits$$") -eq $(words $(CLOCK_CORNERS)) ]; }
+
+# One core_clk register and every apb_clk register lose their clock pin in a
+# copy of the final database. At the slow corner the report must name that
+# register, count every disconnected pin as unclocked and find apb_clk
+# without sinks.
+CLOCK_FAULT_DIR  = $(BUILD_DIR)/clock_fault
+CLOCK_FAULT_SPEF = $(wildcard $(PARASITICS)/ss_100C_1v60.spef)
+
+clock-report-fault:
+	mkdir -p $(CLOCK_FAULT_DIR)
+	env LAYOUT_DB=$(FLOW_RESULTS)/6_final.odb FAULT_DB=$(CLOCK_FAULT_DIR)/6_final.odb \
+	  CORNER_LIBS="$(call corner_libs,ss_100C_1v60)" $(CLOCK_TOOL) scripts/clock_fault.tcl \
+	  > $(CLOCK_FAULT_DIR)/clock_fault.log 2>&1 || { tail -n 5 $(CLOCK_FAULT_DIR)/clock_fault.log; exit 1; }
+	grep "^clock_fault:" $(CLOCK_FAULT_DIR)/clock_fault.log
+	! env LAYOUT_DB=$(CLOCK_FAULT_DIR)/6_final.odb $(if $(CLOCK_FAULT_SPEF),LAYOUT_SPEF=$(CLOCK_FAULT_SPEF)) \
+	  CORNER_LIBS="$(call corner_libs,ss_100C_1v60)" $(CLOCK_TOOL) scripts/clock_report.tcl \
+	  > $(CLOCK_FAULT_DIR)/clock_report.txt 2>&1
+	register=$$(sed -n 's|^clock_fault: disconnected \(.*/CLK\)$$|\1|p' $(CLOCK_FAULT_DIR)/clock_fault.log); \
+	  count=$$(sed -n 's/^clock_fault: disconnected \([0-9]*\) apb_clk .*/\1/p' $(CLOCK_FAULT_DIR)/clock_fault.log); \
+	  [ -n "$$register" ] && [ -n "$$count" ] && grep -Fx "unclocked sink: $$register" $(CLOCK_FAULT_DIR)/clock_report.txt \
+	  && grep -x "clock_report: $$((count + 1)) unclocked sinks" $(CLOCK_FAULT_DIR)/clock_report.txt
+	grep -x "clock_report: 1 clocks reach no sink: apb_clk" $(CLOCK_FAULT_DIR)/clock_report.txt
 
 # ============================================================================
 # Continuous integration and sign-off
@@ -199,7 +230,8 @@ ci-layout: synth
 	$(MAKE) --no-print-directory check-floorplan LAYOUT_DEF=$(BUILD_DIR)/final.def
 	$(MAKE) --no-print-directory scan-chains scan-shift
 	$(MAKE) --no-print-directory clock-report STAGE_DB=6_final.odb PARASITICS=$(CI_OUT)/parasitics \
-	  || $(call listed,core_clk_tree)
+	  || { $(clock_limits_only) && $(call listed,core_clk_tree); }
+	$(MAKE) --no-print-directory clock-report-fault PARASITICS=$(CI_OUT)/parasitics
 	$(MAKE) --no-print-directory gray-report PARASITICS=$(CI_OUT)/parasitics
 	$(MAKE) --no-print-directory utilization LAYOUT_DEF=$(BUILD_DIR)/final.def || $(call listed,utilization)
 	$(MAKE) --no-print-directory xprop
@@ -214,7 +246,9 @@ signoff: views
 	$(MAKE) --no-print-directory check-floorplan LAYOUT_DEF=$(BUILD_DIR)/final.def
 	$(MAKE) --no-print-directory check-floorplan-fault
 	$(MAKE) --no-print-directory scan-chains scan-shift
-	$(MAKE) --no-print-directory clock-report STAGE_DB=6_final.odb || $(call listed,core_clk_tree)
+	$(MAKE) --no-print-directory clock-report STAGE_DB=6_final.odb \
+	  || { $(clock_limits_only) && $(call listed,core_clk_tree); }
+	$(MAKE) --no-print-directory clock-report-fault
 	$(MAKE) --no-print-directory gray-report
 	$(MAKE) --no-print-directory utilization LAYOUT_DEF=$(BUILD_DIR)/final.def || $(call listed,utilization)
 	$(MAKE) --no-print-directory xprop

@@ -30,7 +30,42 @@ set limits {
   apb_clk   {{} {}}
 }
 
-set arrivals {}
+# ----------------------------------------------------------------------------
+# Sinks
+# ----------------------------------------------------------------------------
+# A sink without an arrival or a clock is unclocked and fails the report.
+# The one exception is an SRAM port that the RTL leaves unused, with its
+# clock tied low and its chip select tied high by tie cells, which is listed
+# but not counted.
+proc tie_level {pin} {
+  set net [get_nets -quiet -of_objects $pin]
+  if {$net eq ""} {
+    return ""
+  }
+  foreach driver [get_pins -quiet -of_objects $net -filter "direction == output"] {
+    set cell [get_property [get_property $driver instance] ref_name]
+    if {[string match *__conb_* $cell]} {
+      return [expr {[get_property $driver lib_pin_name] eq "HI" ? 1 : 0}]
+    }
+  }
+  return ""
+}
+
+proc unused_port {pin} {
+  set instance [get_property $pin instance]
+  if {![string match sky130_sram_* [get_property $instance ref_name]]} {
+    return 0
+  }
+  if {![regexp {^clk([0-9]+)$} [get_property $pin lib_pin_name] -> port]} {
+    return 0
+  }
+  set select [get_pins -quiet [get_full_name $instance]/csb$port]
+  return [expr {[tie_level $pin] eq "0" && $select ne "" && [tie_level $select] eq "1"}]
+}
+
+set arrivals  {}
+set unclocked {}
+set unused    {}
 set sram_pins [get_pins -quiet -of_objects [get_cells -hierarchical -filter "ref_name =~ sky130_sram_*"] -filter "name =~ clk*"]
 foreach pin [concat [get_pins -hierarchical */CLK] $sram_pins] {
   set master [get_property [get_property $pin instance] ref_name]
@@ -38,14 +73,23 @@ foreach pin [concat [get_pins -hierarchical */CLK] $sram_pins] {
     continue
   }
   set arrival [get_property $pin arrival_max_rise]
-  if {$arrival eq ""} {
+  set clocks  [get_property $pin clocks]
+  if {!([llength $clocks] > 0 && [string is double -strict $arrival] && abs($arrival) < 1e6)} {
+    if {[unused_port $pin]} {
+      lappend unused [get_full_name $pin]
+    } else {
+      lappend unclocked [get_full_name $pin]
+    }
     continue
   }
-  foreach clock [get_property $pin clocks] {
+  foreach clock $clocks {
     dict lappend arrivals [get_name $clock] $arrival
   }
 }
 
+# ----------------------------------------------------------------------------
+# Insertion delay and skew
+# ----------------------------------------------------------------------------
 set failures 0
 puts [format "%-10s %8s %10s %10s %10s %14s" clock registers earliest latest skew limits]
 dict for {clock values} $arrivals {
@@ -62,7 +106,40 @@ dict for {clock values} $arrivals {
   puts [format "%-10s %8d %10.3f %10.3f %10.3f %7s %6s %s" $clock [llength $values] \
     $earliest $latest $skew $latency_limit $skew_limit $verdict]
 }
+
+set missing {}
+foreach clock [dict keys $limits] {
+  if {![dict exists $arrivals $clock]} {
+    lappend missing $clock
+  }
+}
+
+# ----------------------------------------------------------------------------
+# Verdict
+# ----------------------------------------------------------------------------
+set sinks [expr {[llength $unclocked] + [llength $unused]}]
+dict for {clock values} $arrivals {
+  incr sinks [llength $values]
+}
+puts [format "%d clock pins: %d clocked, %d unclocked, %d on unused SRAM ports" $sinks \
+  [expr {$sinks - [llength $unclocked] - [llength $unused]}] [llength $unclocked] [llength $unused]]
+foreach pin $unused {
+  puts "unused SRAM port, clock tied low: $pin"
+}
+foreach pin $unclocked {
+  puts "unclocked sink: $pin"
+}
+if {[llength $missing] > 0} {
+  puts "clock_report: [llength $missing] clocks reach no sink: [join $missing {, }]"
+}
+if {[llength $unclocked] > 0} {
+  puts "clock_report: [llength $unclocked] unclocked sinks"
+}
 if {$failures > 0} {
   puts "clock_report: $failures clocks over their limits"
+} else {
+  puts "clock_report: all clocks within their limits"
+}
+if {$failures > 0 || [llength $unclocked] > 0 || [llength $missing] > 0} {
   exit 1
 }
