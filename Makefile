@@ -223,7 +223,13 @@ ci-function:
 CI_CHECKS = macros,grid,routing,sdc,constrained,exceptions,slack,electrical
 CI_OUT    = build/signoff/ci-layout
 
+# Sign-off's early run holds the constraints and taps of the placed layout
+# to their limits, and its failure stops CI.
+CI_EARLY_OUT = build/signoff/ci-early
+
 ci-layout: synth
+	$(MAKE) --no-print-directory place
+	$(SIGNOFF) --early $(BUILD_DIR)/placed.def --out $(CI_EARLY_OUT) -j $(SIGNOFF_CORES)
 	$(MAKE) --no-print-directory final
 	$(MAKE) --no-print-directory equiv EQUIV_DEF=$(BUILD_DIR)/final.def
 	$(SIGNOFF) --only $(CI_CHECKS) --out $(CI_OUT) -j $(SIGNOFF_CORES)
