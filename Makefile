@@ -26,8 +26,9 @@ LAYOUT_LEFS = $(PLATFORM_DIR)/lef/sky130_fd_sc_hd_merged.lef $(SRAMS:%=$(MACRO_V
 OPEN_TOOL   = TECH_LEF=$(PLATFORM_DIR)/lef/sky130_fd_sc_hd.tlef LAYOUT_LEFS="$(LAYOUT_LEFS)" \
   QT_QPA_PLATFORM=offscreen openroad -no_init -no_splash -exit
 
-.PHONY: macros floorplan place cts grt route final views picture check-floorplan utilization utilization-fault \
-  placed-timing clock-report
+.PHONY: macros floorplan place cts grt route final views picture check-floorplan check-floorplan-fault \
+  utilization utilization-fault \
+  placed-timing clock-report clock-report-fault
 
 # ============================================================================
 # Flow inputs
@@ -121,6 +122,23 @@ check-floorplan:
 	LAYOUT_DEF=$(LAYOUT_DEF) FLOW_CONFIG=flow/config.mk \
 	  $(OPEN_TOOL) scripts/check_floorplan.tcl
 
+# A copy of the routed layout with one signal wire on met5, one met4 strap
+# on met3 and no VDD strap across the state SRAM must fail the three layer
+# tests. The check takes about two minutes, so make signoff runs this, not CI.
+LAYER_FAULT_DIR = $(BUILD_DIR)/layer_fault
+
+check-floorplan-fault:
+	mkdir -p $(LAYER_FAULT_DIR)
+	$(PYTHON) scripts/layer_fault.py $(BUILD_DIR)/final.def $(LAYER_FAULT_DIR)/final.def \
+	  --lef $(MACRO_VIEWS)/sky130_sram_2kbyte_1rw1r_32x512_8.lef | tee $(LAYER_FAULT_DIR)/faults.txt
+	! $(MAKE) --no-print-directory check-floorplan LAYOUT_DEF=$(LAYER_FAULT_DIR)/final.def \
+	  > $(LAYER_FAULT_DIR)/check_floorplan.txt 2>&1
+	net=$$(sed -n 's/^layer_fault: signal net \(.*\) has a wire on met5$$/\1/p' $(LAYER_FAULT_DIR)/faults.txt); \
+	  grep -F "1 outside met1 met2 met3 met4 $$net (1)" $(LAYER_FAULT_DIR)/check_floorplan.txt | grep "^FAIL  signal layers"
+	grep "^FAIL  grid layers .* 1 off plan .*VDD STRIPE on met3" $(LAYER_FAULT_DIR)/check_floorplan.txt
+	grep "^FAIL  SRAM straps .*u_state_sram.u_macro VDD" $(LAYER_FAULT_DIR)/check_floorplan.txt
+	grep "^check_floorplan: 3 failed" $(LAYER_FAULT_DIR)/check_floorplan.txt
+
 utilization:
 	LAYOUT_DEF=$(LAYOUT_DEF) $(OPEN_TOOL) scripts/utilization.tcl > $(BUILD_DIR)/utilization.log 2>&1; status=$$?; \
 	  grep -v "^\[INFO ODB" $(BUILD_DIR)/utilization.log | tee $(BUILD_DIR)/utilization.txt; exit $$status
@@ -141,16 +159,47 @@ placed-timing:
 
 # Both corners, each from the sign-off extraction where it exists
 CLOCK_CORNERS = ss_100C_1v60 ff_n40C_1v95
+CLOCK_TOOL    = CONSTRAINTS=$(SYNTH_SDC) PLATFORM_DIR=$(PLATFORM_DIR) $(PNR_TCL)
+corner_libs   = $(PDK_ROOT)/sky130A/libs.ref/sky130_fd_sc_hd/lib/sky130_fd_sc_hd__$(1).lib \
+  $(SRAMS:%=$(MACRO_VIEWS)/%_TT_1p8V_25C.lib)
 
 clock-report:
 	@status=0; for corner in $(CLOCK_CORNERS); do \
 	  spef=$(PARASITICS)/$$corner.spef; [ -f $$spef ] && parasitics="LAYOUT_SPEF=$$spef" || parasitics=""; \
-	  env LAYOUT_DB=$(FLOW_RESULTS)/$(or $(STAGE_DB),4_cts.odb) CONSTRAINTS=$(SYNTH_SDC) PLATFORM_DIR=$(PLATFORM_DIR) \
-	    CORNER_LIBS="$(PDK_ROOT)/sky130A/libs.ref/sky130_fd_sc_hd/lib/sky130_fd_sc_hd__$$corner.lib $(SRAMS:%=$(MACRO_VIEWS)/%_TT_1p8V_25C.lib)" \
-	    $$parasitics $(PNR_TCL) scripts/clock_report.tcl > $(BUILD_DIR)/clock_report_$$corner.txt 2>&1 || status=1; \
+	  env LAYOUT_DB=$(FLOW_RESULTS)/$(or $(STAGE_DB),4_cts.odb) CORNER_LIBS="$(call corner_libs,$$corner)" \
+	    $$parasitics $(CLOCK_TOOL) scripts/clock_report.tcl > $(BUILD_DIR)/clock_report_$$corner.txt 2>&1 || status=1; \
 	  echo "clock_report at $$corner$${parasitics:+, extracted}"; \
 	  grep -v "^\[INFO\|^read \|^generated-by" $(BUILD_DIR)/clock_report_$$corner.txt; \
 	done; exit $$status
+
+# The pending row excuses insertion delay and skew only. Each corner's report
+# must have run to its end, with every sink clocked and every clock reaching
+# sinks.
+CLOCK_REPORTS = $(CLOCK_CORNERS:%=$(BUILD_DIR)/clock_report_%.txt)
+clock_limits_only = { ! grep -q "unclocked sinks$$\|reach no sink" $(CLOCK_REPORTS) \
+  && [ $$(cat $(CLOCK_REPORTS) | grep -c "^clock_report: .* their limits$$") -eq $(words $(CLOCK_CORNERS)) ]; }
+
+# One core_clk register and every apb_clk register lose their clock pin in a
+# copy of the final database. At the slow corner the report must name that
+# register, count every disconnected pin as unclocked and find apb_clk
+# without sinks.
+CLOCK_FAULT_DIR  = $(BUILD_DIR)/clock_fault
+CLOCK_FAULT_SPEF = $(wildcard $(PARASITICS)/ss_100C_1v60.spef)
+
+clock-report-fault:
+	mkdir -p $(CLOCK_FAULT_DIR)
+	env LAYOUT_DB=$(FLOW_RESULTS)/6_final.odb FAULT_DB=$(CLOCK_FAULT_DIR)/6_final.odb \
+	  CORNER_LIBS="$(call corner_libs,ss_100C_1v60)" $(CLOCK_TOOL) scripts/clock_fault.tcl \
+	  > $(CLOCK_FAULT_DIR)/clock_fault.log 2>&1 || { tail -n 5 $(CLOCK_FAULT_DIR)/clock_fault.log; exit 1; }
+	grep "^clock_fault:" $(CLOCK_FAULT_DIR)/clock_fault.log
+	! env LAYOUT_DB=$(CLOCK_FAULT_DIR)/6_final.odb $(if $(CLOCK_FAULT_SPEF),LAYOUT_SPEF=$(CLOCK_FAULT_SPEF)) \
+	  CORNER_LIBS="$(call corner_libs,ss_100C_1v60)" $(CLOCK_TOOL) scripts/clock_report.tcl \
+	  > $(CLOCK_FAULT_DIR)/clock_report.txt 2>&1
+	register=$$(sed -n 's|^clock_fault: disconnected \(.*/CLK\)$$|\1|p' $(CLOCK_FAULT_DIR)/clock_fault.log); \
+	  count=$$(sed -n 's/^clock_fault: disconnected \([0-9]*\) apb_clk .*/\1/p' $(CLOCK_FAULT_DIR)/clock_fault.log); \
+	  [ -n "$$register" ] && [ -n "$$count" ] && grep -Fx "unclocked sink: $$register" $(CLOCK_FAULT_DIR)/clock_report.txt \
+	  && grep -x "clock_report: $$((count + 1)) unclocked sinks" $(CLOCK_FAULT_DIR)/clock_report.txt
+	grep -x "clock_report: 1 clocks reach no sink: apb_clk" $(CLOCK_FAULT_DIR)/clock_report.txt
 
 # ============================================================================
 # Continuous integration and sign-off
@@ -174,14 +223,21 @@ ci-function:
 CI_CHECKS = macros,grid,routing,sdc,constrained,exceptions,slack,electrical
 CI_OUT    = build/signoff/ci-layout
 
+# Sign-off's early run holds the constraints and taps of the placed layout
+# to their limits, and its failure stops CI.
+CI_EARLY_OUT = build/signoff/ci-early
+
 ci-layout: synth
+	$(MAKE) --no-print-directory place
+	$(SIGNOFF) --early $(BUILD_DIR)/placed.def --out $(CI_EARLY_OUT) -j $(SIGNOFF_CORES)
 	$(MAKE) --no-print-directory final
 	$(MAKE) --no-print-directory equiv EQUIV_DEF=$(BUILD_DIR)/final.def
 	$(SIGNOFF) --only $(CI_CHECKS) --out $(CI_OUT) -j $(SIGNOFF_CORES)
 	$(MAKE) --no-print-directory check-floorplan LAYOUT_DEF=$(BUILD_DIR)/final.def
 	$(MAKE) --no-print-directory scan-chains scan-shift
 	$(MAKE) --no-print-directory clock-report STAGE_DB=6_final.odb PARASITICS=$(CI_OUT)/parasitics \
-	  || $(call listed,core_clk_tree)
+	  || { $(clock_limits_only) && $(call listed,core_clk_tree); }
+	$(MAKE) --no-print-directory clock-report-fault PARASITICS=$(CI_OUT)/parasitics
 	$(MAKE) --no-print-directory gray-report PARASITICS=$(CI_OUT)/parasitics
 	$(MAKE) --no-print-directory utilization LAYOUT_DEF=$(BUILD_DIR)/final.def || $(call listed,utilization)
 	$(MAKE) --no-print-directory xprop
@@ -194,8 +250,11 @@ ci: ci-function ci-layout
 signoff: views
 	$(SIGNOFF) -j $(SIGNOFF_CORES)
 	$(MAKE) --no-print-directory check-floorplan LAYOUT_DEF=$(BUILD_DIR)/final.def
+	$(MAKE) --no-print-directory check-floorplan-fault
 	$(MAKE) --no-print-directory scan-chains scan-shift
-	$(MAKE) --no-print-directory clock-report STAGE_DB=6_final.odb || $(call listed,core_clk_tree)
+	$(MAKE) --no-print-directory clock-report STAGE_DB=6_final.odb \
+	  || { $(clock_limits_only) && $(call listed,core_clk_tree); }
+	$(MAKE) --no-print-directory clock-report-fault
 	$(MAKE) --no-print-directory gray-report
 	$(MAKE) --no-print-directory utilization LAYOUT_DEF=$(BUILD_DIR)/final.def || $(call listed,utilization)
 	$(MAKE) --no-print-directory xprop
