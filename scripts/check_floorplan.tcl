@@ -13,8 +13,20 @@ read_def $::env(LAYOUT_DEF)
 
 set block [ord::get_db_block]
 set dbu   [$block getDbUnitsPerMicron]
-set core  [$block getCoreArea]
 set die   [$block getDieArea]
+
+# The core is the box of the rows and the SRAMs, since the SRAM rows keep no
+# cell rows and the reader takes the core from the rows alone
+set core [$block getCoreArea]
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] isBlock]} {
+    set box [$inst getBBox]
+    $core set_xlo [expr {min([$core xMin], [$box xMin])}]
+    $core set_ylo [expr {min([$core yMin], [$box yMin])}]
+    $core set_xhi [expr {max([$core xMax], [$box xMax])}]
+    $core set_yhi [expr {max([$core yMax], [$box yMax])}]
+  }
+}
 
 # ----------------------------------------------------------------------------
 # Targets
@@ -22,6 +34,7 @@ set die   [$block getDieArea]
 set engine_master     sky130_sram_1kbyte_1rw1r_32x256_8
 set state_master      sky130_sram_2kbyte_1rw1r_32x512_8
 set lane_reach        320.0
+set region_margin     5.0
 set keep_out          {4.0 2.0}
 set chain_count       21
 set scan_enable_fanout 64
@@ -189,8 +202,9 @@ foreach inst [$block getInsts] {
 }
 verdict [expr {$intruders == 0}] "SRAM keep-outs" "$intruders cells within [lindex $keep_out 0] x [lindex $keep_out 1] um"
 
-# Every engine region is its SRAM's column from the core edge inward, and
-# the regions of a row cover the core's width
+# Every engine region is the band of its SRAM's column inside the port-0
+# edge, the regions of a row cover the core's width, and the SRAM rows hold
+# no cell rows outside the north pin channel
 foreach engines [list $north_engines $south_engines] {
   set covered 0
   foreach engine $engines {
@@ -201,16 +215,30 @@ foreach engines [list $north_engines $south_engines] {
     }
     set box  [lindex [$region getBoundaries] 0]
     set sram [[dict get $engine_srams $engine] getBBox]
-    set edge [expr {$engine < $north_count ? [near [$box yMax] [$core yMax]] : [near [$box yMin] [$core yMin]]}]
-    set ok [expr {$edge && [$box xMin] <= [$sram xMin] && [$box xMax] >= [$sram xMax] \
-      && [$box yMin] <= [$sram yMin] && [$box yMax] >= [$sram yMax]}]
-    verdict $ok "engine $engine region" [format "%.0f %.0f %.0f %.0f, holds its SRAM at the core edge" \
+    set edge [expr {$engine < $north_count ? [near [$box yMax] [$sram yMin]] : [near [$box yMin] [$sram yMax]]}]
+    set ok [expr {$edge && [$box xMin] <= [$sram xMin] && [$box xMax] >= [$sram xMax]}]
+    verdict $ok "engine $engine region" [format "%.0f %.0f %.0f %.0f, at its SRAM's port-0 edge" \
       [um [$box xMin]] [um [$box yMin]] [um [$box xMax]] [um [$box yMax]]]
     set covered [expr {$covered + [$box xMax] - [$box xMin]}]
   }
   verdict [near $covered [$core dx]] "engine regions" \
     [format "%.1f of %.1f um of the core's width" [um $covered] [um [$core dx]]]
 }
+
+set north_sram [[dict get $engine_srams 0] getBBox]
+set south_sram [[dict get $engine_srams $north_count] getBBox]
+set channel_low  [[[dict get $engine_srams 1] getBBox] xMax]
+set channel_high [[[dict get $engine_srams 2] getBBox] xMin]
+set stray 0
+foreach row [$block getRows] {
+  set box [$row getBBox]
+  if {[$box yMin] >= [$north_sram yMin] && ([$box xMin] < $channel_low || [$box xMax] > $channel_high)} {
+    incr stray
+  } elseif {[$box yMax] <= [$south_sram yMax]} {
+    incr stray
+  }
+}
+verdict [expr {$stray == 0}] "SRAM rows" "$stray cell rows beside the SRAMs outside the north pin channel"
 
 # ----------------------------------------------------------------------------
 # Pins
@@ -297,38 +325,6 @@ foreach net_name {VDD VSS} {
 }
 verdict [expr {$supply_ok && $supply_pins > 0}] "supply pins" \
   "$supply_pins pins, all on $supply_layer at the east and west edges: [expr {$supply_ok ? {yes} : {no}}]"
-
-# ----------------------------------------------------------------------------
-# Port-side regions
-# ----------------------------------------------------------------------------
-# The lane receiver lies within 320 um of the west edge, the APB front end
-# in the north pin channel and the result registers at the east edge.
-foreach name {lane_rx port_north port_east} {
-  set region [$block findRegion $name]
-  if {$region eq "NULL"} {
-    verdict 0 "region $name" "missing"
-    continue
-  }
-  set box [lindex [$region getBoundaries] 0]
-  set members 0
-  set outside 0
-  foreach group [$region getGroups] {
-    foreach inst [$group getInsts] {
-      incr members
-      set cell [$inst getBBox]
-      if {[$cell xMin] < [$box xMin] || [$cell xMax] > [$box xMax] \
-          || [$cell yMin] < [$box yMin] || [$cell yMax] > [$box yMax]} {
-        incr outside
-      }
-    }
-  }
-  set ok [expr {$members > 0 && $outside == 0}]
-  if {$name eq "lane_rx"} {
-    set ok [expr {$ok && [um [expr {[$box xMax] - [$die xMin]}]] <= $lane_reach}]
-  }
-  verdict $ok "region $name" [format "%d cells, %d outside the box %.0f %.0f %.0f %.0f" $members $outside \
-    [um [$box xMin]] [um [$box yMin]] [um [$box xMax]] [um [$box yMax]]]
-}
 
 # ----------------------------------------------------------------------------
 # Routing layers
@@ -449,6 +445,69 @@ foreach inst [concat [dict values $engine_srams] $state_srams] {
 verdict [expr {[llength $bare_srams] == 0}] "SRAM straps" \
   "met5 straps of VDD and VSS across [expr {[dict size $engine_srams] + [llength $state_srams]}] SRAMs,\
   missing on [expr {[llength $bare_srams] ? [join [lrange $bare_srams 0 3] {, }] : {none}}]"
+
+# ----------------------------------------------------------------------------
+# Port-side regions
+# ----------------------------------------------------------------------------
+# The lane receiver lies within 320 um of the west edge, the APB front end
+# in the north pin channel and the result registers at the east edge. The
+# region groups end at the tree, so the registers at each region's ports are
+# found by query, and legalization after the tree may move one by a few
+# sites past its box.
+source flow/netlist_query.tcl
+
+set port_registers [dict create lane_rx {} port_north {} port_east {}]
+foreach bterm [$block getBTerms] {
+  set name [$bterm getName]
+  if {[string match lane_data* $name]} {
+    dict lappend port_registers lane_rx {*}[input_flops $name]
+  } elseif {$name eq "time_mark"} {
+    dict lappend port_registers port_north {*}[input_flops $name]
+  } elseif {[string match res_* $name] && [$bterm getIoType] eq "OUTPUT"} {
+    set flop [output_flop $name]
+    if {$flop ne "NULL"} {
+      dict lappend port_registers port_east $flop
+    }
+  }
+}
+
+# The APB front end is the unit of the first registers behind apb_psel
+set apb_unit [unit_of [lindex [nearest_flops apb_psel] 0]]
+foreach inst [$block getInsts] {
+  if {[is_flop $inst] && [unit_of $inst] eq $apb_unit} {
+    dict lappend port_registers port_north $inst
+  }
+}
+
+foreach name {lane_rx port_north port_east} {
+  set region [$block findRegion $name]
+  if {$region eq "NULL"} {
+    verdict 0 "region $name" "missing"
+    continue
+  }
+  set box [lindex [$region getBoundaries] 0]
+  set registers [lsort -unique [dict get $port_registers $name]]
+  set margin [expr {round($region_margin * $dbu)}]
+  set outside 0
+  set strays  {}
+  foreach inst $registers {
+    set cell [$inst getBBox]
+    if {[$cell xMin] < [$box xMin] - $margin || [$cell xMax] > [$box xMax] + $margin \
+        || [$cell yMin] < [$box yMin] - $margin || [$cell yMax] > [$box yMax] + $margin} {
+      incr outside
+      if {$outside <= 3} {
+        lappend strays [format "%s at %.0f %.0f" [$inst getName] [um [$cell xMin]] [um [$cell yMin]]]
+      }
+    }
+  }
+  set ok [expr {[llength $registers] > 0 && $outside == 0}]
+  if {$name eq "lane_rx"} {
+    set ok [expr {$ok && [um [expr {[$box xMax] - [$die xMin]}]] <= $lane_reach}]
+  }
+  verdict $ok "region $name" [format "%d port registers, %d outside the box %.0f %.0f %.0f %.0f %s" \
+    [llength $registers] $outside [um [$box xMin]] [um [$box yMin]] [um [$box xMax]] [um [$box yMax]] \
+    [join $strays {, }]]
+}
 
 # ----------------------------------------------------------------------------
 # Scan chains
