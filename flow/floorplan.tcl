@@ -32,6 +32,7 @@ source $::env(FLOW_HOOKS)/netlist_query.tcl
 # ----------------------------------------------------------------------------
 set min_corridor 40.0
 set north_mouth  150.0
+set south_mouth  60.0
 set result_band  100.0
 
 # ----------------------------------------------------------------------------
@@ -170,11 +171,26 @@ proc share_of {members} {
 set ::floorplan_density $region_density
 set ::floorplan_growth  $growth
 
+# The APB wires run from the north pin channel down to the spine along the
+# boundary of its two columns, and overflowed global routing there with the
+# bands abutting, so those two bands leave a corridor between them
+set pin_channel  1
+set apb_corridor [to_dbu 50.0]
+dict for {engine entry} $engine_srams {
+  lassign [dict get $entry column] x_low x_high
+  if {$engine == $pin_channel} {
+    set x_high [expr {$x_high - [snap [expr {$apb_corridor / 2}] $site_width]}]
+  } elseif {$engine == $pin_channel + 1} {
+    set x_low [expr {$x_low + [snap [expr {$apb_corridor / 2}] $site_width]}]
+  }
+  dict set engine_srams $engine band [list $x_low $x_high]
+}
+
 set band_height 0
 dict for {engine entry} $engine_srams {
   set area [cell_area [dict get $members engine_$engine]]
   dict set engine_srams $engine cell_area $area
-  lassign [dict get $entry column] x_low x_high
+  lassign [dict get $entry band] x_low x_high
   set band [expr {[share_of [dict get $members engine_$engine]] / ($x_high - $x_low)}]
   set band_height [expr {max($band_height, $band)}]
 }
@@ -193,7 +209,7 @@ utl::info FLW 108 [format "Engine columns %.1f um wide, bands %.1f um tall." \
   [to_um $column_width] [to_um $band_height]]
 
 dict for {engine entry} $engine_srams {
-  lassign [dict get $entry column] x_low x_high
+  lassign [dict get $entry band] x_low x_high
   if {$engine < $north_count} {
     set y_low  [expr {[$core yMax] - $sram_height - $band_height}]
     set y_high [expr {[$core yMax] - $sram_height}]
@@ -258,7 +274,6 @@ port_region lane_rx \
   [dict get $members lane_rx]
 
 # The pin channels lie between the SRAMs of positions 1 and 2
-set pin_channel  1
 set north_low    [[[dict get $engine_srams $pin_channel inst] getBBox] xMax]
 set north_high   [[[dict get $engine_srams [expr {$pin_channel + 1}] inst] getBBox] xMin]
 port_region port_north \
@@ -277,7 +292,11 @@ port_region port_east \
 # raised the placed wire length by 40%. Under soft blockages, legalization
 # packed about 300 tree and repair buffers into each strip, and global
 # routing overflowed at its mouth. The SRAM rows therefore keep no cell rows
-# except the APB front end's region in the north pin channel.
+# except the APB front end's region in the north pin channel and a strip at
+# the south pins. Without that strip the clock's first buffer stood 400 um
+# from the core_clk pin, behind 0.81 ns of port wire at the slow corner.
+set south_low  [[[dict get $engine_srams [expr {$north_count + $pin_channel}] inst] getBBox] xMax]
+set south_high [[[dict get $engine_srams [expr {$north_count + $pin_channel + 1}] inst] getBBox] xMin]
 set north_row_low [expr {[$core yMax] - $sram_height}]
 set south_row_high [expr {[$core yMin] + $sram_height}]
 set kept 0
@@ -295,9 +314,13 @@ foreach row [$block getRows] {
     set sites [expr {($north_high - $north_low) / $site_width}]
     odb::dbRow_create $block $name $site $north_low $y $orient HORIZONTAL $sites $site_width
     incr kept
+  } elseif {$y < [$core yMin] + [to_dbu $south_mouth]} {
+    set sites [expr {($south_high - $south_low) / $site_width}]
+    odb::dbRow_create $block $name $site $south_low $y $orient HORIZONTAL $sites $site_width
+    incr kept
   }
 }
-utl::info FLW 115 "SRAM rows cleared, $kept row pieces kept in the north pin channel."
+utl::info FLW 115 "SRAM rows cleared, $kept row pieces kept in the pin channels."
 
 # ----------------------------------------------------------------------------
 # Pins
@@ -418,8 +441,6 @@ proc place_edge {names edge layer_name centre pitch} {
   }
 }
 
-set south_low        [[[dict get $engine_srams [expr {$north_count + $pin_channel}] inst] getBBox] xMax]
-set south_high       [[[dict get $engine_srams [expr {$north_count + $pin_channel + 1}] inst] getBBox] xMin]
 set spine_centre     [expr {($spine_top + $spine_bottom) / 2}]
 # Results centred on their band, but clear of the state SRAM's lower edge
 set result_span      [expr {([llength $east_order] + 1) * [to_dbu 2.04]}]

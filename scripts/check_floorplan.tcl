@@ -35,6 +35,7 @@ set engine_master     sky130_sram_1kbyte_1rw1r_32x256_8
 set state_master      sky130_sram_2kbyte_1rw1r_32x512_8
 set lane_reach        320.0
 set region_margin     5.0
+set apb_corridor      50.0
 set keep_out          {4.0 2.0}
 set chain_count       21
 set scan_enable_fanout 64
@@ -221,8 +222,9 @@ foreach engines [list $north_engines $south_engines] {
       [um [$box xMin]] [um [$box yMin]] [um [$box xMax]] [um [$box yMax]]]
     set covered [expr {$covered + [$box xMax] - [$box xMin]}]
   }
-  verdict [near $covered [$core dx]] "engine regions" \
-    [format "%.1f of %.1f um of the core's width" [um $covered] [um [$core dx]]]
+  set corridor [expr {[lindex $engines 0] == 0 ? $apb_corridor : 0.0}]
+  verdict [expr {abs([um $covered] + $corridor - [um [$core dx]]) <= 1.0}] "engine regions" \
+    [format "%.1f of %.1f um of the core's width, %.0f um APB corridor" [um $covered] [um [$core dx]] $corridor]
 }
 
 set north_sram [[dict get $engine_srams 0] getBBox]
@@ -232,13 +234,12 @@ set channel_high [[[dict get $engine_srams 2] getBBox] xMin]
 set stray 0
 foreach row [$block getRows] {
   set box [$row getBBox]
-  if {[$box yMin] >= [$north_sram yMin] && ([$box xMin] < $channel_low || [$box xMax] > $channel_high)} {
-    incr stray
-  } elseif {[$box yMax] <= [$south_sram yMax]} {
+  set beside [expr {[$box yMin] >= [$north_sram yMin] || [$box yMax] <= [$south_sram yMax]}]
+  if {$beside && ([$box xMin] < $channel_low || [$box xMax] > $channel_high)} {
     incr stray
   }
 }
-verdict [expr {$stray == 0}] "SRAM rows" "$stray cell rows beside the SRAMs outside the north pin channel"
+verdict [expr {$stray == 0}] "SRAM rows" "$stray cell rows beside the SRAMs outside the pin channels"
 
 # ----------------------------------------------------------------------------
 # Pins
