@@ -37,3 +37,14 @@ CTS_CORNERS = slow
 
 # A Tcl script of OpenROAD commands on a laypnr database
 PNR_TCL = $(LAYPNR) -no_init -threads $(PNR_THREADS) -exit
+
+# laypnr's repair_timing moves cells off late paths and may place a crowded
+# die again from where its cells stand. On a routed database the ECO lets
+# only new and resized cells move, so both are turned off there.
+PNR_ECO_REPAIR_ARGS = -skip_cell_moves -skip_placing_again
+
+# Its hold repair also pads ends that meet the margin, against coupling
+# and variation that sign-off does not count. On the routed layout of
+# 87b68eb that took 135 buffers and 199 resized cells where hold was
+# already met at 0.055 ns.
+PNR_ECO_HOLD_ARGS = -hold_missed_only
