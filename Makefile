@@ -13,6 +13,8 @@ PLATFORM_DIR := $(FLOW_HOME)/platforms/sky130hd
 MACRO_VIEWS  := $(BUILD_DIR)/macros
 FLOW_WORK    := $(BUILD_DIR)/flow
 FLOW_RESULTS := $(FLOW_WORK)/results/sky130hd/$(DESIGN)/base
+FLOW_LOGS    := $(FLOW_WORK)/logs/sky130hd/$(DESIGN)/base
+ECO_RESULTS  := $(FLOW_WORK)/results/sky130hd/$(DESIGN)/eco
 FLOW_REPORTS := $(FLOW_WORK)/reports/sky130hd/$(DESIGN)/base
 SRAMS        := sky130_sram_1kbyte_1rw1r_32x256_8 sky130_sram_2kbyte_1rw1r_32x512_8
 
@@ -74,11 +76,67 @@ route: $(FLOW_INPUTS)
 	$(FLOW) route
 	$(MAKE) --no-print-directory layout-def STAGE_DB=5_route.odb STAGE_DEF=routed.def
 
+# The flow stops at its final report, and the ECO below makes the GDS
 final: $(FLOW_INPUTS)
-	$(FLOW) finish
-	cp $(FLOW_RESULTS)/6_final.def $(BUILD_DIR)/final.def
-	cp $(FLOW_RESULTS)/6_final.gds $(BUILD_DIR)/final.gds
-	cp $(FLOW_RESULTS)/6_final.v   $(BUILD_DIR)/final.v
+	$(FLOW) $(FLOW_LOGS)/6_report.log $(FLOW_RESULTS)/6_final.sdc
+	$(MAKE) --no-print-directory $(BUILD_DIR)/final.def
+
+$(BUILD_DIR)/final.def: $(ECO_RESULTS)/6_final.gds
+	cp $(ECO_RESULTS)/6_final.gds $(BUILD_DIR)/final.gds
+	cp $(ECO_RESULTS)/6_final.v   $(BUILD_DIR)/final.v
+	cp $(ECO_RESULTS)/6_final.def $@
+
+# ============================================================================
+# Engineering change
+# ============================================================================
+
+# The ECO repairs the flow's final database in a flow variant of its own,
+# whose final report and GDS are the flow's own steps. ECO_PARASITICS names
+# a folder with the sign-off extraction of that same database; without it
+# both corners take the flow's extraction. ECO_EDITS names a Tcl file of
+# netlist edits, which then take the place of the timing repair.
+ECO_FLOW        = $(FLOW) FLOW_VARIANT=eco
+ECO_PARASITICS ?=
+ECO_EDITS      ?=
+ECO_SLOW_SPEF   = $(if $(ECO_PARASITICS),$(ECO_PARASITICS)/ss_100C_1v60.spef,$(FLOW_RESULTS)/6_final.spef)
+ECO_FAST_SPEF   = $(if $(ECO_PARASITICS),$(ECO_PARASITICS)/ff_n40C_1v95.spef,$(FLOW_RESULTS)/6_final.spef)
+ECO_INPUTS      = $(FLOW_RESULTS)/6_final.odb $(FLOW_RESULTS)/6_final.sdc $(ECO_SLOW_SPEF) $(ECO_FAST_SPEF) $(ECO_EDITS) \
+  flow/eco.tcl flow/route.tcl flow/placement.tcl flow/config.mk $(SYNTH_SDC)
+
+ECO_RUN = $(ECO_FLOW) RUN_SCRIPT=$(CURDIR)/flow/eco.tcl RUN_LOG_NAME_STEM=6_0_eco \
+  ECO_DB=$(FLOW_RESULTS)/6_final.odb ECO_SLOW_SPEF=$(ECO_SLOW_SPEF) ECO_FAST_SPEF=$(ECO_FAST_SPEF) \
+  ECO_EDITS=$(ECO_EDITS) ECO_REPAIR_ARGS="$(PNR_ECO_REPAIR_ARGS)" ECO_HOLD_ARGS="$(PNR_ECO_HOLD_ARGS)"
+
+.PHONY: eco
+
+eco: $(ECO_RESULTS)/6_final.gds
+
+# The ECO times each sign-off mode in turn, so the database keeps the
+# flow's own constraints, as every flow stage passes them on
+$(ECO_RESULTS)/6_1_fill.odb: $(ECO_INPUTS)
+	rm -f $@
+	$(ECO_RUN) ECO_OUT=$@ run
+	cp $(FLOW_RESULTS)/6_final.sdc $(ECO_RESULTS)/6_1_fill.sdc
+	cp $(FLOW_RESULTS)/6_final.sdc $(ECO_RESULTS)/6_final.sdc
+
+# The GDS is the last file that the flow's final steps write
+$(ECO_RESULTS)/6_final.gds: $(ECO_RESULTS)/6_1_fill.odb
+	$(ECO_FLOW) do-6_report do-gds
+
+# An edit that shifts a placed cell, and parasitics of another layout, must
+# each stop the ECO. Both run in a variant of their own.
+ECO_FAULT = $(BUILD_DIR)/eco_fault
+
+.PHONY: eco-fault
+
+eco-fault:
+	mkdir -p $(ECO_FAULT)
+	! $(ECO_RUN) FLOW_VARIANT=eco_fault ECO_EDITS=tests/cases/eco/moved_cell.tcl ECO_OUT=$(ECO_FAULT)/moved.odb \
+	  run > $(ECO_FAULT)/moved.log 2>&1
+	grep "FLW-0511" $(ECO_FAULT)/moved.log
+	! $(ECO_RUN) FLOW_VARIANT=eco_fault ECO_SLOW_SPEF=tests/cases/eco/foreign.spef ECO_FAST_SPEF=tests/cases/eco/foreign.spef \
+	  ECO_OUT=$(ECO_FAULT)/foreign.odb run > $(ECO_FAULT)/foreign.log 2>&1
+	grep "FLW-0510" $(ECO_FAULT)/foreign.log
 
 .PHONY: layout-def
 layout-def:
@@ -96,18 +154,18 @@ layout-def:
 VIEW_CORNERS = slow fast
 
 views: final
-	ln -f $(FLOW_RESULTS)/6_final.odb  $(FLOW_RESULTS)/6_views.odb
-	ln -f $(FLOW_RESULTS)/6_final.spef $(FLOW_RESULTS)/6_views.spef
-	grep -v "^set_driving_cell" $(FLOW_RESULTS)/6_final.sdc > $(FLOW_RESULTS)/6_views.sdc
+	ln -f $(ECO_RESULTS)/6_final.odb  $(ECO_RESULTS)/6_views.odb
+	ln -f $(ECO_RESULTS)/6_final.spef $(ECO_RESULTS)/6_views.spef
+	grep -v "^set_driving_cell" $(ECO_RESULTS)/6_final.sdc > $(ECO_RESULTS)/6_views.sdc
 	for corner in $(VIEW_CORNERS); do \
-	  $(FLOW) ABSTRACT_SOURCE=6_views CORNERS=$$corner do-generate_abstract || exit 1; \
-	  cp $(FLOW_RESULTS)/$(DESIGN)_$$corner.lib $(BUILD_DIR)/$(DESIGN)_$$corner.lib; \
+	  $(ECO_FLOW) ABSTRACT_SOURCE=6_views CORNERS=$$corner do-generate_abstract || exit 1; \
+	  cp $(ECO_RESULTS)/$(DESIGN)_$$corner.lib $(BUILD_DIR)/$(DESIGN)_$$corner.lib; \
 	done
-	cp $(FLOW_RESULTS)/6_final.gds  $(BUILD_DIR)/$(DESIGN).gds
-	cp $(FLOW_RESULTS)/6_final.v    $(BUILD_DIR)/$(DESIGN).v
-	cp $(FLOW_RESULTS)/6_final.spef $(BUILD_DIR)/$(DESIGN).spef
-	cp $(FLOW_RESULTS)/6_final.sdc  $(BUILD_DIR)/$(DESIGN).sdc
-	cp $(FLOW_RESULTS)/$(DESIGN).lef $(BUILD_DIR)/$(DESIGN).lef
+	cp $(ECO_RESULTS)/6_final.gds  $(BUILD_DIR)/$(DESIGN).gds
+	cp $(ECO_RESULTS)/6_final.v    $(BUILD_DIR)/$(DESIGN).v
+	cp $(ECO_RESULTS)/6_final.spef $(BUILD_DIR)/$(DESIGN).spef
+	cp $(ECO_RESULTS)/6_final.sdc  $(BUILD_DIR)/$(DESIGN).sdc
+	cp $(ECO_RESULTS)/$(DESIGN).lef $(BUILD_DIR)/$(DESIGN).lef
 
 # ============================================================================
 # Own checks and reports
@@ -180,7 +238,7 @@ ci-layout: synth
 	$(SIGNOFF) --only $(CI_CHECKS) --out $(CI_OUT) -j $(SIGNOFF_CORES)
 	$(MAKE) --no-print-directory check-floorplan LAYOUT_DEF=$(BUILD_DIR)/final.def
 	$(MAKE) --no-print-directory scan-chains scan-shift
-	$(MAKE) --no-print-directory clock-report STAGE_DB=6_final.odb PARASITICS=$(CI_OUT)/parasitics \
+	$(MAKE) --no-print-directory clock-report STAGE_DB=../eco/6_final.odb PARASITICS=$(CI_OUT)/parasitics \
 	  || $(call listed,core_clk_tree)
 	$(MAKE) --no-print-directory gray-report PARASITICS=$(CI_OUT)/parasitics
 	$(MAKE) --no-print-directory utilization LAYOUT_DEF=$(BUILD_DIR)/final.def || $(call listed,utilization)
@@ -195,7 +253,7 @@ signoff: views
 	$(SIGNOFF) -j $(SIGNOFF_CORES)
 	$(MAKE) --no-print-directory check-floorplan LAYOUT_DEF=$(BUILD_DIR)/final.def
 	$(MAKE) --no-print-directory scan-chains scan-shift
-	$(MAKE) --no-print-directory clock-report STAGE_DB=6_final.odb || $(call listed,core_clk_tree)
+	$(MAKE) --no-print-directory clock-report STAGE_DB=../eco/6_final.odb || $(call listed,core_clk_tree)
 	$(MAKE) --no-print-directory gray-report
 	$(MAKE) --no-print-directory utilization LAYOUT_DEF=$(BUILD_DIR)/final.def || $(call listed,utilization)
 	$(MAKE) --no-print-directory xprop
