@@ -100,8 +100,9 @@ ECO_PARASITICS ?=
 ECO_EDITS      ?=
 ECO_SLOW_SPEF   = $(if $(ECO_PARASITICS),$(ECO_PARASITICS)/ss_100C_1v60.spef,$(FLOW_RESULTS)/6_final.spef)
 ECO_FAST_SPEF   = $(if $(ECO_PARASITICS),$(ECO_PARASITICS)/ff_n40C_1v95.spef,$(FLOW_RESULTS)/6_final.spef)
+ECO_CHOICE      = $(ECO_RESULTS)/6_0_eco_inputs.txt
 ECO_INPUTS      = $(FLOW_RESULTS)/6_final.odb $(FLOW_RESULTS)/6_final.sdc $(ECO_SLOW_SPEF) $(ECO_FAST_SPEF) $(ECO_EDITS) \
-  flow/eco.tcl flow/route.tcl flow/placement.tcl flow/config.mk $(SYNTH_SDC)
+  $(ECO_CHOICE) flow/eco.tcl flow/route.tcl flow/placement.tcl flow/config.mk $(SYNTH_SDC)
 
 ECO_RUN = $(ECO_FLOW) RUN_SCRIPT=$(CURDIR)/flow/eco.tcl RUN_LOG_NAME_STEM=6_0_eco \
   ECO_DB=$(FLOW_RESULTS)/6_final.odb ECO_SLOW_SPEF=$(ECO_SLOW_SPEF) ECO_FAST_SPEF=$(ECO_FAST_SPEF) \
@@ -110,6 +111,16 @@ ECO_RUN = $(ECO_FLOW) RUN_SCRIPT=$(CURDIR)/flow/eco.tcl RUN_LOG_NAME_STEM=6_0_ec
 .PHONY: eco
 
 eco: $(ECO_RESULTS)/6_final.gds
+
+# An older SPEF or edit file chosen in place of the last one is a change of
+# input too, so the choice is kept in a file that is rewritten only when it
+# differs
+$(ECO_CHOICE): FORCE
+	mkdir -p $(ECO_RESULTS)
+	echo "$(ECO_SLOW_SPEF) $(ECO_FAST_SPEF) $(ECO_EDITS)" | cmp -s - $@ || \
+	  echo "$(ECO_SLOW_SPEF) $(ECO_FAST_SPEF) $(ECO_EDITS)" > $@
+
+FORCE:
 
 # The ECO times each sign-off mode in turn, so the database keeps the
 # flow's own constraints, as every flow stage passes them on
