@@ -6,6 +6,7 @@ include tools/tools.mk
 include tools/pnr.mk
 include tools/xprop.mk
 include tools/scan.mk
+include scripts/views.mk
 
 .DEFAULT_GOAL := all
 
@@ -26,7 +27,7 @@ LAYOUT_LEFS = $(PLATFORM_DIR)/lef/sky130_fd_sc_hd_merged.lef $(SRAMS:%=$(MACRO_V
 OPEN_TOOL   = TECH_LEF=$(PLATFORM_DIR)/lef/sky130_fd_sc_hd.tlef LAYOUT_LEFS="$(LAYOUT_LEFS)" \
   QT_QPA_PLATFORM=offscreen openroad -no_init -no_splash -exit
 
-.PHONY: macros floorplan place cts grt route final views picture check-floorplan utilization utilization-fault \
+.PHONY: macros floorplan place cts grt route final picture check-floorplan utilization utilization-fault \
   placed-timing clock-report
 
 # ============================================================================
@@ -84,30 +85,6 @@ final: $(FLOW_INPUTS)
 layout-def:
 	LAYOUT_DB=$(FLOW_RESULTS)/$(STAGE_DB) LAYOUT_DEF=$(BUILD_DIR)/$(STAGE_DEF) \
 	  $(PNR_TCL) flow/write_def.tcl > $(BUILD_DIR)/$(STAGE_DEF).log 2>&1
-
-# ============================================================================
-# Hand-off views
-# ============================================================================
-
-# Each corner's timing view is written in a session of its own, since with
-# both corners loaded the fast view takes the slow clock-to-output times.
-# The driving cells name the slow library, so the views' constraints leave
-# them out.
-VIEW_CORNERS = slow fast
-
-views: final
-	ln -f $(FLOW_RESULTS)/6_final.odb  $(FLOW_RESULTS)/6_views.odb
-	ln -f $(FLOW_RESULTS)/6_final.spef $(FLOW_RESULTS)/6_views.spef
-	grep -v "^set_driving_cell" $(FLOW_RESULTS)/6_final.sdc > $(FLOW_RESULTS)/6_views.sdc
-	for corner in $(VIEW_CORNERS); do \
-	  $(FLOW) ABSTRACT_SOURCE=6_views CORNERS=$$corner do-generate_abstract || exit 1; \
-	  cp $(FLOW_RESULTS)/$(DESIGN)_$$corner.lib $(BUILD_DIR)/$(DESIGN)_$$corner.lib; \
-	done
-	cp $(FLOW_RESULTS)/6_final.gds  $(BUILD_DIR)/$(DESIGN).gds
-	cp $(FLOW_RESULTS)/6_final.v    $(BUILD_DIR)/$(DESIGN).v
-	cp $(FLOW_RESULTS)/6_final.spef $(BUILD_DIR)/$(DESIGN).spef
-	cp $(FLOW_RESULTS)/6_final.sdc  $(BUILD_DIR)/$(DESIGN).sdc
-	cp $(FLOW_RESULTS)/$(DESIGN).lef $(BUILD_DIR)/$(DESIGN).lef
 
 # ============================================================================
 # Own checks and reports

@@ -42,6 +42,9 @@ export CORNERS        = slow fast
 export SLOW_LIB_FILES = $(CELL_LIBS)/sky130_fd_sc_hd__ss_100C_1v60.lib $(SRAM_LIBS)
 export FAST_LIB_FILES = $(CELL_LIBS)/sky130_fd_sc_hd__ff_n40C_1v95.lib $(SRAM_LIBS)
 
+# The typical corner serves only the hand-off timing view
+export TYP_LIB_FILES  = $(CELL_LIBS)/sky130_fd_sc_hd__tt_025C_1v80.lib $(SRAM_LIBS)
+
 # ----------------------------------------------------------------------------
 # Floorplan
 # ----------------------------------------------------------------------------

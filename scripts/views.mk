@@ -1,0 +1,76 @@
+# ============================================================================
+# views.mk : hand-off views, lane PHY view and their checks
+# ============================================================================
+# Included by the top Makefile after the tool includes, run from the
+# repository root.
+
+CELL_LIB_DIR    = $(PDK_ROOT)/sky130A/libs.ref/sky130_fd_sc_hd/lib
+VIEW_SRAM_LIBS  = $(SRAMS:%=$(MACRO_VIEWS)/%_TT_1p8V_25C.lib)
+RC_RULES        = $(PDK_ROOT)/sky130A/libs.tech/openlane/rules.openrcx.sky130A
+
+# Flow corner, library corner and extraction rules, as sign-off pairs them
+VIEW_CORNERS    = slow:ss_100C_1v60:max typ:tt_025C_1v80:nom fast:ff_n40C_1v95:min
+VIEW_MODES      = func shift
+
+corner_field    = $(word $(2),$(subst :, ,$(filter $(1):%,$(VIEW_CORNERS))))
+corner_name     = $(call corner_field,$(1),2)
+corner_rules    = $(call corner_field,$(1),3)
+corner_libs     = $(CELL_LIB_DIR)/sky130_fd_sc_hd__$(call corner_name,$(1)).lib $(VIEW_SRAM_LIBS)
+FLOW_CORNERS    = $(foreach corner,$(VIEW_CORNERS),$(firstword $(subst :, ,$(corner))))
+
+# ============================================================================
+# Hand-off views
+# ============================================================================
+
+.PHONY: views view-files view-spef view-sdc view-timing
+
+views: final
+	$(MAKE) --no-print-directory view-files
+
+# The view steps run in order on whatever finished layout the build folder
+# holds
+view-files:
+	$(MAKE) --no-print-directory view-spef
+	$(MAKE) --no-print-directory view-sdc
+	$(MAKE) --no-print-directory view-timing
+	cp $(FLOW_RESULTS)/6_final.gds $(BUILD_DIR)/$(DESIGN).gds
+	cp $(FLOW_RESULTS)/6_final.v   $(BUILD_DIR)/$(DESIGN).v
+	cp $(FLOW_RESULTS)/$(DESIGN).lef $(BUILD_DIR)/$(DESIGN).lef
+
+# The router's own extraction reads the core_clk tree faster than the
+# sign-off extraction does, so the hand-off SPEF is extracted from the
+# finished DEF by the open layout tool with the kit's rules for each corner,
+# all corners in one session
+view-spef:
+	LAYOUT_DEF=$(FLOW_RESULTS)/6_final.def SPEF_PREFIX=$(BUILD_DIR)/$(DESIGN) \
+	  EXTRACTION_CORNERS="$(foreach corner,$(FLOW_CORNERS),$(corner) $(RC_RULES).$(call corner_rules,$(corner)).calibre)" \
+	  $(OPEN_TOOL) -threads $(PNR_THREADS) flow/extract_corners.tcl > $(BUILD_DIR)/$(DESIGN)_spef.log 2>&1 \
+	  || { tail -n 20 $(BUILD_DIR)/$(DESIGN)_spef.log; exit 1; }
+
+# Each mode's constraints are read on the routed block and written out with
+# their reference pins resolved, so that the chip needs no helper to read them
+view-sdc:
+	$(foreach mode,$(VIEW_MODES),\
+	  SQM_MODE=$(mode) CONSTRAINTS=$(SYNTH_SDC) LAYOUT_DB=$(FLOW_RESULTS)/6_final.odb \
+	    SLOW_LIBS="$(call corner_libs,slow)" FAST_LIBS="$(call corner_libs,fast)" \
+	    SLOW_SPEF=$(BUILD_DIR)/$(DESIGN)_slow.spef FAST_SPEF=$(BUILD_DIR)/$(DESIGN)_fast.spef \
+	    MODE_SDC=$(BUILD_DIR)/$(DESIGN)_$(mode).sdc \
+	    $(PNR_TCL) flow/mode_sdc.tcl > $(BUILD_DIR)/$(DESIGN)_$(mode).sdc.log 2>&1 \
+	    || { tail -n 20 $(BUILD_DIR)/$(DESIGN)_$(mode).sdc.log; exit 1; };)
+
+# Each corner's timing view is written in a session of its own, since with
+# several corners loaded the fast view takes the slow clock-to-output times.
+# The views model the functional mode. Their constraints leave out the
+# driving cells, which the timing model would count into every arc. The
+# model writer leaves the clock-to-output arcs underated, so the
+# constraints' derates are applied to them afterwards.
+view-timing:
+	grep -v "^set_driving_cell" $(BUILD_DIR)/$(DESIGN)_func.sdc > $(FLOW_RESULTS)/6_views.sdc
+	ln -sf 6_final.odb $(FLOW_RESULTS)/6_views.odb
+	$(foreach corner,$(FLOW_CORNERS),\
+	  ln -sf $(abspath $(BUILD_DIR)/$(DESIGN)_$(corner).spef) $(FLOW_RESULTS)/6_views.spef && \
+	  $(FLOW) ABSTRACT_SOURCE=6_views CORNERS=$(corner) do-generate_abstract > $(BUILD_DIR)/$(DESIGN)_$(corner).lib.log 2>&1 \
+	    || { tail -n 20 $(BUILD_DIR)/$(DESIGN)_$(corner).lib.log; exit 1; }; \
+	  $(PYTHON) flow/derate_outputs.py $(FLOW_RESULTS)/6_views.sdc $(FLOW_RESULTS)/$(DESIGN)_$(corner).lib \
+	    $(BUILD_DIR)/$(DESIGN)_$(corner).lib || exit 1;)
+	rm -f $(FLOW_RESULTS)/6_views.spef
