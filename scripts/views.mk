@@ -74,3 +74,62 @@ view-timing:
 	  $(PYTHON) flow/derate_outputs.py $(FLOW_RESULTS)/6_views.sdc $(FLOW_RESULTS)/$(DESIGN)_$(corner).lib \
 	    $(BUILD_DIR)/$(DESIGN)_$(corner).lib || exit 1;)
 	rm -f $(FLOW_RESULTS)/6_views.spef
+
+# ============================================================================
+# Hand-off view check
+# ============================================================================
+
+.PHONY: check-views check-views-fault check-view-corner
+
+STA = sta -no_splash -exit
+
+# The routed block is timed on the sign-off extraction where one exists, and
+# on the hand-off SPEF otherwise
+VIEW_CHECK_DIR    = $(BUILD_DIR)/view_check
+VIEW_TOLERANCE_NS = 0.050
+CHECK_PARASITICS ?= build/signoff/$(DESIGN)/parasitics
+check_spef        = $(firstword $(wildcard $(CHECK_PARASITICS)/$(call corner_name,$(1)).spef) $(BUILD_DIR)/$(DESIGN)_$(1).spef)
+
+# One corner of the check, CHECK_CORNER, on the view TIMING_VIEW_FILE
+CHECK_CORNER      ?= slow
+TIMING_VIEW_FILE  ?= $(BUILD_DIR)/$(DESIGN)_$(CHECK_CORNER).lib
+CHECK_DIR         ?= $(VIEW_CHECK_DIR)
+
+check-view-corner:
+	LAYOUT_DB=$(FLOW_RESULTS)/6_final.odb LAYOUT_SPEF=$(call check_spef,$(CHECK_CORNER)) CONSTRAINTS=$(SYNTH_SDC) \
+	  CORNER_LIBS="$(call corner_libs,$(CHECK_CORNER))" VIEW_CORNER=$(CHECK_CORNER) VIEW_CHECK_DIR=$(CHECK_DIR) \
+	  $(PNR_TCL) scripts/view_reference.tcl > $(CHECK_DIR)/reference_$(CHECK_CORNER).log 2>&1 \
+	  || { tail -n 20 $(CHECK_DIR)/reference_$(CHECK_CORNER).log; exit 1; }
+	@echo "check_views at $(CHECK_CORNER): $(TIMING_VIEW_FILE) against the block on $(call check_spef,$(CHECK_CORNER))"
+	@VIEW_CORNER=$(CHECK_CORNER) VIEW_CHECK_DIR=$(CHECK_DIR) TIMING_VIEW=$(TIMING_VIEW_FILE) \
+	  VIEW_TOLERANCE_NS=$(VIEW_TOLERANCE_NS) CELL_LIB=$(CELL_LIB_DIR)/sky130_fd_sc_hd__$(call corner_name,$(CHECK_CORNER)).lib \
+	  $(STA) scripts/check_views.tcl > $(CHECK_DIR)/check_$(CHECK_CORNER).log 2>&1; status=$$?; \
+	  grep -v "^Warning" $(CHECK_DIR)/check_$(CHECK_CORNER).log; exit $$status
+
+ABSTRACT_CHECK = $(OPEN_TOOL) scripts/check_abstract.tcl
+
+check-views:
+	rm -rf $(VIEW_CHECK_DIR)
+	mkdir -p $(VIEW_CHECK_DIR)
+	@status=0; \
+	for corner in $(FLOW_CORNERS); do \
+	  $(MAKE) --no-print-directory check-view-corner CHECK_CORNER=$$corner || status=1; \
+	done; \
+	ABSTRACT_LEF=$(BUILD_DIR)/$(DESIGN).lef PORT_LIST=$(VIEW_CHECK_DIR)/ports.txt \
+	  $(ABSTRACT_CHECK) > $(VIEW_CHECK_DIR)/abstract.log 2>&1 || status=1; \
+	grep "check_abstract" $(VIEW_CHECK_DIR)/abstract.log || status=1; \
+	exit $$status
+
+# The fast view checked at the slow corner must fail, as must an abstract
+# that lacks one port
+check-views-fault:
+	rm -rf $(VIEW_CHECK_DIR)_fault
+	mkdir -p $(VIEW_CHECK_DIR)_fault
+	! $(MAKE) --no-print-directory check-view-corner CHECK_CORNER=slow CHECK_DIR=$(VIEW_CHECK_DIR)_fault \
+	  TIMING_VIEW_FILE=$(BUILD_DIR)/$(DESIGN)_fast.lib
+	grep -q "check_views: FAIL" $(VIEW_CHECK_DIR)_fault/check_slow.log
+	$(PYTHON) scripts/drop_lef_pin.py $(BUILD_DIR)/$(DESIGN).lef res_valid $(VIEW_CHECK_DIR)_fault/$(DESIGN).lef
+	! ABSTRACT_LEF=$(VIEW_CHECK_DIR)_fault/$(DESIGN).lef PORT_LIST=$(VIEW_CHECK_DIR)_fault/ports.txt \
+	  $(ABSTRACT_CHECK) > $(VIEW_CHECK_DIR)_fault/abstract.log 2>&1
+	grep "check_abstract: FAIL" $(VIEW_CHECK_DIR)_fault/abstract.log
+	@echo "check-views-fault: both bad views were refused"
