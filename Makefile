@@ -170,6 +170,8 @@ ci: ci-function ci-layout
 
 signoff: views
 	$(SIGNOFF) -j $(SIGNOFF_CORES)
+	$(MAKE) --no-print-directory check-views
+	$(MAKE) --no-print-directory phy-timing
 	$(MAKE) --no-print-directory check-floorplan LAYOUT_DEF=$(BUILD_DIR)/final.def
 	$(MAKE) --no-print-directory scan-chains scan-shift
 	$(MAKE) --no-print-directory clock-report STAGE_DB=6_final.odb || $(call listed,core_clk_tree)

@@ -133,3 +133,45 @@ check-views-fault:
 	  $(ABSTRACT_CHECK) > $(VIEW_CHECK_DIR)_fault/abstract.log 2>&1
 	grep "check_abstract: FAIL" $(VIEW_CHECK_DIR)_fault/abstract.log
 	@echo "check-views-fault: both bad views were refused"
+
+# ============================================================================
+# Lane PHY view
+# ============================================================================
+
+.PHONY: phy-view phy-timing phy-timing-fault phy-timing-corner
+
+# The PHY view is timed against the block view at both timing corners
+PHY_DIR        = $(BUILD_DIR)/phy
+PHY_CORNERS    = slow fast
+PHY_BLOCK_VIEW = $(BUILD_DIR)/$(DESIGN)_$(1).lib
+
+phy-view:
+	mkdir -p $(PHY_DIR)
+	$(foreach corner,$(PHY_CORNERS),\
+	  $(PYTHON) scripts/phy_view.py --cell-lib $(CELL_LIB_DIR)/sky130_fd_sc_hd__$(call corner_name,$(corner)).lib \
+	    --corner $(call corner_name,$(corner)) --out $(PHY_DIR)/lane_phy_$(call corner_name,$(corner)).lib \
+	    --netlist $(PHY_DIR)/lane_interface.v $(PHY_VIEW_ARGS) || exit 1;)
+
+# One corner of the lane check, PHY_CHECK_CORNER, on the views in PHY_DIR
+PHY_CHECK_CORNER ?= slow
+
+phy-timing-corner:
+	@PHY_CORNER=$(call corner_name,$(PHY_CHECK_CORNER)) PHY_VIEW=$(PHY_DIR)/lane_phy_$(call corner_name,$(PHY_CHECK_CORNER)).lib \
+	  BLOCK_VIEW=$(call PHY_BLOCK_VIEW,$(PHY_CHECK_CORNER)) LANE_NETLIST=$(PHY_DIR)/lane_interface.v \
+	  $(STA) scripts/phy_timing.tcl > $(PHY_DIR)/phy_timing_$(PHY_CHECK_CORNER).log 2>&1; status=$$?; \
+	  grep -v "^Warning" $(PHY_DIR)/phy_timing_$(PHY_CHECK_CORNER).log; exit $$status
+
+phy-timing: phy-view
+	@status=0; \
+	for corner in $(PHY_CORNERS); do \
+	  $(MAKE) --no-print-directory phy-timing-corner PHY_CHECK_CORNER=$$corner || status=1; \
+	done; \
+	exit $$status
+
+# The same window moved 22.5 ns late settles after the next edge's setup
+# time, so the slow corner must fail
+phy-timing-fault:
+	$(MAKE) --no-print-directory phy-view PHY_DIR=$(PHY_DIR)_fault PHY_VIEW_ARGS="--first-change 24.5 --settled 38.5"
+	! $(MAKE) --no-print-directory phy-timing-corner PHY_CHECK_CORNER=slow PHY_DIR=$(PHY_DIR)_fault
+	grep -q "phy_timing: FAIL" $(PHY_DIR)_fault/phy_timing_slow.log
+	@echo "phy-timing-fault: the late window was refused"
