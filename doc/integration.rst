@@ -6,40 +6,240 @@ Penobscot-SQM integration notes
 ========
 
 Penobscot-SQM is delivered as one flat hard block, ``penobscot_sqm``, on
-sky130hd with six correlator engines and 12 satellite contexts. The die is
-1,800 um wide and 2,640 um tall, and the outline is fixed at RTL freeze.
-Ports and registers are given in the Penobscot-SQM interface specification,
-and the floorplan and clocking in the Penobscot-SQM design specification.
-No layout has been routed yet, so the block is not signed off and the views
-below do not exist until the flow completes.
+sky130hd with six correlator engines and 12 satellite contexts. The outline
+is fixed at RTL freeze. Its size is to be filled from the release run (the
+routed layout of commit 87b68eb measures 1,859.78 by 2,744.48 um). Ports and
+registers are given in the Penobscot-SQM interface specification, and the
+floorplan and clocking in the Penobscot-SQM design specification. The block
+is not signed off, and its open items stand in ``signoff/pending``. Every
+figure below names the layout that it was measured on.
 
 2 Hand-off views
 ================
 
-``make views`` runs the flow to the finished layout, writes the block
-abstract and copies the views into ``build/penobscot_sqm/``. ``make final``
-alone writes the finished DEF.
+2.1 Files
+---------
 
-========================  ======================================================
-File                      Content
-========================  ======================================================
-``penobscot_sqm.gds``     layout, with the SRAM layouts of the kit merged
-``penobscot_sqm.lef``     abstract for chip placement and routing
-``penobscot_sqm.lib``     timing abstract of the routed block
-``penobscot_sqm.v``       routed netlist, scan chains included
-``penobscot_sqm.spef``    parasitics of the routed block
-``penobscot_sqm.sdc``     constraints as the layout was timed
-``final.def``             finished layout as DEF
-========================  ======================================================
+``make views`` runs the flow to the finished layout and writes the views
+below into ``build/penobscot_sqm/``. ``make view-files`` writes them from a
+finished layout that the build folder already holds. Nothing that these
+targets write is committed.
 
-The SDC view is the functional mode with the test pins left free, which is
-the mode the layout is built in. For sign-off of each mode, read
-``constraints/penobscot_sqm.sdc`` with ``SQM_MODE`` set to ``func`` or
-``shift``. The constraints source the sign-off command's own SDC helper to
-place each port budget at the mean clock arrival of the registers, so they
-need that command installed.
+=================================  ================================================
+File                               Content
+=================================  ================================================
+``penobscot_sqm.gds``              layout, with the SRAM layouts of the kit merged
+``penobscot_sqm.lef``              abstract for chip placement and routing
+``penobscot_sqm_CORNER.lib``       timing view of the functional mode, per corner
+``penobscot_sqm_CORNER.spef``      parasitics of the routed block, per corner
+``penobscot_sqm.v``                routed netlist, scan chains included
+``penobscot_sqm_func.sdc``         functional mode as timed on the routed block
+``penobscot_sqm_shift.sdc``        scan shift mode as timed on the routed block
+``final.def``                      finished layout as DEF
+=================================  ================================================
 
-3 Pins and routing layers
+The corners are named as in the table below.
+
+=========  ================  ==================  ==================================
+CORNER     Liberty corner    Extraction rules    Sign-off use
+=========  ================  ==================  ==================================
+``slow``   ss_100C_1v60      max                 setup and hold
+``typ``    tt_025C_1v80      nom                 register clock slew, power
+``fast``   ff_n40C_1v95      min                 hold
+=========  ================  ==================  ==================================
+
+2.2 How the views are built
+---------------------------
+
+The parasitics are extracted from the finished DEF by the open layout tool
+with the kit's OpenRCX rules of each corner. The cuts get the nominal contact
+resistances of sky130A's Magic technology file (9.3 ohm on mcon, 4.5 on via,
+3.41 on via2 and via3, 0.38 on via4), since the technology LEF gives them
+none. The three files then equal the sign-off extraction of the same layout.
+The router's own extraction was not used, because views built on it gave
+the results outputs up to 0.11 ns less delay than the block has on the
+sign-off extraction.
+
+The constraints of each mode are ``constraints/penobscot_sqm.sdc`` with
+``SQM_MODE`` set to ``func`` or ``shift``, read on the routed block at the
+slow and fast corners and written back out. Each port budget then names the
+register clock pin whose arrival lies nearest the mean of its tree, so the
+files no longer need the sign-off command's helper. They name pins inside
+the block and the slow library's sky130_fd_sc_hd__buf_4 as driving cell, so
+they serve flat timing of the routed netlist with its SPEF. A chip that
+times the block through its Liberty view gives the ports its own budgets.
+
+The timing views come from the flow's ``generate_abstract`` step, run once
+for each corner in a session of its own (``CORNERS`` set to that corner
+alone, the typical one taking ``TYP_LIB_FILES`` of ``flow/config.mk``). It
+reads the routed database, that corner's SPEF and the functional
+constraints without their ``set_driving_cell`` lines. With several corners
+loaded, the fast view would take the slow clock-to-output times, and a
+driving cell would be counted into every arc. The model writer leaves the
+clock-to-output arcs at nominal delay, while its setup, hold and clock tree
+figures carry the 5% on-chip variation of the constraints, so
+``flow/derate_outputs.py`` applies the constraints' late derate (1.05) and
+early derate (0.95) to those arcs afterwards. The abstract LEF is written by
+the same step.
+
+2.3 Using the timing views
+--------------------------
+
+Each view carries the insertion delay of the block's trees as clock tree
+path arcs, and its setup, hold and clock-to-output arcs count from the clock
+pin. The chip must therefore time the block with its clocks propagated. An
+ideal clock takes the tree delay out of the clock-to-output times. The
+views model the functional mode, with ``scan_mode`` and ``scan_en`` held at
+0, so those two pins have no arcs and scan shift is timed on the netlist
+with ``penobscot_sqm_shift.sdc``. All three files name their library
+``penobscot_sqm``, so each is read for its own corner (``read_liberty
+-corner``).
+
+2.4 View check
+--------------
+
+``make check-views`` compares every view with the routed block at its
+corner. The block is timed on the routed database with the corner's
+sign-off SPEF where a sign-off run left one in
+``build/signoff/penobscot_sqm/parasitics`` and on the hand-off SPEF
+otherwise, under the functional constraints with the clock ports undriven,
+as the views are written. The same probes are then timed on the view
+through a wrapper with the clock periods and uncertainties of the
+specification. Each probe times one port against a plain delay at the pin,
+as listed below.
+
+==================  ===========  ==============  ==============
+Port                Clock        Max (ns)        Min (ns)
+==================  ===========  ==============  ==============
+``apb_psel``        apb_clk      8.000           0.000
+``apb_pwdata[17]``  apb_clk      8.000           0.000
+``lane_data0[0]``   lane_clk0    16.000          2.000
+``lane_data1[7]``   lane_clk1    16.000          2.000
+``lane_data2[3]``   lane_clk2    16.000          2.000
+``lane_data3[5]``   lane_clk3    16.000          2.000
+``res_valid``       core_clk     4.900           0.000
+``res_data[31]``    core_clk     4.900           0.000
+==================  ===========  ==============  ==============
+
+The check fails on a missing view, a port that is missing from a view or has
+the wrong direction, a port that the block lacks, and a setup or hold slack
+that differs from the block's by more than 0.050 ns. The abstract is read
+back into the open layout tool, and each pin is compared with the block's
+port by name, direction and use, with the macro size against the die.
+``make check-views-fault`` checks the fast view at the slow corner and an
+abstract without ``res_valid``, and passes only if both are refused.
+
+The table below gives the largest difference between view and block at
+each corner, from ``make check-views`` on the routed layout of commit
+87b68eb with the sign-off extraction of that layout. None of the probed
+paths passes through an SRAM. The figures of the release layout are to be
+filled from the release run.
+
+=========  ======================  ======================  ===========
+CORNER     Setup, largest (ns)     Hold, largest (ns)      Result
+=========  ======================  ======================  ===========
+``slow``   0.008 (apb_psel)        0.018 (apb_psel)        pass
+``typ``    0.004 (apb_pwdata[17])  0.011 (apb_psel)        pass
+``fast``   0.003 (lane_data2[3])   0.008 (apb_psel)        pass
+=========  ======================  ======================  ===========
+
+The abstract of the same layout passed with all 211 pins on 1,859.78 by
+2,744.48 um. The views that the flow wrote before these steps, from the
+flow's own constraints and extraction, missed by up to 0.75 ns on the results
+outputs at the slow corner (``runs/handoff_views.rst``).
+
+2.5 Limits of the views
+-----------------------
+
+* Arcs through the SRAMs rest on their typical-only views and are
+  estimates. None of the probes passes through an SRAM.
+* The model writer leaves out path exceptions with ``-through`` or ``-to``
+  and warns that the model may then be too tight.
+* The clock-to-output correction scales a whole arc by one factor. It is
+  exact where every cell and net on the path carries the design-wide
+  derate, as on the registered results outputs that were probed. An output
+  path through an SRAM, which carries 10%, would be under-derated.
+* The views are checked at eight ports. The other ports rest on the same
+  writer without a comparison of their own.
+
+3 Lane PHY timing view
+======================
+
+3.1 Cell
+--------
+
+The PHY lies outside the block, beside its west edge. The block hands over
+a black-box Liberty view of it, cell ``lane_phy``, which
+``scripts/phy_view.py`` writes at build time for each timing corner
+(``build/penobscot_sqm/phy/lane_phy_CORNER.lib``) together with a netlist
+that joins the PHY to the block. The cell has the outputs listed below.
+
+========================  =========  =====  ==========================================
+Pin                       Direction  Width  Timing
+========================  =========  =====  ==========================================
+``lane_clk0..3``          out        1      recovered word clock, 39.100 ns
+``lane_data0..3``         out        8      two arcs from the rising edge of lane_clkN
+========================  =========  =====  ==========================================
+
+Each data bit has a late arc that settles 16.0 ns after the rising edge of
+its own lane clock and an early arc that changes no earlier than 2.0 ns
+after it. The early arc carries ``min_delay_flag`` and an SDF condition, so
+that OpenSTA keeps it as an arc set of its own beside the late one. Both
+arcs add the drive that the block's constraints assume, a
+sky130_fd_sc_hd__buf_4 of the same corner with an ideal input edge. The arc
+delay is that cell's delay into the load less its unloaded delay, and the
+output transition is its own. That is how the timer applies
+``set_driving_cell``, so the view puts the data exactly where the block's
+input delays do.
+
+3.2 Use at the chip
+-------------------
+
+The chip instantiates ``lane_phy`` beside the block and joins each lane's
+clock and data. Each lane clock is created on its PHY pin with a period of
+39.100 ns, propagated into the block, with the setup uncertainty of 1.173 ns
+and the hold uncertainty of 0.050 ns of the specification. The four lane
+clocks are asynchronous to each other, to core_clk and to apb_clk, and are
+never timed against them.
+
+3.3 Lane check
+--------------
+
+``make phy-timing`` times the joined netlist in OpenSTA at the slow and fast
+corners, with the PHY view against the block's timing view, and reports the
+worst setup and hold slack of every lane. It fails on a missing view, a
+netlist that does not link, a lane bit without a timed setup and hold path,
+a path that is not launched and captured by its own lane clock, a slack that
+is not a number, and a negative slack. ``make phy-timing-fault`` moves the
+window 22.5 ns late (first change at 24.5 ns, settled at 38.5 ns) and
+passes only if the slow corner then fails.
+
+The table below gives the worst slack of each lane from ``make phy-timing``
+with the timing views of the routed layout of commit 87b68eb. The figures
+of the release layout are to be filled from the release run.
+
+====  ==================  =================  ==================  =================
+Lane  Setup, slow (ns)    Hold, slow (ns)    Setup, fast (ns)    Hold, fast (ns)
+====  ==================  =================  ==================  =================
+0     21.820              1.613              21.982              1.787
+1     21.913              1.461              22.001              1.741
+2     21.877              1.462              22.005              1.735
+3     21.626              1.761              21.905              1.841
+====  ==================  =================  ==================  =================
+
+The fault case gave setup slacks of -0.587 to -0.874 ns at the slow corner
+and failed, as it must.
+
+In the block's view every bit of ``lane_dataN`` has a setup and a hold arc
+against the rising edge of ``lane_clkN`` and against no other clock, so the
+result repeats the block's own port check from the chip's side, through the
+views that the chip will use. The setup margin of about 21.6 ns is the lane
+period less the 16 ns window and the uncertainty. The hold margin of about
+1.5 ns is the 2 ns early edge less the block's hold requirement at its
+capture registers. The window is the specification's, not a measurement of
+a PHY, and the figures are those of the views of the layout named above.
+
+4 Pins and routing layers
 =========================
 
 The pins are placed by side as below.
@@ -63,7 +263,7 @@ The east pins lie below the state SRAM. Signals use met1 to met4. Met5
 carries the block's supply straps over the whole outline, so chip signals
 cannot cross the block.
 
-4 Supply
+5 Supply
 ========
 
 The block has one supply pair, ``VDD`` and ``VSS``, which also feeds the
@@ -80,7 +280,7 @@ and leave the block its 3%. The drop has not been analysed yet. The SRAM
 power behind it is an estimate of 3 mW for each 256x32 and 4 mW for the
 512x32, 22 mW for the seven.
 
-5 Clocks
+6 Clocks
 ========
 
 The block has six clock ports, each with its own tree inside the block.
@@ -105,7 +305,7 @@ Setup uncertainty is 3% of each period and hold uncertainty 50 ps. Timing
 holds at ss_100C_1v60 and ff_n40C_1v95 with 5% on-chip variation on cells
 and nets.
 
-6 Port timing
+7 Port timing
 =============
 
 The budgets below are the time taken outside the block. Except for the
@@ -131,7 +331,7 @@ which no cell of the kit drives, so those pins are held to the 0.75 ns
 limit instead. ``time_mark`` pulses must be at least 10,000 core cycles
 apart.
 
-7 Resets
+8 Resets
 ========
 
 Every reset is asserted asynchronously at its pin and released through a
@@ -155,7 +355,7 @@ both sides of the APB bridge are out of reset. The lanes then align within
 three alignment periods and the skew, 3,168 core cycles at the reset period
 of 256 words.
 
-8 Scan and modes
+9 Scan and modes
 ================
 
 Two modes are timed. In ``func`` both ``scan_mode`` and ``scan_en`` are 0.
@@ -179,8 +379,8 @@ toggle in functional operation too. The chains are stitched by location
 after placement, so the netlist view carries the chains and the RTL does
 not.
 
-9 SRAM views
-============
+10 SRAM views
+=============
 
 The seven SRAMs (six sky130_sram_1kbyte_1rw1r_32x256_8 and one
 sky130_sram_2kbyte_1rw1r_32x512_8) have a typical Liberty view only

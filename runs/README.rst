@@ -55,4 +55,6 @@ layout_clock_balance  early leaves padded to the latest
 first_full_pass       reset branches, SRAM read buffers, taller regions,
                       RTL freeze and the 58% outline
 full_pass_2           the whole sign-off on the landed layout: SIGNOFF OPEN
+handoff_views         hand-off SPEF from the sign-off extraction, derated
+                      clock-to-output arcs in the timing views
 ====================  ====================================================
