@@ -64,7 +64,7 @@ The constraints of each mode are ``constraints/penobscot_sqm.sdc`` with
 ``SQM_MODE`` set to ``func`` or ``shift``, read on the routed block at the
 slow and fast corners and written back out. Each port budget then names the
 register clock pin whose arrival lies nearest the mean of its tree, so the
-files no longer need the sign-off command's helper. They name pins inside
+files read without the sign-off command installed. They name pins inside
 the block and the slow library's sky130_fd_sc_hd__buf_4 as driving cell, so
 they serve flat timing of the routed netlist with its SPEF. A chip that
 times the block through its Liberty view gives the ports its own budgets.

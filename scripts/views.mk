@@ -48,7 +48,8 @@ view-spef:
 	  || { tail -n 20 $(BUILD_DIR)/$(DESIGN)_spef.log; exit 1; }
 
 # Each mode's constraints are read on the routed block and written out with
-# their reference pins resolved, so that the chip needs no helper to read them
+# their reference pins resolved, so that they read without the sign-off
+# command installed
 view-sdc:
 	$(foreach mode,$(VIEW_MODES),\
 	  SQM_MODE=$(mode) CONSTRAINTS=$(SYNTH_SDC) LAYOUT_DB=$(FLOW_RESULTS)/6_final.odb \
