@@ -58,7 +58,9 @@ Target                        Wall (s)    Peak memory
 ``make phy-timing``           2           0.04 GB
 ============================  ==========  ===========
 
-Both fault cases failed as they must. The fast view checked at the slow
+A second run of ``make view-files`` as one target took 317 s (1.4 GB) and
+gave the same views, check figures and lane slacks. Both fault cases failed
+as they must. The fast view checked at the slow
 corner differed by up to 5.67 ns, and the abstract without ``res_valid``
 was refused. Not checked here: the shift SDC beyond being written, the ports
 that no probe covers, and a timing view of the shift mode, which the block
