@@ -64,7 +64,10 @@ export POST_PDN_TCL        = $(FLOW_DIR)/supply_pins.tcl
 # ----------------------------------------------------------------------------
 # Placement
 # ----------------------------------------------------------------------------
-export PLACE_DENSITY         = 0.50
+# The engine bands are 41% full at placement. The shared unit in the spine
+# packs to this density, and at 0.50 it grew to 61 to 80% with the tree and
+# repair and overflowed global routing at the spine's centre.
+export PLACE_DENSITY         = 0.42
 export POST_GLOBAL_PLACE_TCL = $(FLOW_DIR)/scan_stitch.tcl
 export PRE_RESIZE_TCL        = $(FLOW_DIR)/sram_buffers.tcl
 export PRE_DETAIL_PLACE_TCL  = $(FLOW_DIR)/placement.tcl

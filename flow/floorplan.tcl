@@ -247,6 +247,17 @@ $state_sram setOrient R0
 $state_sram setLocation [expr {[$core xMax] - [$state_master getWidth]}] $state_y
 $state_sram setPlacementStatus FIRM
 
+# Its port-0 pins crowd the south-west corner (clock, selects and the low
+# address bits on the west edge, masks and data on the south edge), where
+# global routing overflowed, so a strip along each of those edges is kept
+# free of logic
+set pin_keepout [to_dbu 15.0]
+set state_box   [$state_sram getBBox]
+create_blockage -soft -region [list [to_um [expr {[$state_box xMin] - $pin_keepout}]] [to_um [$state_box yMin]] \
+  [to_um [$state_box xMin]] [to_um [expr {[$state_box yMin] + [to_dbu 200.0]}]]]
+create_blockage -soft -region [list [to_um [$state_box xMin]] [to_um [expr {[$state_box yMin] - $pin_keepout}]] \
+  [to_um [expr {[$state_box xMin] + [to_dbu 550.0]}]] [to_um [$state_box yMin]]]
+
 # ----------------------------------------------------------------------------
 # Port-side regions
 # ----------------------------------------------------------------------------
