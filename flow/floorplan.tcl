@@ -175,7 +175,7 @@ set ::floorplan_growth  $growth
 # boundary of its two columns, and overflowed global routing there with the
 # bands abutting, so those two bands leave a corridor between them
 set pin_channel  1
-set apb_corridor [to_dbu 50.0]
+set apb_corridor [to_dbu 80.0]
 dict for {engine entry} $engine_srams {
   lassign [dict get $entry column] x_low x_high
   if {$engine == $pin_channel} {
@@ -253,7 +253,7 @@ $state_sram setPlacementStatus FIRM
 # free of logic
 set pin_keepout [to_dbu 15.0]
 set state_box   [$state_sram getBBox]
-create_blockage -soft -region [list [to_um [expr {[$state_box xMin] - $pin_keepout}]] [to_um [$state_box yMin]] \
+create_blockage -soft -region [list [to_um [expr {[$state_box xMin] - $pin_keepout}]] [to_um [expr {[$state_box yMin] - $pin_keepout}]] \
   [to_um [$state_box xMin]] [to_um [expr {[$state_box yMin] + [to_dbu 200.0]}]]]
 create_blockage -soft -region [list [to_um [$state_box xMin]] [to_um [expr {[$state_box yMin] - $pin_keepout}]] \
   [to_um [expr {[$state_box xMin] + [to_dbu 550.0]}]] [to_um [$state_box yMin]]]

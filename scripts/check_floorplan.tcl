@@ -35,7 +35,7 @@ set engine_master     sky130_sram_1kbyte_1rw1r_32x256_8
 set state_master      sky130_sram_2kbyte_1rw1r_32x512_8
 set lane_reach        320.0
 set region_margin     5.0
-set apb_corridor      50.0
+set apb_corridor      80.0
 set keep_out          {4.0 2.0}
 set chain_count       21
 set scan_enable_fanout 64
