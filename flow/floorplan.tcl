@@ -243,8 +243,16 @@ set spine_top    [expr {[$core yMax] - $sram_height - $band_height}]
 set spine_bottom [expr {[$core yMin] + $sram_height + $band_height}]
 set corridor     [expr {($spine_top - $spine_bottom - [$state_master getHeight]) / 2}]
 set state_y      [expr {[$core yMin] + [snap [expr {$spine_bottom + $corridor - [$core yMin]}] $row_height]}]
+
+# The port-0 corner sits on the global router's 6.9 um cell grid, so that
+# the cells beside it keep their whole capacity. A cell cut by 0.5 um of the
+# SRAM's edge overflowed there, so the SRAM stands up to one cell west of the
+# core edge.
+set gcell   [to_dbu 6.9]
+set state_x [expr {(([$core xMax] - [$state_master getWidth]) / $gcell) * $gcell}]
+set state_y [expr {round(double($state_y) / $gcell) * $gcell}]
 $state_sram setOrient R0
-$state_sram setLocation [expr {[$core xMax] - [$state_master getWidth]}] $state_y
+$state_sram setLocation $state_x $state_y
 $state_sram setPlacementStatus FIRM
 
 # Its port-0 pins crowd the south-west corner (clock, selects and the low

@@ -170,10 +170,11 @@ foreach row {north south} engines [list $north_engines $south_engines] {
 if {[llength $state_srams] == 1} {
   set inst [lindex $state_srams 0]
   set box  [$inst getBBox]
-  verdict [expr {[$inst getOrient] eq "R0" && [near [$box xMax] [$core xMax]] \
+  set gap [um [expr {[$core xMax] - [$box xMax]}]]
+  verdict [expr {[$inst getOrient] eq "R0" && $gap >= 0 && $gap < 6.9 \
     && [$box yMin] > [$core yMin] && [$box yMax] < [$core yMax]}] "state SRAM" \
-    [format "%s at %.2f %.2f, flush with the east core edge, port 0 %s" \
-    [$inst getOrient] [um [$box xMin]] [um [$box yMin]] [port0_edge $inst]]
+    [format "%s at %.2f %.2f, %.2f um from the east core edge (under one routing cell), port 0 %s" \
+    [$inst getOrient] [um [$box xMin]] [um [$box yMin]] $gap [port0_edge $inst]]
 }
 
 # ----------------------------------------------------------------------------
