@@ -258,9 +258,14 @@ $state_sram setPlacementStatus FIRM
 # Its port-0 pins crowd the south-west corner (clock, selects and the low
 # address bits on the west edge, masks and data on the south edge), where
 # global routing overflowed, so a strip along each of those edges is kept
-# free of logic
+# free of logic. The read data runs from the buffers under the south edge
+# round that corner to the logic west of the SRAM, so the corner keeps a
+# wider square free, where those wires can spread.
 set pin_keepout [to_dbu 15.0]
+set corner_keepout [to_dbu 50.0]
 set state_box   [$state_sram getBBox]
+create_blockage -soft -region [list [to_um [expr {[$state_box xMin] - $corner_keepout}]] \
+  [to_um [expr {[$state_box yMin] - $corner_keepout}]] [to_um [$state_box xMin]] [to_um [$state_box yMin]]]
 create_blockage -soft -region [list [to_um [expr {[$state_box xMin] - $pin_keepout}]] [to_um [expr {[$state_box yMin] - $pin_keepout}]] \
   [to_um [$state_box xMin]] [to_um [expr {[$state_box yMin] + [to_dbu 200.0]}]]]
 create_blockage -soft -region [list [to_um [$state_box xMin]] [to_um [expr {[$state_box yMin] - $pin_keepout}]] \
