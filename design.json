@@ -123,6 +123,7 @@
       "+test=resets +seed=8",
       "+test=rejoin +seed=11",
       "+test=restart +seed=10",
+      "+test=testmode +seed=12",
       "+test=minreset +seed=9 +verilator+rand+reset+2 +verilator+seed+9"
     ],
     "timescale": "1ns/1ps",

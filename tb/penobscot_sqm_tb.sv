@@ -59,6 +59,8 @@ module penobscot_sqm_tb;
   logic        res_ready;
   logic        res_last;
   logic [31:0] res_data;
+  logic        scan_mode;
+  logic        scan_en;
   logic [20:0] scan_out;
   bit          clocks_on;
 
@@ -111,8 +113,8 @@ module penobscot_sqm_tb;
     .res_data    (res_data),
     .core_clk    (core_clk),
     .core_rst_n  (core_rst_n),
-    .scan_mode   (1'b0),
-    .scan_en     (1'b0),
+    .scan_mode   (scan_mode),
+    .scan_en     (scan_en),
     .scan_in     (21'b0),
     .scan_out    (scan_out)
   );
@@ -1717,6 +1719,151 @@ module penobscot_sqm_tb;
   endtask
 
   // ==========================================================================
+  // Run: testmode (lane reset release in both modes, enable rewrites)
+  // ==========================================================================
+  // Lane reset released just before the lane edge that is the given count
+  // of edges ahead of the capture of an alignment word. The lane then
+  // rejoins one period after that word if its write side took it, or two
+  // periods after if the word fell within the reset release.
+  task automatic release_near_align(int lane, int capture_edge, output real join_words);
+    bit [31:0] earlier;
+    bit [31:0] value;
+    longint    word;
+    longint    align;
+    realtime   edge_time;
+    realtime   released;
+    realtime   limit;
+
+    read_lane_status(earlier);
+    if (earlier[4:0] != 5'h1F)
+      fail($sformatf("lane %0d release: lanes not aligned before the reset (LANE_STATUS %h)", lane, earlier));
+    @(posedge lane_clk[lane]);
+    edge_time = $realtime;
+    #3.0;
+
+    // The word on the pins now is captured at the next edge
+    word  = stream.latest[lane];
+    align = ((word + 8 + period_words - 1) / period_words) * period_words;
+    released = edge_time + real'(align - word + 2 - capture_edge) * lane_period - 10.0;
+
+    #(released - LANE_RESET_NS - 40.0 - $realtime);
+    lane_rst_n[lane] = 1'b0;
+    #(released - $realtime);
+    lane_rst_n[lane] = 1'b1;
+
+    limit = 4.0 * real'(period_words) * lane_period;
+    forever begin
+      read_lane_status(value);
+      if (value[lane] && value[4])
+        break;
+      if ($realtime - released > limit) begin
+        fail($sformatf("lane %0d release: no rejoin %0.0f ns after the reset (LANE_STATUS %h)",
+                       lane, $realtime - released, value));
+        break;
+      end
+    end
+    join_words = ($realtime - released) / lane_period;
+    if (value[15:8] != earlier[15:8])
+      fail($sformatf("lane %0d release: common alignment restarted (LANE_STATUS %h, before %h)", lane, value, earlier));
+  endtask
+
+  // With scan_mode at 0 the lane reset leaves through a two-stage
+  // synchronizer, so an alignment word captured at the first lane edge after
+  // the release is lost. With scan_mode at 1 the reset pin acts directly,
+  // and a word captured at the second edge is written.
+  task automatic lane_release_modes();
+    real join_words;
+    real split;
+    split = 1.5 * real'(period_words);
+    for (int lane = 0; lane < 4; lane++) begin
+      release_near_align(lane, 1, join_words);
+      note($sformatf("lane %0d released one edge before an alignment word, scan_mode 0: rejoined after %0.1f words",
+                     lane, join_words));
+      if (join_words < split)
+        fail($sformatf("lane %0d: with scan_mode 0 an alignment word at the first edge after the reset release was taken (rejoin after %0.1f words)",
+                       lane, join_words));
+
+      scan_mode = 1'b1;
+      core_cycles(8);
+      release_near_align(lane, 2, join_words);
+      core_cycles(8);
+      scan_mode = 1'b0;
+      note($sformatf("lane %0d released two edges before an alignment word, scan_mode 1: rejoined after %0.1f words",
+                     lane, join_words));
+      if (join_words > split)
+        fail($sformatf("lane %0d: with scan_mode 1 an alignment word at the second edge after the reset release was lost (rejoin after %0.1f words)",
+                       lane, join_words));
+    end
+  endtask
+
+  // CTRL rewritten with enable set and start clear, between a mark and the
+  // boundary that closes its epoch, must change nothing. Every channel runs
+  // 6.4 samples per chip, so its 20-chip intervals end on period starts and
+  // all boundaries fall together.
+  task automatic enable_rewrites();
+    longint    found [$];
+    longint    boundary;
+    longint    now_sample;
+    longint    written [N_CONTEXTS];
+    longint    closing;
+    int        hits;
+    bit [31:0] value;
+
+    for (int c = 0; c < N_CONTEXTS; c++)
+      sat_code[c] = 32'h28000000;
+    start_all(N_CONTEXTS, 20);
+    core_cycles(4 * period_words * 2);
+
+    now_sample = board.channel_sample_at(0, $realtime);
+    board.predict_boundaries(0, now_sample + 400, found);
+    boundary = -1;
+    foreach (found[i]) begin
+      if (found[i] > now_sample + 40) begin
+        boundary = found[i];
+        break;
+      end
+    end
+    if (boundary < 0) begin
+      fail("enable rewrites: no boundary of context 0 ahead");
+      return;
+    end
+    while (board.channel_sample_at(0, $realtime) < boundary + 16)
+      #(core_period);
+    send_mark(1);
+    for (int c = 0; c < N_CONTEXTS; c++) begin
+      reg_write(ctx_reg(c, CTX_CTRL), 32'h1);
+      written[c] = board.channel_sample_at(c, apb.done_time);
+    end
+    expect_all_packets("enable rewrites");
+
+    hits = 0;
+    for (int c = 0; c < N_CONTEXTS; c++) begin
+      sqm_tb_channel ch;
+      ch = board.channel[c];
+      reg_check(ctx_reg(c, CTX_CTRL), 32'h5, 32'h7, $sformatf("enable rewrites: context %0d CTRL", c));
+      if (ch.previous_mark != marks_sent || ch.previous_close < 0)
+        continue;
+      closing = ch.records[ch.previous_close].stop;
+      if (closing > written[c] + 8)
+        hits++;
+      note($sformatf("enable rewrite: context %0d written near sample %0d, epoch closed at sample %0d",
+                     c, written[c], closing));
+    end
+    note($sformatf("enable rewrites: %0d of %0d met a pending close", hits, N_CONTEXTS));
+    if (hits < N_CONTEXTS / 2)
+      fail($sformatf("enable rewrites: only %0d of %0d writes came before the closing boundary", hits, N_CONTEXTS));
+  endtask
+
+  task automatic run_testmode();
+    period_words = 64;
+    make_satellites(N_CONTEXTS);
+    stream = new(period_words, source);
+    bring_up(period_words, 8);
+    lane_release_modes();
+    enable_rewrites();
+  endtask
+
+  // ==========================================================================
   // Main
   // ==========================================================================
   // Resets start released, and the run asserts them once every reset
@@ -1732,6 +1879,8 @@ module penobscot_sqm_tb;
     core_rst_n = 1'b1;
     apb_rst_n  = 1'b1;
     lane_rst_n = 4'b1111;
+    scan_mode  = 1'b0;
+    scan_en    = 1'b0;
     time_mark  = 1'b0;
     clocks_on  = 1'b0;
     marks_sent = 0;
@@ -1817,6 +1966,10 @@ module penobscot_sqm_tb;
       "rejoin": begin
         watchdog_ns = 0.4e6;
         run_rejoin();
+      end
+      "testmode": begin
+        watchdog_ns = 0.3e6;
+        run_testmode();
       end
       default: fail($sformatf("unknown test %s", test_name));
     endcase

@@ -98,6 +98,9 @@ package sqm_tb_pkg;
     longint           done_word [$];
     realtime          done_time [$];
 
+    // last word each lane has put on its pins
+    longint           latest [4];
+
     function new(int align_period, sqm_signal_source signal);
       period         = align_period;
       align_word     = 8'hB5;
@@ -107,6 +110,8 @@ package sqm_tb_pkg;
         offset[lane] = 0;
       foreach (match_count[lane])
         match_count[lane] = 0;
+      foreach (latest[lane])
+        latest[lane] = -1;
     endfunction
 
     function automatic bit [3:0] nibble(int value);
@@ -197,6 +202,7 @@ package sqm_tb_pkg;
     endfunction
 
     function void record_send(int lane, int g, realtime captured);
+      latest[lane] = g;
       if (g < 0)
         return;
       extend(g);
