@@ -106,3 +106,15 @@ reason = "held response, loaded before the acknowledge toggle and taken by the A
 what   = "unread_input"
 names  = ["apb_paddr[0]", "apb_paddr[1]"]
 reason = "APB transfers are whole words, so the two low address bits are ignored"
+
+# ============================================================================
+# Faults
+# ============================================================================
+
+[[fault]]
+patch = "tests/cases/ctrl_write_clears_close.patch"
+fails = "bench:run/test=testmode,seed=12"
+
+[[fault]]
+patch = "tests/cases/lane_reset_bypass_inverted.patch"
+fails = "bench:run/test=testmode,seed=12"
