@@ -95,6 +95,95 @@ confirm its alignment word just as word 0 is due, and that step is repeated
 after an identical bring-up with exact packets. The next step must restart
 the common alignment.
 
-The bench does not reach bit 20 of ``LOST_EPOCHS``. At the shortest epoch of
-10,000 cycles and one lost epoch per satellite and epoch, 2^20 lost epochs
-take 874 million core cycles, or 8.5 s of operation.
+``+test=testmode`` releases each lane reset just before an alignment word
+reaches the pins, once in each setting of ``scan_mode``. With ``scan_mode``
+at 0 the write side leaves reset through the two-stage synchronizer on the
+lane clock, so an alignment word captured at the first lane edge after the
+release is never written, and the lane rejoins about two periods later
+(141 to 147 words at an ``ALIGN_PERIOD`` of 64). With ``scan_mode`` at 1 the
+reset pin acts directly, so a word captured at the second edge is written,
+and the lane rejoins one period later (75 to 86 words). The run separates
+the two at 96 words. The figures are those of the bench run on commit
+2d76073 and of four more seeds.
+
+The same run then starts all 12 channels at 6.4 samples per chip, so that
+every 20-chip interval ends on a period start, and writes ``CTRL`` with
+enable set and start clear to each context between a time mark and the
+boundary that closes its epoch. Such a write must change nothing, so every
+epoch must still close at that boundary with an exact packet. In the bench run
+on commit 2d76073 the writes to contexts 0 to 8 land before the boundary,
+and the run fails if fewer than six do. The whole run takes about 1 s, and
+the 12 bench runs together took 34.8 s in the mutant run of that commit.
+
+The mutant draw of the sign-off left the five survivors below. Each row
+names the ports that reach the change and the test that now catches it, or
+the reason why no port does.
+
+======  ==============================================  ===========================  ==============================
+Mutant  Change                                          Reached by                   Answer
+======  ==============================================  ===========================  ==============================
+2       bit 20 of ``LOST_EPOCHS`` reads 0               APB, after 2^20 lost epochs  none within a bench run
+10      the bank read of word 25 skips the divider      no port                      timing only, see below
+        hold
+29      the lane 1 reset synchronizer takes             ``lane_rst_n1``,             ``+test=testmode``
+        ``scan_mode`` inverted                          ``scan_mode``
+92      the context bit of the first drain stage of     no port in the RTL           see below
+        engine 1 has no reset
+97      every ``CTRL`` write to context 6 clears a      APB                          ``+test=testmode``
+        pending close, not only a stop
+======  ==============================================  ===========================  ==============================
+
+The bench does not reach bit 20 of ``LOST_EPOCHS``. The counter has no write
+and clears only with ``core_rst_n``. At the shortest epoch of 10,000 cycles
+and one lost epoch per satellite and epoch, 2^20 lost epochs take 874
+million core cycles, or 8.5 s of operation. Marks at every W boundary, which
+break the epoch spacing, would still need 14 million cycles, about 20
+minutes of simulation. ``+test=stall`` compares the low bits of the counter.
+
+Mutant 10 lets the read of word 25 (L2 prompt Q) issue without waiting until
+the divider has taken the ratio of word 20. It changes timing only. A bank
+read takes 8 cycles from its issue to the word at the datapath, and the L2
+PLL request leaves the 3-stage multiplier with the cross product of the
+word's third cycle, 13 cycles after the earliest issue. The ratio of word 20
+is in the holding register from the cycle after that earliest issue, and the
+divider takes it at most 8 cycles later, because the read of word 20 itself
+waited for the previous load and a division takes 17 cycles. No raw packet
+write falls in those cycles to delay the divider. The early L2 PLL request
+therefore never meets a full holding register, and it is loaded in the same
+cycle as the held design's request, when the ratio-10 division ends, so the
+packets and their timing stay the same. A temporary monitor on the RTL, not
+kept in the repository, measured this over all 246 programs of the bench
+runs: the hold delayed the read in every program, and the worst margin was 5
+cycles in every run, equal to the bound. The earlier bank read moves only the
+port cycle that a concurrent window read of the same engine takes, whose
+timing the interface specification leaves open.
+
+Mutant 92 removes the reset of the context bit of ``tag1``, the first stage
+of the drain's item pipeline in engine 1. The stage's valid bit keeps its
+reset, and every reader of the context bit is qualified by a valid bit: the
+hold-busy flags, the operand register that is clocked only for a valid item,
+the SRAM address that is taken only for a write, and the close notification,
+which the shared queue takes only with its valid. At the first core clock
+edge the stage loads the next item, whose context comes from the reset job
+register. This also holds for a reset with ``scan_mode`` at 1 and the clocks
+stopped, which a tester can apply. In the layout netlist the bit is a scan
+flop, and a reset followed by a shift of its chain would show it, but the
+RTL that the mutants are drawn on has no chains, and the scan shift
+testbench holds every reset inactive.
+
+The table below gives the mutant figures before and after ``+test=testmode``,
+all from the same draw. The first row is the whole sign-off of run 9, the
+others are runs of ``signoff run --only lock,design,bench,mutants``.
+
+=================================  =======  =================  ====================  ==================
+Run                                Commit   All (of 30)        Control (of 20)       Survivors
+=================================  =======  =================  ====================  ==================
+sign-off run 9                     87b68eb  27 caught (90%)    18 caught (90%)       2, 10, 29, 92, 97
+mutants before the new run         6967dc5  27 caught (90%)    18 caught (90%)       2, 10, 29, 92, 97
+mutants with ``+test=testmode``    2d76073  28 caught (93%)    19 caught (95%)       2, 10, 92
+=================================  =======  =================  ====================  ==================
+
+In both draws one more mutant of the 30 was proved equivalent and replaced.
+``tests/cases`` holds the two faults that the run must catch, as patches for
+the sign-off's fault check: every ``CTRL`` write clearing a pending close, and
+the lane reset synchronizers with ``scan_mode`` inverted.
