@@ -1798,39 +1798,69 @@ module penobscot_sqm_tb;
 
   // CTRL rewritten with enable set and start clear, between a mark and the
   // boundary that closes its epoch, must change nothing. Every channel runs
-  // 6.4 samples per chip, so its 20-chip intervals end on period starts and
-  // all boundaries fall together.
+  // 12.8 samples per chip, so its 20-chip intervals end on every second
+  // period start, and the channels fall into two groups of boundaries. The
+  // mark follows a boundary of the larger group, and the contexts nearest
+  // their next boundary are written first.
   task automatic enable_rewrites();
     longint    found [$];
-    longint    boundary;
-    longint    now_sample;
+    longint    ahead [N_CONTEXTS];
+    longint    following [N_CONTEXTS];
     longint    written [N_CONTEXTS];
+    longint    now_sample;
+    longint    mark_sample;
     longint    closing;
+    int        order [$];
+    int        group;
     int        hits;
-    bit [31:0] value;
 
     for (int c = 0; c < N_CONTEXTS; c++)
-      sat_code[c] = 32'h28000000;
+      sat_code[c] = 32'h14000000;
     start_all(N_CONTEXTS, 20);
     core_cycles(4 * period_words * 2);
 
-    now_sample = board.channel_sample_at(0, $realtime);
-    board.predict_boundaries(0, now_sample + 400, found);
-    boundary = -1;
-    foreach (found[i]) begin
-      if (found[i] > now_sample + 40) begin
-        boundary = found[i];
-        break;
+    // next two boundaries of every context, in global samples
+    for (int c = 0; c < N_CONTEXTS; c++) begin
+      longint offset;
+      offset     = 2 * board.channel[c].start_word;
+      now_sample = board.channel_sample_at(c, $realtime);
+      board.predict_boundaries(c, now_sample + 1200, found);
+      ahead[c]     = -1;
+      following[c] = -1;
+      foreach (found[i]) begin
+        if (found[i] > now_sample + 60 && ahead[c] < 0)
+          ahead[c] = found[i] + offset;
+        else if (ahead[c] >= 0 && following[c] < 0)
+          following[c] = found[i] + offset;
+      end
+      if (following[c] < 0) begin
+        fail($sformatf("enable rewrites: no boundaries of context %0d ahead", c));
+        return;
       end
     end
-    if (boundary < 0) begin
-      fail("enable rewrites: no boundary of context 0 ahead");
-      return;
-    end
-    while (board.channel_sample_at(0, $realtime) < boundary + 16)
+
+    // mark just after the first boundary of the larger group
+    group = 0;
+    for (int c = 0; c < N_CONTEXTS; c++)
+      if (ahead[c] == ahead[0])
+        group++;
+    mark_sample = ahead[0];
+    if (2 * group < N_CONTEXTS)
+      for (int c = 0; c < N_CONTEXTS; c++)
+        if (ahead[c] != ahead[0])
+          mark_sample = ahead[c];
+    mark_sample += 16;
+
+    for (int c = 0; c < N_CONTEXTS; c++)
+      order.push_back(c);
+    order.sort() with ((((ahead[item] > mark_sample) ? ahead[item] : following[item]) - mark_sample) * 64 + item);
+
+    while (board.global_sample_at($realtime) < mark_sample)
       #(core_period);
     send_mark(1);
-    for (int c = 0; c < N_CONTEXTS; c++) begin
+    foreach (order[k]) begin
+      int c;
+      c = order[k];
       reg_write(ctx_reg(c, CTX_CTRL), 32'h1);
       written[c] = board.channel_sample_at(c, apb.done_time);
     end
@@ -1850,7 +1880,7 @@ module penobscot_sqm_tb;
                      c, written[c], closing));
     end
     note($sformatf("enable rewrites: %0d of %0d met a pending close", hits, N_CONTEXTS));
-    if (hits < N_CONTEXTS / 2)
+    if (hits < N_CONTEXTS)
       fail($sformatf("enable rewrites: only %0d of %0d writes came before the closing boundary", hits, N_CONTEXTS));
   endtask
 
