@@ -104,16 +104,20 @@ release is never written, and the lane rejoins about two periods later
 reset pin acts directly, so a word captured at the second edge is written,
 and the lane rejoins one period later (75 to 86 words). The run separates
 the two at 96 words. The figures are those of the bench run on commit
-2d76073 and of four more seeds.
+b80c95b and of four more seeds.
 
-The same run then starts all 12 channels at 6.4 samples per chip, so that
-every 20-chip interval ends on a period start, and writes ``CTRL`` with
-enable set and start clear to each context between a time mark and the
-boundary that closes its epoch. Such a write must change nothing, so every
-epoch must still close at that boundary with an exact packet. In the bench run
-on commit 2d76073 the writes to contexts 0 to 8 land before the boundary,
-and the run fails if fewer than six do. The whole run takes about 1 s, and
-the 12 bench runs together took 34.8 s in the mutant run of that commit.
+The same run then starts all 12 channels at 12.8 samples per chip, so that
+every 20-chip interval ends on every second period start and the boundaries
+fall in two groups one period apart. It sends a time mark just after a
+boundary of the larger group and writes ``CTRL`` with enable set and start
+clear to each context, the contexts nearest their next boundary first. Such
+a write must change nothing, so every epoch must still close at the next
+boundary with an exact packet, and every write must land before that
+boundary. In the bench run on commit b80c95b and three more seeds the
+closest write landed 58 samples before it. The whole run takes about 1 s. The 12
+bench runs together took 31.1 s in the mutant run of that commit, and the 11
+earlier runs 33.2 s in the run of 6967dc5, because the figure moves with the
+load of the machine.
 
 The mutant draw of the sign-off left the five survivors below. Each row
 names the ports that reach the change and the test that now catches it, or
@@ -181,9 +185,11 @@ Run                                Commit   All (of 30)        Control (of 20)  
 sign-off run 9                     87b68eb  27 caught (90%)    18 caught (90%)       2, 10, 29, 92, 97
 mutants before the new run         6967dc5  27 caught (90%)    18 caught (90%)       2, 10, 29, 92, 97
 mutants with ``+test=testmode``    2d76073  28 caught (93%)    19 caught (95%)       2, 10, 92
+rewrites in all 12 contexts        b80c95b  28 caught (93%)    19 caught (95%)       2, 10, 92
 =================================  =======  =================  ====================  ==================
 
-In both draws one more mutant of the 30 was proved equivalent and replaced.
+In every run one more mutant of the 30 (number 22) was proved equivalent and
+replaced.
 ``tests/cases`` holds the two faults that the run must catch, as patches for
 the sign-off's fault check: every ``CTRL`` write clearing a pending close, and
 the lane reset synchronizers with ``scan_mode`` inverted.
