@@ -233,18 +233,16 @@ dict for {engine entry} $engine_srams {
 # ----------------------------------------------------------------------------
 # State SRAM
 # ----------------------------------------------------------------------------
-# The 512x32 SRAM closes the east end of the spine. Its port-0 pins on the
-# south and west edges face the shared unit's logic, and its read data runs
-# from the buffers under the south edge to that logic. Centred, with 86 um
-# below it, those wires turned round its south-west corner and overflowed
-# global routing there, so the SRAM keeps only the 40 um corridor above it
-# and leaves the rest of the spine's height below, where the logic can sit
-# under its pins.
+# The 512x32 SRAM closes the east end of the spine, centred between the
+# engine bands, so that engines 2 and 5 reach the spine through the
+# corridors above and below it. Its port-0 pins on the south and west edges
+# face the shared unit's logic.
 set state_sram   [lindex $state_srams 0]
 set state_master [$state_sram getMaster]
 set spine_top    [expr {[$core yMax] - $sram_height - $band_height}]
 set spine_bottom [expr {[$core yMin] + $sram_height + $band_height}]
-set state_y      [expr {$spine_top - [to_dbu $min_corridor] - [$state_master getHeight]}]
+set corridor     [expr {($spine_top - $spine_bottom - [$state_master getHeight]) / 2}]
+set state_y      [expr {[$core yMin] + [snap [expr {$spine_bottom + $corridor - [$core yMin]}] $row_height]}]
 
 # The port-0 corner sits on the global router's 6.9 um cell grid, so that
 # the cells beside it keep their whole capacity. A cell cut by 0.5 um of the
@@ -252,7 +250,7 @@ set state_y      [expr {$spine_top - [to_dbu $min_corridor] - [$state_master get
 # core edge.
 set gcell   [to_dbu 6.9]
 set state_x [expr {(([$core xMax] - [$state_master getWidth]) / $gcell) * $gcell}]
-set state_y [expr {($state_y / $gcell) * $gcell}]
+set state_y [expr {round(double($state_y) / $gcell) * $gcell}]
 $state_sram setOrient R0
 $state_sram setLocation $state_x $state_y
 $state_sram setPlacementStatus FIRM
@@ -260,7 +258,7 @@ $state_sram setPlacementStatus FIRM
 # Its port-0 pins crowd the south-west corner (clock, selects and the low
 # address bits on the west edge, masks and data on the south edge), where
 # global routing overflowed, so a strip along each of those edges is kept
-# free of logic.
+# free of logic
 set pin_keepout [to_dbu 15.0]
 set state_box   [$state_sram getBBox]
 create_blockage -soft -region [list [to_um [expr {[$state_box xMin] - $pin_keepout}]] [to_um [expr {[$state_box yMin] - $pin_keepout}]] \
