@@ -261,12 +261,14 @@ all: views
 # Open items listed in signoff/pending end as SIGNOFF OPEN, which passes;
 # anything else that fails stops the run
 ci-function:
-	$(SIGNOFF) --only lock,design,bench,coverage,mutants,goals --out build/signoff/ci-function -j $(SIGNOFF_CORES)
+	$(SIGNOFF) --only lock,design,bench,coverage,mutants --out build/signoff/ci-function -j $(SIGNOFF_CORES)
 
 # The layout goes to GDS at full size. Sign-off then judges its constraints,
 # macros, supplies, routing and slack, and the own reports run on it. An own
-# report that fails passes CI only where signoff/pending lists its miss.
-CI_CHECKS = macros,grid,routing,sdc,constrained,exceptions,slack,electrical
+# report that fails passes CI only where signoff/pending lists its miss. The
+# goals take the die area from the placement check and the throughput from
+# the bench, so both run here.
+CI_CHECKS = bench,placement,macros,grid,routing,sdc,constrained,exceptions,slack,electrical,goals
 CI_OUT    = build/signoff/ci-layout
 
 # Sign-off's early run holds the constraints and taps of the placed layout
