@@ -300,54 +300,60 @@ passes its reset pin through.
 9 Floorplan
 ===========
 
-The data flow runs from west to east. The layout runs so far used a die
-1,859.78 um wide and 2,744.48 um tall (5.10 mm2, 1.48 to 1), with the core
-inset to whole sites and rows (1,839.54 um by 2,722.72 um). The core's top
-edge lies 1.2 um above a 6.9 um grid line, which the north SRAM row needs to
-route. On that outline the routed design fills 59.7% of the core.
+The outline is fixed at RTL freeze (section 13). The die is 1,914.06 um by
+2,744.48 um (5.253 mm2, 1.43 to 1), and the core is inset to whole sites and
+rows, 1,893.82 um by 2,722.72 um (4,117 sites by 1,001 rows, 5.156 mm2). The
+frozen design's routed layout held 2.990 mm2 of cells, taps and SRAMs, which
+is 58% of that core. The core's top edge lies 1.2 um above a 6.9 um grid
+line, which the north SRAM row needs to route.
 
-At RTL freeze (section 13) the outline for 58% is a core of 1,893.82 um by
-2,722.72 um (4,117 sites by 1,001 rows, 5.156 mm2) in a die of 1,914.06 um
-by 2,744.48 um (5.253 mm2, 1.43 to 1). Only the width grows, so the SRAM
-rows and the grid line under the north row stay where they are.
+The data flow runs from the lanes at the west edge through the lane
+receiver and the broadcast along the spine, into the six engines and back
+to the shared unit, whose results leave at the east edge. Engines 0 to 2
+have their SRAMs in a row along the north edge (R0, port-0 edge facing
+south), and engines 3 to 5 along the south edge (MX, port-0 edge facing
+north), counted from the west. Each row is cut into three columns of 1,372
+sites (631.12 um, the last 631.58 um), one per engine, so that every engine
+has the same shape and the same distance to the spine. Each SRAM is centred
+in its column, which leaves 75.4 um and 75.9 um at the core edges and
+channels of 151.3 um and 151.8 um between the SRAMs.
 
-Engines 0 to 2 have their SRAMs in a row along the north edge (R0, port-0
-edge facing south), and engines 3 to 5 along the south edge (MX, port-0 edge
-facing north), each flush with the core edge and counted from the west. The
-channel between the first and second SRAM of each row is 60 um wide, and the
-channel between the second and third is 150 um. Each offset is rounded up to
-the 0.46 um site, so the SRAMs are placed at the positions below.
+The channel between the second and third SRAM of the north row carries the
+88 APB and time-mark pins (121 um at a pitch of 1.38 um), and the one below
+it in the south row carries the 46 clock, reset and scan pins (127 um at
+2.76 um). The SRAM rows keep no cell rows beside the SRAMs, except the top
+150 um of the north pin channel, which holds the APB front end, and the
+bottom 60 um of the south pin channel, which holds the port buffers and the
+clock's first buffer. Logic in those strips stretched each engine over the
+SRAM row and raised the placed wire length by 40%, and buffers packed into
+them overflowed global routing at their mouths (Floorplan on the freeze
+outline, section 3).
 
-============  ============  ========================
-North (R0)    South (MX)    West edge from core (um)
-============  ============  ========================
-engine 0      engine 3      0
-engine 1      engine 4      540.04
-engine 2      engine 5      1,170.24
-============  ============  ========================
+Each engine's logic is guided into a band of its column just inside its
+SRAM's port-0 edge. The band is sized so that the engine's cells, grown by
+22% with the clock trees and repair (as measured on the frozen design),
+fill 50% of it, and all bands take the height of the largest. The two
+north bands under the APB pin channel leave an 80 um corridor between them
+for the APB wires to the spine. The bands are 669.1 um tall, and the routed
+layout fills them to about 50%.
 
-The wide channel between engines 1 and 2 carries the APB and time-mark
-pins, and the one between engines 4 and 5 carries the clock, reset and scan
-pins. Every channel, and the strip east of each row's last SRAM, has a soft
-placement blockage.
+The spine between the bands is 589.5 um tall. The lane receiver takes its
+west end, in a region as wide as its cells need at the same 50% (237 um).
+The 512x32 SRAM (R0) closes the east end, centred in the spine with its
+port-0 corner on the global router's 6.9 um grid, 6.44 um west of the core
+edge. Strips of 15 um along its port-0 edges and a 50 um square at their
+corner are kept free of logic, because the read data, the write data and
+the address meet there. The result registers are guided into a band 100 um
+wide at the east core edge below the state SRAM. The shared unit, the
+register fabric and the broadcast are placed freely in the spine at a
+placement density of 0.42.
 
-Each engine's logic is guided into a region just inside its SRAM's port-0
-edge, as wide as the SRAM. Its height is the largest engine's cell area,
-grown by 15% for the tree and repair, at 55% local density, rounded up to a
-whole row. It is capped so that the spine keeps the state SRAM's height and
-a 40 um corridor above and below it. The 6-engine netlist gives regions of
-479.8 um by 707.2 um, which the routed layout fills to 57.4 to 59.2%.
+The regions guide global placement only. Tree and repair buffers belong to
+no region, and the legalizer keeps such cells out of every region, so the
+flow dissolves the regions' groups before the clock tree is built.
 
 Each SRAM read output has a buffer in the free row beside its pin, because
 the output allows only 27.6 fF, about 130 um of wire.
-
-The spine between the engine regions holds the lane receiver in a region
-from the west core edge to 250 um from the die edge, the broadcast trunk
-along its centre line and the register bus in the middle. The 512x32 SRAM
-(R0) is flush with the east core edge, centred in the spine. The APB front
-end and the time-mark register are guided into a region 150 um deep below
-the wide north channel, and the result registers into a band 100 um wide at
-the east core edge below the state SRAM.
 
 Signals route on met1 to met4. The grid uses met1 rails, met4 straps over
 the standard cells and met5 straps over the whole die, the SRAMs included.
@@ -405,26 +411,28 @@ periods of 256 words and 24 words are 792 words, or 3,168 core cycles.
 
 The plan took 83,000 cells and 31,000 flops at 10 engines, or about 1.36
 mm2 of cells after the clock trees and repair, with 2.19 mm2 of macros and a
-core of 6.12 mm2 at 58% utilization. Trial synthesis at 6 engines gives the
-figures below. Cells, registers and cell area are measured on the
-synthesized netlist, before scan, clock trees and repair. The rest are
-estimates.
+core of 6.12 mm2 at 58% utilization. At 6 engines the figures are as below.
+Cells, registers and cell area at synthesis are measured on the synthesized
+netlist, before scan, clock trees and repair. The routed figures are those
+of the freeze outline's first routed layout (Floorplan on the freeze
+outline, trial fp7).
 
 ==============================  =====================  ==========================
 Figure                          6 engines              Basis
 ==============================  =====================  ==========================
-cells                           86,816                 measured, 5% late derate
-cells                           89,379                 measured, 10% late derate
-registers                       25,655 / 25,943        measured, 5% / 10% derate
-standard-cell area              0.99 mm2               measured
-cell area after repair          about 1.1 mm2          estimate
+cells at synthesis              89,629                 measured, 10% late derate
+registers                       26,117                 measured, all scan flops
+standard-cell area, synthesis   0.99 mm2               measured
+cell area, routed               1.38 mm2               measured, without taps
+tap area                        0.06 mm2               measured
 SRAM area                       1.43 mm2               six 0.191 and one 0.285
-core at 58% utilization         about 4.4 mm2          estimate
+core                            5.156 mm2              the freeze outline
+utilization, routed             55.7%                  measured, limit 58%
 ==============================  =====================  ==========================
 
 The SRAM area comes from the macro outlines. Every SRAM figure for timing
-and power rests on their typical-only views and is an estimate. The core of
-section 9 (4.66 mm2) covers the estimate and stays under the 7 mm2 bound.
+and power rests on their typical-only views and is an estimate. The core
+stays under the 7 mm2 bound.
 
 11.5 Timing
 -----------

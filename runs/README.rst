@@ -27,6 +27,11 @@ No.  Record                Engines   Stage       WNS             TNS        Hold
 7    first_full_pass       6         routed      -1.95 (s)       -49.0 (s)  +0.075  n/a       n/a  n/a         89,629
 8    first_full_pass       6         routed      -0.029 (s)      -0.03 (s)  +0.055  907       0    1.50        89,629
 9    full_pass_2           6         sign-off    -0.029 (s)      -0.03 (s)  +0.055  907       0    1.50        89,622
+10   floorplan_freeze      6         routed      +0.695 (s)      0 (s)      +0.119  370       0    1.38        89,629
+11   floorplan_freeze      6         routed      +0.28           0          n/a     42        0    n/a         89,629
+12   floorplan_freeze      6         routed      +0.804          0          +0.130  28        0    n/a         89,629
+13   floorplan_freeze      6         routed      n/a             n/a        n/a     36        n/a  n/a         89,629
+14   floorplan_freeze      6         routed      n/a             n/a        n/a     33        n/a  n/a         89,629
 ===  ====================  ========  ==========  ==============  =========  ======  ========  ===  ==========  =======
 
 Run 6 is the whole sign-off on layout r8, run 7 the layout with the reset
@@ -37,6 +42,13 @@ extraction, in the functional mode; runs 7 and 8 were judged with
 ``--only slack,electrical,clocks``. Run 9 is the whole sign-off on the
 layout of run 8 with the port buffers (commit 87b68eb); its shift-mode
 slack was -0.79 ns (recovery from the reset pins).
+
+Runs 10 to 14 are the freeze outline's trials fp7, c2, c3, c4 and c5 of
+``floorplan_freeze``. Run 10 was judged with ``--only
+slack,electrical,clocks`` (its setup and hold figures are the worst over
+both modes and all corners); the others carry the flow's own figures at the
+end of routing, on its own extraction. Overflow is the last figure of
+global routing, before detailed routing, for every layout run.
 
 2 Records
 =========
@@ -57,4 +69,6 @@ first_full_pass       reset branches, SRAM read buffers, taller regions,
 full_pass_2           the whole sign-off on the landed layout: SIGNOFF OPEN
 handoff_views         hand-off SPEF from the sign-off extraction, derated
                       clock-to-output arcs in the timing views
+floorplan_freeze      SRAM columns, engine bands, cleared SRAM rows, region
+                      groups dissolved before the tree
 ====================  ====================================================
