@@ -11,6 +11,8 @@ set gate_group    16
 set gate_diameter 60.0
 set gate_master   sky130_fd_sc_hd__sdlclkp_4
 
+source $::env(FLOW_HOOKS)/clock_regions.tcl
+
 set block [ord::get_db_block]
 set dbu   [$block getDbUnitsPerMicron]
 set db_gate_master [[ord::get_db] findMaster $gate_master]
@@ -123,9 +125,6 @@ foreach gate $gates {
       set copy $gate
     } else {
       set copy [odb::dbInst_create $block $db_gate_master "[$gate getName]_copy$index"]
-      if {[$gate getGroup] ne "NULL"} {
-        [$gate getGroup] addInst $copy
-      }
       foreach pin {CLK GATE SCE} {
         set source [[$gate findITerm $pin] getNet]
         if {$source ne "NULL"} {
@@ -143,6 +142,7 @@ foreach gate $gates {
     }
     $copy setLocation $x $y
     $copy setPlacementStatus PLACED
+    join_region_group $copy
     incr index
   }
 }
@@ -152,3 +152,36 @@ utl::info FLW 301 "[llength $gates] clock gates, $copies copies placed at their 
 estimate_parasitics -placement
 repair_design
 detailed_placement
+
+# Distance of each gate from the centre of its registers after legalizing
+set farthest 0.0
+set farthest_gate ""
+set far_gates 0
+foreach inst [$block getInsts] {
+  if {![string match sky130_fd_sc_hd__sdlclkp_* [[$inst getMaster] getName]]} {
+    continue
+  }
+  set net [[$inst findITerm GCLK] getNet]
+  if {$net eq "NULL" || [llength [gate_sinks $net]] == 0} {
+    continue
+  }
+  set sinks [gate_sinks $net]
+  set sum_x 0
+  set sum_y 0
+  foreach iterm $sinks {
+    lassign [[$iterm getInst] getLocation] x y
+    incr sum_x $x
+    incr sum_y $y
+  }
+  lassign [$inst getLocation] x y
+  set distance [expr {(abs($x - $sum_x / [llength $sinks]) + abs($y - $sum_y / [llength $sinks])) / double($dbu)}]
+  if {$distance > $gate_diameter} {
+    incr far_gates
+  }
+  if {$distance > $farthest} {
+    set farthest $distance
+    set farthest_gate [$inst getName]
+  }
+}
+utl::info FLW 302 [format "Gates over %.0f um from their registers' centre: %d, farthest %.1f um (%s)." \
+  $gate_diameter $far_gates $farthest $farthest_gate]
