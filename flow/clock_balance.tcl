@@ -1,24 +1,13 @@
 # ============================================================================
-# clock_balance.tcl : core_clk leaf arrivals into one window
+# clock_balance.tcl : tree buffers at their loads, taps into one window
 # ============================================================================
 
-# The tree builder leaves core_clk arrivals spread over more than 1.2 ns at
-# the slow corner. Each tree entry (a leaf buffer, or the clock gate above
-# it) whose registers arrive more than balance_window before the latest
-# register gets delay buffers in front, one a round, while its own latest
-# register stays ahead of the latest of all. Moving late leaves up the tree
-# instead overloaded the upper nets and made the latest arrival later.
-set balance_clock   core_clk
-set balance_window  0.52
-set balance_rounds  8
-set delay_master    sky130_fd_sc_hd__clkbuf_4
-set delay_step      0.30
+source $::env(FLOW_HOOKS)/clock_regions.tcl
 
 set block [ord::get_db_block]
-set db_delay_master [[ord::get_db] findMaster $delay_master]
 
-proc clock_input {inst} {
-  foreach pin {A CLK} {
+proc clock_output {inst} {
+  foreach pin {X Y GCLK} {
     set iterm [$inst findITerm $pin]
     if {$iterm ne "NULL" && [$iterm getNet] ne "NULL"} {
       return $iterm
@@ -27,115 +16,179 @@ proc clock_input {inst} {
   return NULL
 }
 
-proc is_tree_buffer {inst} {
-  return [string match sky130_fd_sc_hd__clkbuf_* [[$inst getMaster] getName]]
+proc is_clock_cell {inst} {
+  return [regexp {__(clkbuf|clkinv|buf|inv|sdlclkp|dlclkp)_} [[$inst getMaster] getName]]
 }
 
-proc net_driver {net} {
+# ----------------------------------------------------------------------------
+# Tree buffers at their loads
+# ----------------------------------------------------------------------------
+# The tree builder's buffers join no group, so legalizing keeps them out of
+# the engine regions, and on the first routed layout 1,100 of them stood
+# 150 um or more from loads inside a region. Each buffer is placed at the
+# centre of its loads, deepest first, and joins the group of the region it
+# then stands in. Trunk cells are left where the trunk put them.
+set depths {}
+set nets {}
+foreach clock [all_clocks] {
+  foreach source [get_property $clock sources] {
+    set port [$block findBTerm [get_full_name $source]]
+    if {$port ne "NULL" && [$port getNet] ne "NULL"} {
+      lappend nets [list [$port getNet] 0]
+    }
+  }
+}
+while {[llength $nets] > 0} {
+  lassign [lindex $nets 0] net depth
+  set nets [lrange $nets 1 end]
   foreach iterm [$net getITerms] {
-    if {[$iterm isOutputSignal]} {
-      return [$iterm getInst]
+    if {![$iterm isInputSignal]} {
+      continue
+    }
+    set inst [$iterm getInst]
+    if {![is_clock_cell $inst] || [dict exists $depths [$inst getName]]} {
+      continue
+    }
+    dict set depths [$inst getName] [list $inst $depth]
+    set output [clock_output $inst]
+    if {$output ne "NULL"} {
+      lappend nets [list [$output getNet] [expr {$depth + 1}]]
     }
   }
-  return NULL
 }
 
-# Leaf drivers with the earliest and latest arrival of their sinks
-proc leaf_arrivals {clock} {
-  set leaves {}
-  set srams [get_cells -hierarchical -filter "ref_name =~ sky130_sram_*"]
-  foreach pin [concat [get_pins -hierarchical */CLK] [get_pins -of_objects $srams -filter "name == clk0"]] {
-    set inst [[ord::get_db_block] findInst [get_full_name [get_property $pin instance]]]
-    set master [[$inst getMaster] getName]
-    if {![string match *df* $master] && ![string match sky130_sram_* $master]} {
-      continue
-    }
-    if {[get_name [lindex [get_property $pin clocks] 0]] ne $clock} {
-      continue
-    }
-    set arrival [get_property $pin arrival_max_rise]
-    set driver [net_driver [[$inst findITerm [get_property $pin lib_pin_name]] getNet]]
-    if {$arrival eq "" || $driver eq "NULL"} {
-      continue
-    }
-    set name [$driver getName]
-    if {[dict exists $leaves $name]} {
-      lassign [dict get $leaves $name] low high
-      dict set leaves $name [list [expr {min($low, $arrival)}] [expr {max($high, $arrival)}]]
-    } else {
-      dict set leaves $name [list $arrival $arrival]
+set moved 0
+foreach entry [lsort -integer -decreasing -index 1 [dict values $depths]] {
+  set inst [lindex $entry 0]
+  if {[$inst isDoNotTouch] || [string match *sdlclkp* [[$inst getMaster] getName]]} {
+    continue
+  }
+  set sum_x 0
+  set sum_y 0
+  set loads 0
+  foreach iterm [[[clock_output $inst] getNet] getITerms] {
+    if {[$iterm isInputSignal]} {
+      lassign [$iterm getAvgXY] found x y
+      if {!$found} {
+        lassign [[$iterm getInst] getLocation] x y
+      }
+      incr sum_x $x
+      incr sum_y $y
+      incr loads
     }
   }
-  return $leaves
+  if {$loads == 0} {
+    continue
+  }
+  $inst setLocation [expr {$sum_x / $loads}] [expr {$sum_y / $loads}]
+  $inst setPlacementStatus PLACED
+  join_region_group $inst
+  incr moved
+}
+utl::info FLW 401 "$moved clock tree buffers placed at their loads."
+detailed_placement
+
+# ----------------------------------------------------------------------------
+# Taps into one window
+# ----------------------------------------------------------------------------
+# Quarter taps with few or near registers come early. Such a tap gets
+# delay buffers in front, one a round, as long as its own latest register
+# stays before the latest of all.
+set balance_clock   core_clk
+set balance_window  0.30
+set balance_rounds  6
+set delay_master    sky130_fd_sc_hd__clkbuf_4
+set delay_step      0.22
+set db_delay_master [[ord::get_db] findMaster $delay_master]
+
+proc clock_sinks_below {inst} {
+  set sinks {}
+  set nets [list [[clock_output $inst] getNet]]
+  while {[llength $nets] > 0} {
+    set net  [lindex $nets 0]
+    set nets [lrange $nets 1 end]
+    foreach iterm [$net getITerms] {
+      if {![$iterm isInputSignal]} {
+        continue
+      }
+      set load [$iterm getInst]
+      if {[is_clock_cell $load]} {
+        lappend nets [[clock_output $load] getNet]
+      } else {
+        lappend sinks "[$load getName]/[[$iterm getMTerm] getName]"
+      }
+    }
+  }
+  return $sinks
 }
 
-# The cell above a leaf driver that the tree builder placed: the driver
-# itself, or the clock gate between it and the tree
-proc tree_entry {leaf} {
-  set entry $leaf
-  set above [net_driver [[clock_input $leaf] getNet]]
-  if {$above ne "NULL" && [string match sky130_fd_sc_hd__sdlclkp_* [[$above getMaster] getName]]} {
-    set entry $above
+# Taps: trunk cells that drive no other trunk cell
+set taps {}
+foreach inst [$block getInsts] {
+  if {![$inst isDoNotTouch] || ![string match ${balance_clock}_tap_* [$inst getName]]} {
+    continue
   }
-  return $entry
+  set leaf 1
+  foreach iterm [[[clock_output $inst] getNet] getITerms] {
+    if {[$iterm isInputSignal] && [[$iterm getInst] isDoNotTouch]} {
+      set leaf 0
+    }
+  }
+  if {$leaf} {
+    lappend taps [list $inst [clock_sinks_below $inst]]
+  }
 }
 
 set added 0
 for {set round 0} {$round < $balance_rounds} {incr round} {
   estimate_parasitics -placement
-  set leaves [leaf_arrivals $balance_clock]
+  set spans {}
   set latest 0.0
-  dict for {name span} $leaves {
-    set latest [expr {max($latest, [lindex $span 1])}]
-  }
-  set earliest_allowed [expr {$latest - $balance_window}]
-  set early 0
-
-  # One span for each tree entry, over all the leaves behind it
-  set entries {}
-  dict for {name span} $leaves {
-    lassign $span low high
-    set entry [tree_entry [$block findInst $name]]
-    set key [$entry getName]
-    if {[dict exists $entries $key]} {
-      lassign [dict get $entries $key] - entry_low entry_high
-      set low  [expr {min($low, $entry_low)}]
-      set high [expr {max($high, $entry_high)}]
+  foreach tap $taps {
+    lassign $tap inst sinks
+    set arrivals {}
+    foreach name $sinks {
+      set arrival [get_property [get_pins $name] arrival_max_rise]
+      if {$arrival ne ""} {
+        lappend arrivals $arrival
+      }
     }
-    dict set entries $key [list $entry $low $high]
-  }
-
-  dict for {key item} $entries {
-    lassign $item entry low high
-    set input [clock_input $entry]
-
-    # One delay buffer a round in front of an early entry, as long as its
-    # latest register stays before the latest of all
-    if {$low >= $earliest_allowed || $high + $delay_step > $latest} {
+    if {[llength $arrivals] == 0} {
       continue
     }
-    set buffer  [odb::dbInst_create $block $db_delay_master "clock_delay_${added}"]
-    set delayed [odb::dbNet_create $block "clock_delay_net_${added}"]
+    set arrivals [lsort -real $arrivals]
+    lappend spans [list $inst [lindex $arrivals 0] [lindex $arrivals end]]
+    set latest [expr {max($latest, [lindex $arrivals end])}]
+  }
+
+  set early 0
+  foreach span $spans {
+    lassign $span inst low high
+    if {$low >= $latest - $balance_window || $high + $delay_step > $latest} {
+      continue
+    }
+    set input   [$inst findITerm A]
+    set buffer  [odb::dbInst_create $block $db_delay_master "${balance_clock}_tap_delay_$added"]
+    set delayed [odb::dbNet_create $block "${balance_clock}_tap_delay_net_$added"]
     $delayed setSigType CLOCK
     [$buffer findITerm A] connect [$input getNet]
     [$buffer findITerm X] connect $delayed
+    $inst setDoNotTouch 0
     $input disconnect
     $input connect $delayed
-
-    # The buffer joins the entry's region, or legalizing pushes it out
-    if {[$entry getGroup] ne "NULL"} {
-      [$entry getGroup] addInst $buffer
-    }
-    lassign [$entry getLocation] x y
+    $inst setDoNotTouch 1
+    lassign [$inst getLocation] x y
     $buffer setLocation $x $y
     $buffer setPlacementStatus PLACED
+    join_region_group $buffer
+    $buffer setDoNotTouch 1
     incr added
     incr early
   }
-  utl::info FLW 401 [format "Round %d: latest %.3f ns, %d early entries delayed." $round $latest $early]
+  utl::info FLW 402 [format "Round %d: latest %.3f ns, %d early taps delayed." $round $latest $early]
   if {$early == 0} {
     break
   }
   detailed_placement
 }
-utl::info FLW 402 "Clock balance: $added delay buffers."
+utl::info FLW 403 "Tap balance: $added delay buffers."
