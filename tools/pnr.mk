@@ -16,14 +16,19 @@ PNR_MAKE = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
 
 # laypnr's tree builder spends skew on timing unless -no_timing stops it,
 # and delays a small tree to match a later one and spare hold cells, which
-# pushes the lane trees past their 3.5 ns insertion limit. The flow copies
-# the clock gates to their register groups first. clkbuf_4 is left out,
-# because at the slow corner it took 0.59 ns on trunk loads. Marking the
-# gate copies as leaves (set_cts_config -leaf_gates) cut the skew to 0.86
-# ns but raised the latest arrival to 5.1 ns and the slew at registers
-# to 0.63 ns, so it is not used. With -max_slew alone, 4,092 register clock
-# pins of the first routed layout were over the 150 ps that sign-off allows
-# at the typical corner; -max_sink_slew holds the register pins themselves.
+# pushes the lane trees past their 3.5 ns insertion limit. clkbuf_4 is left
+# out, because at the slow corner it took 0.59 ns on trunk loads. With
+# -max_slew alone, 4,092 register clock pins of the first routed layout
+# were over the 150 ps that sign-off allows at the typical corner;
+# -max_sink_slew holds the register pins themselves. Marking the gate
+# copies as leaves (set_cts_config -leaf_gates) cut the skew to 0.86 ns but
+# raised the latest arrival to 5.1 ns and the slew at registers to 0.63 ns,
+# so it is not used. The core_clk trunk is
+# built ahead of the tree step (flow/clock_trunk.tcl), which appends
+# -clk_nets with the quarter tap nets and the other clocks' port nets, so
+# these settings shape only the local trees below the taps and the lane
+# and APB trees. Given that list, the builder leaves every other net as it
+# stands, the trunk included.
 PNR_CTS_ARGS = -max_skew 0.4 -no_timing -no_tree_balance -max_slew 0.2 -max_sink_slew 0.2 \
   -buf_list {sky130_fd_sc_hd__clkbuf_8 sky130_fd_sc_hd__clkbuf_16}
 
