@@ -3,9 +3,10 @@
 # ============================================================================
 
 # The trunk runs from the core_clk pin to one tap in each engine region and
-# one in the spine below each engine column. Every tap is the same number
-# of clkbuf_16 stages from the pin, and the tree builder then builds only
-# the local trees below the taps. Regions, columns and taps are found by
+# one in the spine below each engine column, and each tap drives four
+# quarter taps. Every quarter tap is the same number of clkbuf_16 stages
+# from the pin, and the tree builder then builds only the local trees below
+# them. Regions, columns and taps are found by
 # query, so the trunk follows the floorplan.
 set trunk_clock  core_clk
 set trunk_master sky130_fd_sc_hd__clkbuf_16
@@ -290,6 +291,28 @@ for {set k 0} {$k < [llength $columns]} {incr k} {
   }
   lappend column_x [expr {[tcl::mathop::+ {*}$xs] / [llength $xs]}]
 }
+
+# A branch whose vertical legs would cross a macro in the spine (the state
+# SRAM) moves beside it, since the routed legs otherwise detour round it
+set margin [trunk_dbu 10.0]
+for {set k 0} {$k < [llength $column_x]} {incr k} {
+  set x [lindex $column_x $k]
+  foreach inst [$block getInsts] {
+    if {![[$inst getMaster] isBlock]} {
+      continue
+    }
+    set box [$inst getBBox]
+    if {$x < [$box xMin] || $x >= [$box xMax] || [$box yMax] <= $spine_low || [$box yMin] >= $spine_high} {
+      continue
+    }
+    if {$x - [$box xMin] <= [$box xMax] - $x || [$box xMax] + $margin >= [$core xMax]} {
+      set x [expr {[$box xMin] - $margin}]
+    } else {
+      set x [expr {[$box xMax] + $margin}]
+    }
+  }
+  lset column_x $k $x
+}
 set hub [list [expr {([lindex $column_x 0] + [lindex $column_x end]) / 2}] $spine_middle]
 
 # The port net keeps the root buffer alone
@@ -364,5 +387,16 @@ foreach clock [all_clocks] {
     }
   }
 }
-set ::env(CTS_ARGS) "$::env(CTS_ARGS) -clk_nets {[concat $tap_nets $other_roots]}"
+# Nets behind the clock gates get a tree only if listed. Left out, a gate
+# copy drove its registers at up to 0.39 ns slew at the typical corner.
+set gated_nets {}
+foreach name $tap_nets {
+  foreach iterm [[$block findNet $name] getITerms] {
+    set output [[$iterm getInst] findITerm GCLK]
+    if {[$iterm isInputSignal] && $output ne "NULL" && [$output getNet] ne "NULL"} {
+      lappend gated_nets [[$output getNet] getName]
+    }
+  }
+}
+set ::env(CTS_ARGS) "$::env(CTS_ARGS) -clk_nets {[concat $tap_nets $gated_nets $other_roots]}"
 set ::trunk_taps $tap_nets
