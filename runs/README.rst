@@ -55,4 +55,8 @@ layout_clock_balance  early leaves padded to the latest
 first_full_pass       reset branches, SRAM read buffers, taller regions,
                       RTL freeze and the 58% outline
 full_pass_2           the whole sign-off on the landed layout: SIGNOFF OPEN
+clock_tree_cause      tree buffers kept out of the engine regions set the
+                      core_clk insertion, skew and clock slews
+clock_trunk           core_clk trunk to quarter taps, tree buffers at their
+                      loads
 ====================  ====================================================
