@@ -6,6 +6,7 @@ include tools/tools.mk
 include tools/pnr.mk
 include tools/xprop.mk
 include tools/scan.mk
+include scripts/views.mk
 
 .DEFAULT_GOAL := all
 
@@ -13,6 +14,8 @@ PLATFORM_DIR := $(FLOW_HOME)/platforms/sky130hd
 MACRO_VIEWS  := $(BUILD_DIR)/macros
 FLOW_WORK    := $(BUILD_DIR)/flow
 FLOW_RESULTS := $(FLOW_WORK)/results/sky130hd/$(DESIGN)/base
+FLOW_LOGS    := $(FLOW_WORK)/logs/sky130hd/$(DESIGN)/base
+ECO_RESULTS  := $(FLOW_WORK)/results/sky130hd/$(DESIGN)/eco
 FLOW_REPORTS := $(FLOW_WORK)/reports/sky130hd/$(DESIGN)/base
 SRAMS        := sky130_sram_1kbyte_1rw1r_32x256_8 sky130_sram_2kbyte_1rw1r_32x512_8
 
@@ -26,8 +29,9 @@ LAYOUT_LEFS = $(PLATFORM_DIR)/lef/sky130_fd_sc_hd_merged.lef $(SRAMS:%=$(MACRO_V
 OPEN_TOOL   = TECH_LEF=$(PLATFORM_DIR)/lef/sky130_fd_sc_hd.tlef LAYOUT_LEFS="$(LAYOUT_LEFS)" \
   QT_QPA_PLATFORM=offscreen openroad -no_init -no_splash -exit
 
-.PHONY: macros floorplan place cts grt route final views picture check-floorplan utilization utilization-fault \
-  placed-timing clock-report
+.PHONY: macros floorplan place cts grt route final picture check-floorplan check-floorplan-fault \
+  utilization utilization-fault \
+  placed-timing clock-report clock-report-fault
 
 # ============================================================================
 # Flow inputs
@@ -74,40 +78,83 @@ route: $(FLOW_INPUTS)
 	$(FLOW) route
 	$(MAKE) --no-print-directory layout-def STAGE_DB=5_route.odb STAGE_DEF=routed.def
 
+# The flow stops at its final report, and the ECO below makes the GDS
 final: $(FLOW_INPUTS)
-	$(FLOW) finish
-	cp $(FLOW_RESULTS)/6_final.def $(BUILD_DIR)/final.def
-	cp $(FLOW_RESULTS)/6_final.gds $(BUILD_DIR)/final.gds
-	cp $(FLOW_RESULTS)/6_final.v   $(BUILD_DIR)/final.v
+	$(FLOW) $(FLOW_LOGS)/6_report.log $(FLOW_RESULTS)/6_final.sdc
+	$(MAKE) --no-print-directory $(BUILD_DIR)/final.def
+
+$(BUILD_DIR)/final.def: $(ECO_RESULTS)/6_final.gds
+	cp $(ECO_RESULTS)/6_final.gds $(BUILD_DIR)/final.gds
+	cp $(ECO_RESULTS)/6_final.v   $(BUILD_DIR)/final.v
+	cp $(ECO_RESULTS)/6_final.def $@
+
+# ============================================================================
+# Engineering change
+# ============================================================================
+
+# The ECO repairs the flow's final database in a flow variant of its own,
+# whose final report and GDS are the flow's own steps. ECO_PARASITICS names
+# a folder with the sign-off extraction of that same database; without it
+# both corners take the flow's extraction. ECO_EDITS names a Tcl file of
+# netlist edits, which then take the place of the timing repair.
+ECO_FLOW        = $(FLOW) FLOW_VARIANT=eco
+ECO_PARASITICS ?=
+ECO_EDITS      ?=
+ECO_SLOW_SPEF   = $(if $(ECO_PARASITICS),$(ECO_PARASITICS)/ss_100C_1v60.spef,$(FLOW_RESULTS)/6_final.spef)
+ECO_FAST_SPEF   = $(if $(ECO_PARASITICS),$(ECO_PARASITICS)/ff_n40C_1v95.spef,$(FLOW_RESULTS)/6_final.spef)
+ECO_CHOICE      = $(ECO_RESULTS)/6_0_eco_inputs.txt
+ECO_INPUTS      = $(FLOW_RESULTS)/6_final.odb $(FLOW_RESULTS)/6_final.sdc $(ECO_SLOW_SPEF) $(ECO_FAST_SPEF) $(ECO_EDITS) \
+  $(ECO_CHOICE) flow/eco.tcl flow/route.tcl flow/placement.tcl flow/config.mk $(SYNTH_SDC)
+
+ECO_RUN = $(ECO_FLOW) RUN_SCRIPT=$(CURDIR)/flow/eco.tcl RUN_LOG_NAME_STEM=6_0_eco \
+  ECO_DB=$(FLOW_RESULTS)/6_final.odb ECO_SLOW_SPEF=$(ECO_SLOW_SPEF) ECO_FAST_SPEF=$(ECO_FAST_SPEF) \
+  ECO_EDITS=$(ECO_EDITS) ECO_REPAIR_ARGS="$(PNR_ECO_REPAIR_ARGS)" ECO_HOLD_ARGS="$(PNR_ECO_HOLD_ARGS)"
+
+.PHONY: eco
+
+eco: $(ECO_RESULTS)/6_final.gds
+
+# An older SPEF or edit file chosen in place of the last one is a change of
+# input too, so the choice is kept in a file that is rewritten only when it
+# differs
+$(ECO_CHOICE): FORCE
+	mkdir -p $(ECO_RESULTS)
+	echo "$(ECO_SLOW_SPEF) $(ECO_FAST_SPEF) $(ECO_EDITS)" | cmp -s - $@ || \
+	  echo "$(ECO_SLOW_SPEF) $(ECO_FAST_SPEF) $(ECO_EDITS)" > $@
+
+FORCE:
+
+# The ECO times each sign-off mode in turn, so the database keeps the
+# flow's own constraints, as every flow stage passes them on
+$(ECO_RESULTS)/6_1_fill.odb: $(ECO_INPUTS)
+	rm -f $@
+	$(ECO_RUN) ECO_OUT=$@ run
+	cp $(FLOW_RESULTS)/6_final.sdc $(ECO_RESULTS)/6_1_fill.sdc
+	cp $(FLOW_RESULTS)/6_final.sdc $(ECO_RESULTS)/6_final.sdc
+
+# The GDS is the last file that the flow's final steps write
+$(ECO_RESULTS)/6_final.gds: $(ECO_RESULTS)/6_1_fill.odb
+	$(ECO_FLOW) do-6_report do-gds
+
+# An edit that shifts a placed cell, and parasitics of another layout, must
+# each stop the ECO. Both run in a variant of their own.
+ECO_FAULT = $(BUILD_DIR)/eco_fault
+
+.PHONY: eco-fault
+
+eco-fault:
+	mkdir -p $(ECO_FAULT)
+	! $(ECO_RUN) FLOW_VARIANT=eco_fault ECO_EDITS=tests/cases/eco/moved_cell.tcl ECO_OUT=$(ECO_FAULT)/moved.odb \
+	  run > $(ECO_FAULT)/moved.log 2>&1
+	grep "FLW-0511" $(ECO_FAULT)/moved.log
+	! $(ECO_RUN) FLOW_VARIANT=eco_fault ECO_SLOW_SPEF=tests/cases/eco/foreign.spef ECO_FAST_SPEF=tests/cases/eco/foreign.spef \
+	  ECO_OUT=$(ECO_FAULT)/foreign.odb run > $(ECO_FAULT)/foreign.log 2>&1
+	grep "FLW-0510" $(ECO_FAULT)/foreign.log
 
 .PHONY: layout-def
 layout-def:
 	LAYOUT_DB=$(FLOW_RESULTS)/$(STAGE_DB) LAYOUT_DEF=$(BUILD_DIR)/$(STAGE_DEF) \
 	  $(PNR_TCL) flow/write_def.tcl > $(BUILD_DIR)/$(STAGE_DEF).log 2>&1
-
-# ============================================================================
-# Hand-off views
-# ============================================================================
-
-# Each corner's timing view is written in a session of its own, since with
-# both corners loaded the fast view takes the slow clock-to-output times.
-# The driving cells name the slow library, so the views' constraints leave
-# them out.
-VIEW_CORNERS = slow fast
-
-views: final
-	ln -f $(FLOW_RESULTS)/6_final.odb  $(FLOW_RESULTS)/6_views.odb
-	ln -f $(FLOW_RESULTS)/6_final.spef $(FLOW_RESULTS)/6_views.spef
-	grep -v "^set_driving_cell" $(FLOW_RESULTS)/6_final.sdc > $(FLOW_RESULTS)/6_views.sdc
-	for corner in $(VIEW_CORNERS); do \
-	  $(FLOW) ABSTRACT_SOURCE=6_views CORNERS=$$corner do-generate_abstract || exit 1; \
-	  cp $(FLOW_RESULTS)/$(DESIGN)_$$corner.lib $(BUILD_DIR)/$(DESIGN)_$$corner.lib; \
-	done
-	cp $(FLOW_RESULTS)/6_final.gds  $(BUILD_DIR)/$(DESIGN).gds
-	cp $(FLOW_RESULTS)/6_final.v    $(BUILD_DIR)/$(DESIGN).v
-	cp $(FLOW_RESULTS)/6_final.spef $(BUILD_DIR)/$(DESIGN).spef
-	cp $(FLOW_RESULTS)/6_final.sdc  $(BUILD_DIR)/$(DESIGN).sdc
-	cp $(FLOW_RESULTS)/$(DESIGN).lef $(BUILD_DIR)/$(DESIGN).lef
 
 # ============================================================================
 # Own checks and reports
@@ -120,6 +167,23 @@ LAYOUT_DEF ?= $(firstword $(wildcard $(BUILD_DIR)/final.def $(BUILD_DIR)/routed.
 check-floorplan:
 	LAYOUT_DEF=$(LAYOUT_DEF) FLOW_CONFIG=flow/config.mk \
 	  $(OPEN_TOOL) scripts/check_floorplan.tcl
+
+# A copy of the routed layout with one signal wire on met5, one met4 strap
+# on met3 and no VDD strap across the state SRAM must fail the three layer
+# tests. The check takes about two minutes, so make signoff runs this, not CI.
+LAYER_FAULT_DIR = $(BUILD_DIR)/layer_fault
+
+check-floorplan-fault:
+	mkdir -p $(LAYER_FAULT_DIR)
+	$(PYTHON) scripts/layer_fault.py $(BUILD_DIR)/final.def $(LAYER_FAULT_DIR)/final.def \
+	  --lef $(MACRO_VIEWS)/sky130_sram_2kbyte_1rw1r_32x512_8.lef | tee $(LAYER_FAULT_DIR)/faults.txt
+	! $(MAKE) --no-print-directory check-floorplan LAYOUT_DEF=$(LAYER_FAULT_DIR)/final.def \
+	  > $(LAYER_FAULT_DIR)/check_floorplan.txt 2>&1
+	net=$$(sed -n 's/^layer_fault: signal net \(.*\) has a wire on met5$$/\1/p' $(LAYER_FAULT_DIR)/faults.txt); \
+	  grep -F "1 outside met1 met2 met3 met4 $$net (1)" $(LAYER_FAULT_DIR)/check_floorplan.txt | grep "^FAIL  signal layers"
+	grep "^FAIL  grid layers .* 1 off plan .*VDD STRIPE on met3" $(LAYER_FAULT_DIR)/check_floorplan.txt
+	grep "^FAIL  SRAM straps .*u_state_sram.u_macro VDD" $(LAYER_FAULT_DIR)/check_floorplan.txt
+	grep "^check_floorplan: 3 failed" $(LAYER_FAULT_DIR)/check_floorplan.txt
 
 utilization:
 	LAYOUT_DEF=$(LAYOUT_DEF) $(OPEN_TOOL) scripts/utilization.tcl > $(BUILD_DIR)/utilization.log 2>&1; status=$$?; \
@@ -141,16 +205,47 @@ placed-timing:
 
 # Both corners, each from the sign-off extraction where it exists
 CLOCK_CORNERS = ss_100C_1v60 ff_n40C_1v95
+CLOCK_TOOL    = CONSTRAINTS=$(SYNTH_SDC) PLATFORM_DIR=$(PLATFORM_DIR) $(PNR_TCL)
+corner_libs   = $(PDK_ROOT)/sky130A/libs.ref/sky130_fd_sc_hd/lib/sky130_fd_sc_hd__$(1).lib \
+  $(SRAMS:%=$(MACRO_VIEWS)/%_TT_1p8V_25C.lib)
 
 clock-report:
 	@status=0; for corner in $(CLOCK_CORNERS); do \
 	  spef=$(PARASITICS)/$$corner.spef; [ -f $$spef ] && parasitics="LAYOUT_SPEF=$$spef" || parasitics=""; \
-	  env LAYOUT_DB=$(FLOW_RESULTS)/$(or $(STAGE_DB),4_cts.odb) CONSTRAINTS=$(SYNTH_SDC) PLATFORM_DIR=$(PLATFORM_DIR) \
-	    CORNER_LIBS="$(PDK_ROOT)/sky130A/libs.ref/sky130_fd_sc_hd/lib/sky130_fd_sc_hd__$$corner.lib $(SRAMS:%=$(MACRO_VIEWS)/%_TT_1p8V_25C.lib)" \
-	    $$parasitics $(PNR_TCL) scripts/clock_report.tcl > $(BUILD_DIR)/clock_report_$$corner.txt 2>&1 || status=1; \
+	  env LAYOUT_DB=$(FLOW_RESULTS)/$(or $(STAGE_DB),4_cts.odb) CORNER_LIBS="$(call corner_libs,$$corner)" \
+	    $$parasitics $(CLOCK_TOOL) scripts/clock_report.tcl > $(BUILD_DIR)/clock_report_$$corner.txt 2>&1 || status=1; \
 	  echo "clock_report at $$corner$${parasitics:+, extracted}"; \
 	  grep -v "^\[INFO\|^read \|^generated-by" $(BUILD_DIR)/clock_report_$$corner.txt; \
 	done; exit $$status
+
+# The pending row excuses insertion delay and skew only. Each corner's report
+# must have run to its end, with every sink clocked and every clock reaching
+# sinks.
+CLOCK_REPORTS = $(CLOCK_CORNERS:%=$(BUILD_DIR)/clock_report_%.txt)
+clock_limits_only = { ! grep -q "unclocked sinks$$\|reach no sink" $(CLOCK_REPORTS) \
+  && [ $$(cat $(CLOCK_REPORTS) | grep -c "^clock_report: .* their limits$$") -eq $(words $(CLOCK_CORNERS)) ]; }
+
+# One core_clk register and every apb_clk register lose their clock pin in a
+# copy of the final database. At the slow corner the report must name that
+# register, count every disconnected pin as unclocked and find apb_clk
+# without sinks.
+CLOCK_FAULT_DIR  = $(BUILD_DIR)/clock_fault
+CLOCK_FAULT_SPEF = $(wildcard $(PARASITICS)/ss_100C_1v60.spef)
+
+clock-report-fault:
+	mkdir -p $(CLOCK_FAULT_DIR)
+	env LAYOUT_DB=$(FLOW_RESULTS)/6_final.odb FAULT_DB=$(CLOCK_FAULT_DIR)/6_final.odb \
+	  CORNER_LIBS="$(call corner_libs,ss_100C_1v60)" $(CLOCK_TOOL) scripts/clock_fault.tcl \
+	  > $(CLOCK_FAULT_DIR)/clock_fault.log 2>&1 || { tail -n 5 $(CLOCK_FAULT_DIR)/clock_fault.log; exit 1; }
+	grep "^clock_fault:" $(CLOCK_FAULT_DIR)/clock_fault.log
+	! env LAYOUT_DB=$(CLOCK_FAULT_DIR)/6_final.odb $(if $(CLOCK_FAULT_SPEF),LAYOUT_SPEF=$(CLOCK_FAULT_SPEF)) \
+	  CORNER_LIBS="$(call corner_libs,ss_100C_1v60)" $(CLOCK_TOOL) scripts/clock_report.tcl \
+	  > $(CLOCK_FAULT_DIR)/clock_report.txt 2>&1
+	register=$$(sed -n 's|^clock_fault: disconnected \(.*/CLK\)$$|\1|p' $(CLOCK_FAULT_DIR)/clock_fault.log); \
+	  count=$$(sed -n 's/^clock_fault: disconnected \([0-9]*\) apb_clk .*/\1/p' $(CLOCK_FAULT_DIR)/clock_fault.log); \
+	  [ -n "$$register" ] && [ -n "$$count" ] && grep -Fx "unclocked sink: $$register" $(CLOCK_FAULT_DIR)/clock_report.txt \
+	  && grep -x "clock_report: $$((count + 1)) unclocked sinks" $(CLOCK_FAULT_DIR)/clock_report.txt
+	grep -x "clock_report: 1 clocks reach no sink: apb_clk" $(CLOCK_FAULT_DIR)/clock_report.txt
 
 # ============================================================================
 # Continuous integration and sign-off
@@ -174,14 +269,21 @@ ci-function:
 CI_CHECKS = macros,grid,routing,sdc,constrained,exceptions,slack,electrical
 CI_OUT    = build/signoff/ci-layout
 
+# Sign-off's early run holds the constraints and taps of the placed layout
+# to their limits, and its failure stops CI.
+CI_EARLY_OUT = build/signoff/ci-early
+
 ci-layout: synth
+	$(MAKE) --no-print-directory place
+	$(SIGNOFF) --early $(BUILD_DIR)/placed.def --out $(CI_EARLY_OUT) -j $(SIGNOFF_CORES)
 	$(MAKE) --no-print-directory final
 	$(MAKE) --no-print-directory equiv EQUIV_DEF=$(BUILD_DIR)/final.def
 	$(SIGNOFF) --only $(CI_CHECKS) --out $(CI_OUT) -j $(SIGNOFF_CORES)
 	$(MAKE) --no-print-directory check-floorplan LAYOUT_DEF=$(BUILD_DIR)/final.def
 	$(MAKE) --no-print-directory scan-chains scan-shift
-	$(MAKE) --no-print-directory clock-report STAGE_DB=6_final.odb PARASITICS=$(CI_OUT)/parasitics \
-	  || $(call listed,core_clk_tree)
+	$(MAKE) --no-print-directory clock-report STAGE_DB=../eco/6_final.odb PARASITICS=$(CI_OUT)/parasitics \
+	  || { $(clock_limits_only) && $(call listed,core_clk_tree); }
+	$(MAKE) --no-print-directory clock-report-fault PARASITICS=$(CI_OUT)/parasitics
 	$(MAKE) --no-print-directory gray-report PARASITICS=$(CI_OUT)/parasitics
 	$(MAKE) --no-print-directory utilization LAYOUT_DEF=$(BUILD_DIR)/final.def || $(call listed,utilization)
 	$(MAKE) --no-print-directory xprop
@@ -193,9 +295,14 @@ ci: ci-function ci-layout
 
 signoff: views
 	$(SIGNOFF) -j $(SIGNOFF_CORES)
+	$(MAKE) --no-print-directory check-views
+	$(MAKE) --no-print-directory phy-timing
 	$(MAKE) --no-print-directory check-floorplan LAYOUT_DEF=$(BUILD_DIR)/final.def
+	$(MAKE) --no-print-directory check-floorplan-fault
 	$(MAKE) --no-print-directory scan-chains scan-shift
-	$(MAKE) --no-print-directory clock-report STAGE_DB=6_final.odb || $(call listed,core_clk_tree)
+	$(MAKE) --no-print-directory clock-report STAGE_DB=../eco/6_final.odb \
+	  || { $(clock_limits_only) && $(call listed,core_clk_tree); }
+	$(MAKE) --no-print-directory clock-report-fault
 	$(MAKE) --no-print-directory gray-report
 	$(MAKE) --no-print-directory utilization LAYOUT_DEF=$(BUILD_DIR)/final.def || $(call listed,utilization)
 	$(MAKE) --no-print-directory xprop

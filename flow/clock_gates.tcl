@@ -11,8 +11,6 @@ set gate_group    16
 set gate_diameter 60.0
 set gate_master   sky130_fd_sc_hd__sdlclkp_4
 
-source $::env(FLOW_HOOKS)/clock_regions.tcl
-
 set block [ord::get_db_block]
 set dbu   [$block getDbUnitsPerMicron]
 set db_gate_master [[ord::get_db] findMaster $gate_master]
@@ -142,7 +140,6 @@ foreach gate $gates {
     }
     $copy setLocation $x $y
     $copy setPlacementStatus PLACED
-    join_region_group $copy
     incr index
   }
 }

@@ -13,8 +13,6 @@ set trunk_master sky130_fd_sc_hd__clkbuf_16
 set ::trunk_reach 1000.0
 set trunk_rule   clock_trunk
 
-source $::env(FLOW_HOOKS)/clock_regions.tcl
-
 set block [ord::get_db_block]
 set dbu   [$block getDbUnitsPerMicron]
 set core  [$block getCoreArea]
@@ -74,7 +72,6 @@ proc trunk_buffer {name point input} {
   set inst [odb::dbInst_create $block $::db_trunk_master $name]
   $inst setLocation $x $y
   $inst setPlacementStatus PLACED
-  join_region_group $inst
   [$inst findITerm A] connect $input
   set output [odb::dbNet_create $block "${name}_net"]
   $output setSigType CLOCK

@@ -3,8 +3,8 @@
 # ============================================================================
 
 # Run from the repository root as: openroad -exit scripts/check_floorplan.tcl,
-# with LAYOUT_DEF (placed or later), FLOW_CONFIG, TECH_LEF and LAYOUT_LEFS in
-# the environment.
+# with LAYOUT_DEF, FLOW_CONFIG, TECH_LEF and LAYOUT_LEFS in the environment.
+# The signal layer test needs a routed layout and fails on a placed one.
 read_lef $::env(TECH_LEF)
 foreach lef $::env(LAYOUT_LEFS) {
   read_lef $lef
@@ -13,17 +13,29 @@ read_def $::env(LAYOUT_DEF)
 
 set block [ord::get_db_block]
 set dbu   [$block getDbUnitsPerMicron]
-set core  [$block getCoreArea]
 set die   [$block getDieArea]
+
+# The core is the box of the rows and the SRAMs, since the SRAM rows keep no
+# cell rows and the reader takes the core from the rows alone
+set core [$block getCoreArea]
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] isBlock]} {
+    set box [$inst getBBox]
+    $core set_xlo [expr {min([$core xMin], [$box xMin])}]
+    $core set_ylo [expr {min([$core yMin], [$box yMin])}]
+    $core set_xhi [expr {max([$core xMax], [$box xMax])}]
+    $core set_yhi [expr {max([$core yMax], [$box yMax])}]
+  }
+}
 
 # ----------------------------------------------------------------------------
 # Targets
 # ----------------------------------------------------------------------------
 set engine_master     sky130_sram_1kbyte_1rw1r_32x256_8
 set state_master      sky130_sram_2kbyte_1rw1r_32x512_8
-set channel           60.0
-set wide_channel      150.0
-set lane_reach        250.0
+set lane_reach        320.0
+set region_margin     5.0
+set apb_corridor      50.0
 set keep_out          {4.0 2.0}
 set chain_count       21
 set scan_enable_fanout 64
@@ -123,16 +135,7 @@ dict for {engine inst} $engine_srams {
     [$inst getPlacementStatus]
 }
 
-# Channels in each row, west to east
-proc row_channels {engines} {
-  set gaps {}
-  for {set index 0} {$index < [llength $engines] - 1} {incr index} {
-    set west [[dict get $::engine_srams [lindex $engines $index]] getBBox]
-    set east [[dict get $::engine_srams [lindex $engines $index+1]] getBBox]
-    lappend gaps [expr {[$east xMin] - [$west xMax]}]
-  }
-  return $gaps
-}
+# Each SRAM centred in its column, so the channels of a row are equal
 set north_engines {}
 set south_engines {}
 for {set engine 0} {$engine < $engine_count} {incr engine} {
@@ -143,16 +146,25 @@ for {set engine 0} {$engine < $engine_count} {incr engine} {
   }
 }
 foreach row {north south} engines [list $north_engines $south_engines] {
+  set edges [list [$core xMin]]
+  foreach engine $engines {
+    set box [[dict get $engine_srams $engine] getBBox]
+    lappend edges [$box xMin] [$box xMax]
+  }
+  lappend edges [$core xMax]
+  set gaps {}
+  foreach {west east} $edges {
+    lappend gaps [um [expr {$east - $west}]]
+  }
   set ok 1
-  set widths {}
-  foreach gap [row_channels $engines] index [lrange $engines 0 end-1] {
-    set planned [expr {($index % $north_count) == 1 ? $wide_channel : $channel}]
-    if {abs([um $gap] - $planned) > 1.0} {
+  set outer [expr {([lindex $gaps 0] + [lindex $gaps end]) / 2}]
+  foreach gap $gaps index [lsearch -all $gaps *] {
+    set planned [expr {$index == 0 || $index == [llength $gaps] - 1 ? $outer : 2 * $outer}]
+    if {abs($gap - $planned) > 1.0} {
       set ok 0
     }
-    lappend widths [format %.1f [um $gap]]
   }
-  verdict $ok "$row channels" "$widths um"
+  verdict $ok "$row columns" "gaps [lmap gap $gaps {format %.1f $gap}] um"
 }
 
 if {[llength $state_srams] == 1} {
@@ -165,7 +177,7 @@ if {[llength $state_srams] == 1} {
 }
 
 # ----------------------------------------------------------------------------
-# Keep-outs and channel blockages
+# Keep-outs and engine regions
 # ----------------------------------------------------------------------------
 set halo_x [expr {round([lindex $keep_out 0] * $dbu)}]
 set halo_y [expr {round([lindex $keep_out 1] * $dbu)}]
@@ -191,34 +203,43 @@ foreach inst [$block getInsts] {
 }
 verdict [expr {$intruders == 0}] "SRAM keep-outs" "$intruders cells within [lindex $keep_out 0] x [lindex $keep_out 1] um"
 
-# Every gap between SRAMs of a row lies under a soft blockage
-set soft {}
-foreach blockage [$block getBlockages] {
-  if {[$blockage isSoft]} {
-    set box [$blockage getBBox]
-    lappend soft [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
-  }
-}
-set uncovered {}
+# Every engine region is the band of its SRAM's column inside the port-0
+# edge, the regions of a row cover the core's width, and the SRAM rows hold
+# no cell rows outside the north pin channel
 foreach engines [list $north_engines $south_engines] {
-  for {set index 0} {$index < [llength $engines] - 1} {incr index} {
-    set west [[dict get $engine_srams [lindex $engines $index]] getBBox]
-    set east [[dict get $engine_srams [lindex $engines $index+1]] getBBox]
-    set covered 0
-    foreach box $soft {
-      lassign $box x_low y_low x_high y_high
-      if {$x_low <= [$west xMax] && $x_high >= [$east xMin] \
-          && $y_low <= [$west yMin] && $y_high >= [$west yMax]} {
-        set covered 1
-      }
+  set covered 0
+  foreach engine $engines {
+    set region [$block findRegion engine_$engine]
+    if {$region eq "NULL"} {
+      verdict 0 "engine $engine region" "missing"
+      continue
     }
-    if {!$covered} {
-      lappend uncovered "[lindex $engines $index]-[lindex $engines $index+1]"
-    }
+    set box  [lindex [$region getBoundaries] 0]
+    set sram [[dict get $engine_srams $engine] getBBox]
+    set edge [expr {$engine < $north_count ? [near [$box yMax] [$sram yMin]] : [near [$box yMin] [$sram yMax]]}]
+    set ok [expr {$edge && [$box xMin] <= [$sram xMin] && [$box xMax] >= [$sram xMax]}]
+    verdict $ok "engine $engine region" [format "%.0f %.0f %.0f %.0f, at its SRAM's port-0 edge" \
+      [um [$box xMin]] [um [$box yMin]] [um [$box xMax]] [um [$box yMax]]]
+    set covered [expr {$covered + [$box xMax] - [$box xMin]}]
+  }
+  set corridor [expr {[lindex $engines 0] == 0 ? $apb_corridor : 0.0}]
+  verdict [expr {abs([um $covered] + $corridor - [um [$core dx]]) <= 1.0}] "engine regions" \
+    [format "%.1f of %.1f um of the core's width, %.0f um APB corridor" [um $covered] [um [$core dx]] $corridor]
+}
+
+set north_sram [[dict get $engine_srams 0] getBBox]
+set south_sram [[dict get $engine_srams $north_count] getBBox]
+set channel_low  [[[dict get $engine_srams 1] getBBox] xMax]
+set channel_high [[[dict get $engine_srams 2] getBBox] xMin]
+set stray 0
+foreach row [$block getRows] {
+  set box [$row getBBox]
+  set beside [expr {[$box yMin] >= [$north_sram yMin] || [$box yMax] <= [$south_sram yMax]}]
+  if {$beside && ([$box xMin] < $channel_low || [$box xMax] > $channel_high)} {
+    incr stray
   }
 }
-verdict [expr {[llength $uncovered] == 0}] "channel blockages" \
-  "[llength $soft] soft blockages, uncovered channels: [expr {[llength $uncovered] ? $uncovered : {none}}]"
+verdict [expr {$stray == 0}] "SRAM rows" "$stray cell rows beside the SRAMs outside the pin channels"
 
 # ----------------------------------------------------------------------------
 # Pins
@@ -307,10 +328,158 @@ verdict [expr {$supply_ok && $supply_pins > 0}] "supply pins" \
   "$supply_pins pins, all on $supply_layer at the east and west edges: [expr {$supply_ok ? {yes} : {no}}]"
 
 # ----------------------------------------------------------------------------
+# Routing layers
+# ----------------------------------------------------------------------------
+# dbWire has no shape list in Tcl, so each wire is walked with the decoder.
+# A segment runs between two different points of one path, and a via may
+# land on li1 at a cell pin but must not reach above met4.
+set decoder      [odb::dbWireDecoder]
+set point_codes  [list $odb::dbWireDecoder_POINT $odb::dbWireDecoder_POINT_EXT]
+set path_codes   [list $odb::dbWireDecoder_PATH $odb::dbWireDecoder_JUNCTION \
+  $odb::dbWireDecoder_SHORT $odb::dbWireDecoder_VWIRE]
+set routed_nets  0
+set wire_shapes  0
+set stray_nets   {}
+set stray_shapes 0
+foreach net [$block getNets] {
+  if {[$net getSigType] in {POWER GROUND}} {
+    continue
+  }
+  set wire [$net getWire]
+  if {$wire eq "NULL"} {
+    continue
+  }
+  incr routed_nets
+  set strays 0
+  set last   {}
+  $decoder begin $wire
+  while {[set code [$decoder next]] != $odb::dbWireDecoder_END_DECODE} {
+    set layer ""
+    if {$code in $point_codes} {
+      set point [lrange [$decoder getPoint] 0 1]
+      if {$last ne "" && $point ne $last} {
+        set layer [[$decoder getLayer] getName]
+      }
+      set last $point
+    } elseif {$code == $odb::dbWireDecoder_RECT} {
+      set layer [[$decoder getLayer] getName]
+    } elseif {$code == $odb::dbWireDecoder_TECH_VIA} {
+      set layer [[[$decoder getTechVia] getTopLayer] getName]
+    } elseif {$code == $odb::dbWireDecoder_VIA} {
+      set layer [[[$decoder getVia] getTopLayer] getName]
+    } elseif {$code in $path_codes} {
+      set last {}
+    }
+    if {$layer ne ""} {
+      incr wire_shapes
+      if {$layer ni $signal_layers} {
+        incr strays
+      }
+    }
+  }
+  if {$strays > 0} {
+    lappend stray_nets "[$net getName] ($strays)"
+    incr stray_shapes $strays
+  }
+}
+if {$routed_nets == 0} {
+  verdict 0 "signal layers" "no routed signal wires, so the layers cannot be judged"
+} else {
+  verdict [expr {$stray_shapes == 0}] "signal layers" \
+    "$routed_nets routed nets, $wire_shapes segments, patches and vias, $stray_shapes outside $signal_layers\
+    [join [lrange $stray_nets 0 4] {, }]"
+}
+
+# ----------------------------------------------------------------------------
+# Power grid
+# ----------------------------------------------------------------------------
+# The met2 and met3 pieces are the fill of the met1 to met4 via stacks
+set grid_layers [dict create STRIPE {met4 met5} FOLLOWPIN {met1} DRCFILL {met2 met3}]
+set grid_shapes 0
+set grid_strays {}
+set straps      {}
+foreach net_name {VDD VSS} {
+  set net [$block findNet $net_name]
+  if {$net eq "NULL"} {
+    lappend grid_strays "no net $net_name"
+    continue
+  }
+  foreach swire [$net getSWires] {
+    foreach box [$swire getWires] {
+      if {[$box isVia]} {
+        continue
+      }
+      incr grid_shapes
+      set layer [[$box getTechLayer] getName]
+      set shape [$box getWireShapeType]
+      if {![dict exists $grid_layers $shape] || $layer ni [dict get $grid_layers $shape]} {
+        lappend grid_strays "$net_name $shape on $layer"
+      } elseif {$shape eq "STRIPE"} {
+        dict lappend straps $net_name/$layer [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+      }
+    }
+  }
+}
+verdict [expr {[llength $grid_strays] == 0 && $grid_shapes > 0}] "grid layers" \
+  "$grid_shapes supply shapes, [llength $grid_strays] off plan (straps met4 and met5, rails met1)\
+  [join [lrange [lsort -unique $grid_strays] 0 4] {, }]"
+
+# Both supplies cross every SRAM on met5
+set bare_srams {}
+foreach inst [concat [dict values $engine_srams] $state_srams] {
+  set box [$inst getBBox]
+  foreach net_name {VDD VSS} {
+    set crossing 0
+    if {[dict exists $straps $net_name/met5]} {
+      foreach strap [dict get $straps $net_name/met5] {
+        lassign $strap x_low y_low x_high y_high
+        if {$x_low <= [$box xMin] && $x_high >= [$box xMax] && $y_low >= [$box yMin] && $y_high <= [$box yMax]} {
+          incr crossing
+        }
+      }
+    }
+    if {$crossing == 0} {
+      lappend bare_srams "[$inst getName] $net_name"
+    }
+  }
+}
+verdict [expr {[llength $bare_srams] == 0}] "SRAM straps" \
+  "met5 straps of VDD and VSS across [expr {[dict size $engine_srams] + [llength $state_srams]}] SRAMs,\
+  missing on [expr {[llength $bare_srams] ? [join [lrange $bare_srams 0 3] {, }] : {none}}]"
+
+# ----------------------------------------------------------------------------
 # Port-side regions
 # ----------------------------------------------------------------------------
-# The lane receiver lies within 250 um of the west edge, the APB front end
-# at the mouth of its channel and the result registers at the east edge.
+# The lane receiver lies within 320 um of the west edge, the APB front end
+# in the north pin channel and the result registers at the east edge. The
+# region groups end at the tree, so the registers at each region's ports are
+# found by query, and legalization after the tree may move one by a few
+# sites past its box.
+source flow/netlist_query.tcl
+
+set port_registers [dict create lane_rx {} port_north {} port_east {}]
+foreach bterm [$block getBTerms] {
+  set name [$bterm getName]
+  if {[string match lane_data* $name]} {
+    dict lappend port_registers lane_rx {*}[input_flops $name]
+  } elseif {$name eq "time_mark"} {
+    dict lappend port_registers port_north {*}[input_flops $name]
+  } elseif {[string match res_* $name] && [$bterm getIoType] eq "OUTPUT"} {
+    set flop [output_flop $name]
+    if {$flop ne "NULL"} {
+      dict lappend port_registers port_east $flop
+    }
+  }
+}
+
+# The APB front end is the unit of the first registers behind apb_psel
+set apb_unit [unit_of [lindex [nearest_flops apb_psel] 0]]
+foreach inst [$block getInsts] {
+  if {[is_flop $inst] && [unit_of $inst] eq $apb_unit} {
+    dict lappend port_registers port_north $inst
+  }
+}
+
 foreach name {lane_rx port_north port_east} {
   set region [$block findRegion $name]
   if {$region eq "NULL"} {
@@ -318,24 +487,27 @@ foreach name {lane_rx port_north port_east} {
     continue
   }
   set box [lindex [$region getBoundaries] 0]
-  set members 0
+  set registers [lsort -unique [dict get $port_registers $name]]
+  set margin [expr {round($region_margin * $dbu)}]
   set outside 0
-  foreach group [$region getGroups] {
-    foreach inst [$group getInsts] {
-      incr members
-      set cell [$inst getBBox]
-      if {[$cell xMin] < [$box xMin] || [$cell xMax] > [$box xMax] \
-          || [$cell yMin] < [$box yMin] || [$cell yMax] > [$box yMax]} {
-        incr outside
+  set strays  {}
+  foreach inst $registers {
+    set cell [$inst getBBox]
+    if {[$cell xMin] < [$box xMin] - $margin || [$cell xMax] > [$box xMax] + $margin \
+        || [$cell yMin] < [$box yMin] - $margin || [$cell yMax] > [$box yMax] + $margin} {
+      incr outside
+      if {$outside <= 3} {
+        lappend strays [format "%s at %.0f %.0f" [$inst getName] [um [$cell xMin]] [um [$cell yMin]]]
       }
     }
   }
-  set ok [expr {$members > 0 && $outside == 0}]
+  set ok [expr {[llength $registers] > 0 && $outside == 0}]
   if {$name eq "lane_rx"} {
     set ok [expr {$ok && [um [expr {[$box xMax] - [$die xMin]}]] <= $lane_reach}]
   }
-  verdict $ok "region $name" [format "%d cells, %d outside the box %.0f %.0f %.0f %.0f" $members $outside \
-    [um [$box xMin]] [um [$box yMin]] [um [$box xMax]] [um [$box yMax]]]
+  verdict $ok "region $name" [format "%d port registers, %d outside the box %.0f %.0f %.0f %.0f %s" \
+    [llength $registers] $outside [um [$box xMin]] [um [$box yMin]] [um [$box xMax]] [um [$box yMax]] \
+    [join $strays {, }]]
 }
 
 # ----------------------------------------------------------------------------
