@@ -2,9 +2,9 @@
 # clock_trunk.tcl : core_clk trunk from the pin to region taps
 # ============================================================================
 
-# The trunk runs from the core_clk pin to one tap in each engine region and
-# one in the spine below each engine column, and each tap drives four
-# quarter taps. Every quarter tap is the same number of clkbuf_16 stages
+# The trunk runs from the core_clk pin to one tap in each engine region, one
+# in the lane receiver's region and one in the spine below each engine
+# column, and each tap drives four quarter taps. Every quarter tap is the same number of clkbuf_16 stages
 # from the pin, and the tree builder then builds only the local trees below
 # them. Regions, columns and taps are found by
 # query, so the trunk follows the floorplan.
@@ -116,6 +116,12 @@ foreach region [$block getRegions] {
 if {[dict size $engines] < 2} {
   utl::error FLW 501 "Found [dict size $engines] engine regions."
 }
+set lane_region [$block findRegion lane_rx]
+if {$lane_region eq "NULL"} {
+  utl::error FLW 505 "No lane_rx region."
+}
+set box [lindex [$lane_region getBoundaries] 0]
+set lane_box [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
 
 # Engine regions above the core centre form the north row, the rest the
 # south row. The spine is the band between the two rows.
@@ -160,9 +166,11 @@ foreach entry [lsort -integer -index 0 $west_edges] {
 # Taps and their sinks
 # ----------------------------------------------------------------------------
 # Each column has a tap in each of its engine regions and one in the spine
-# below it. The spine is split between columns halfway between them.
-set tap_boxes {}
-set tap_column {}
+# below it. The spine is split between columns halfway between them, and
+# the lane receiver's region at its west end has a tap of its own in the
+# first column.
+set tap_boxes [dict create lane_rx $lane_box]
+set tap_column [dict create lane_rx 0]
 for {set k 0} {$k < [llength $columns]} {incr k} {
   lassign [lindex $columns $k] column_low column_high members
   foreach name $members {
@@ -170,7 +178,7 @@ for {set k 0} {$k < [llength $columns]} {incr k} {
     dict set tap_column $name $k
   }
   if {$k == 0} {
-    set west [$core xMin]
+    set west [lindex $lane_box 2]
   } else {
     set west [expr {([lindex $columns [expr {$k - 1}] 1] + $column_low) / 2}]
   }
