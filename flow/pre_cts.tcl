@@ -13,4 +13,7 @@ foreach group [[ord::get_db_block] getGroups] {
 }
 
 source $::env(FLOW_HOOKS)/clock_gates.tcl
-source $::env(FLOW_HOOKS)/clock_trunk.tcl
+
+if {$::env(CLOCK_TRUNK)} {
+  source $::env(FLOW_HOOKS)/clock_trunk.tcl
+}
