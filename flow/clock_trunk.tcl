@@ -4,13 +4,13 @@
 
 # The trunk runs from the core_clk pin to one tap in each engine region, one
 # in the lane receiver's region and one in the spine below each engine
-# column, and each tap drives four quarter taps. Every quarter tap is the same number of clkbuf_16 stages
-# from the pin, and the tree builder then builds only the local trees below
-# them. Regions, columns and taps are found by
-# query, so the trunk follows the floorplan.
+# column, and each tap drives four quarter taps. No leg between two trunk
+# buffers is longer than the trunk reach, and the tree builder then builds
+# only the local trees below the quarter taps. Regions, columns and taps
+# are found by query, so the trunk follows the floorplan.
 set trunk_clock  core_clk
 set trunk_master sky130_fd_sc_hd__clkbuf_16
-set ::trunk_reach 1000.0
+set ::trunk_reach 1400.0
 set trunk_rule   clock_trunk
 
 set block [ord::get_db_block]
@@ -278,9 +278,9 @@ dict for {tap sinks} $tap_sinks {
 # ----------------------------------------------------------------------------
 # Trunk
 # ----------------------------------------------------------------------------
-# Root at the pin, hub on the spine's centre line halfway between the
-# outer columns, one branch buffer on the centre line above each column,
-# and the taps below the branches.
+# Root at the pin, hub on the spine's centre line straight above it, one
+# branch buffer on the centre line above each column, and the taps below
+# the branches.
 set ::trunk_cells {}
 set pin_box [[lindex [$clock_port getBPins] 0] getBBox]
 set pin_x   [expr {([$pin_box xMin] + [$pin_box xMax]) / 2}]
@@ -318,7 +318,7 @@ for {set k 0} {$k < [llength $column_x]} {incr k} {
   }
   lset column_x $k $x
 }
-set hub [list [expr {([lindex $column_x 0] + [lindex $column_x end]) / 2}] $spine_middle]
+set hub [list $pin_x $spine_middle]
 
 # The port net keeps the root buffer alone
 foreach iterm [$clock_net getITerms] {
