@@ -5,31 +5,35 @@ Layout run: core_clk trunk
 1 Design
 ========
 
-The core_clk tree is built in two parts. ``flow/clock_trunk.tcl`` builds a
-trunk of clkbuf_16 cells from the south-edge pin: a root at the pin, one
-repeater, a hub on the spine's centre line, one branch above each engine
-column, a tap in each engine region and in the spine below each column,
-and four quarter taps under each tap, split at the register-weighted
-medians of its sinks. Every quarter tap is six cells from the pin, no leg
-is longer than 1,000 um, and the trunk nets have double width and spacing
-on met3 and met4. The tree builder then builds only the nets below the 36
-quarter taps, the nets behind the clock gates, and the lane and APB trees.
-Regions, columns, taps and macros are found by query.
+With ``CLOCK_TRUNK = 1`` (``flow/config.mk``), ``flow/clock_trunk.tcl``
+builds the upper core_clk tree of clkbuf_16 cells ahead of the tree step.
+A root stands at the south-edge pin, a hub on the spine's centre line
+straight above it, and one branch on that line above each engine column.
+Each branch drives one tap in each engine band of its column and one in
+its part of the spine, and the first column also drives a tap in the lane
+receiver's region. Every tap drives four quarter taps, split at the
+register-weighted medians of its sinks. Engine bands, the lane region, the
+spine, its macros and the pin are found by query. No leg between two trunk
+cells is longer than 1,400 um, and the trunk nets have double width and
+spacing on met3 and met4. The tree builder then builds only the nets below
+the 40 quarter taps, the nets behind their clock gates, and the lane and
+APB trees.
 
-After the tree, ``flow/clock_balance.tcl`` places every tree buffer at the
-centre of its load pins, deepest first, and has it join the group of the
-region it stands in, because the legalizer keeps cells without a group out
-of every region (``runs/clock_tree_cause.rst``). Early quarter taps then
-get clkbuf_4 delay buffers in front. Gate copies join the group of the
-region at their registers' centre in ``flow/clock_gates.tcl``.
+The trunk is off by default. The leaf balance of ``flow/clock_balance.tcl``
+runs on the tree builder's own tree only, for the reason given in
+section 3.
 
-2 Trials
-========
+2 Trials on the reference layout
+================================
 
-Every trial started from the placement of commit 87b68eb and ran the tree
-step alone, with the slow corner and 4 threads. Figures are core_clk at
-ss_100C_1v60 with placement parasitics and the setRC clock wire values,
-derate included, as ``make clock-report`` gives them.
+The first trials started from the placement of commit 87b68eb, whose
+legalizer kept every cell that joined no group out of the engine regions
+(``runs/clock_tree_cause.rst``). The trunk cells, gate copies and tree
+buffers then had to join the group of the region they stood in. Since the
+groups are dissolved before the tree, that joining and the step that
+moved tree buffers back to their loads are gone. The figures below are
+core_clk at ss_100C_1v60 with placement parasitics, as ``make
+clock-report`` gives them on the tree stage.
 
 ===  ==========================================================  ==============  ==========
 No.  Change                                                      Arrival (ns)    Skew (ns)
@@ -44,63 +48,109 @@ t6   branches moved beside the state SRAM                        4.00 to 4.70   
 t7   nets behind the clock gates listed for the tree builder     3.75 to 4.95    1.21
 ===  ==========================================================  ==============  ==========
 
-In t1 the gates and tap buffers, which joined no group, were pushed to the
-region edges (1,384 gates over 60 um from their registers, up to 627 um),
-which showed how the legalizer treats regions. From t2 on every gate is
-within 15.4 um of its registers' centre. In t2 each tap fed about 500
-sinks, and the local trees took 5 to 7 levels and 0.4 to 0.8 ns of skew,
-which the quarter taps of t3 cut to 2 to 5 levels. In t4 the latest pin
-was engine 3's SRAM clock pin, whose leaf buffer had been placed at the
-macro's origin. In t5 the branch of the east column stood below the state
-SRAM, and once routed its legs detoured 1,704 um for a 1,095 um box.
+Up to t6 the nets behind the gates had no tree: on the routed t6 layout
+15,350 register clock pins were over 150 ps at tt_025C_1v80 with the flow's
+extraction. Listing them (t7) removed those, but the builder does not
+balance the gated branches then, and the skew rose to 1.21 ns.
 
-Up to t6 the nets behind the gates had no tree, and the gates drove their
-registers directly: on the routed t6 layout 15,350 register clock pins
-were over 150 ps at tt_025C_1v80 (worst 0.392 ns) with the flow's
-extraction. Listing them (t7) gave none over 150 ps at the estimate (worst
-0.109 ns), but the tree builder does not balance the gated branches then,
-and the skew rose to 1.21 ns. The flow keeps t7.
+3 Trials on the freeze outline
+==============================
 
-3 Result
+Every trial below ran ``make final`` with ``PNR_THREADS=3`` or 4 on the
+merged branch, from the current synthesized netlist and SRAM views, on
+the floorplan of commit 5bd1262 (die 1,914.06 x 2,744.48 um).
+The stock run went from the floorplan to the ECO stage, and each trunk
+trial started from copies of its placement, so all share one placement.
+The stock tree is the tree builder's own tree with the arguments of
+``tools/pnr.mk`` and the leaf balance.
+
+The table below gives core_clk at ss_100C_1v60 on the tree stage database
+with placement parasitics.
+
+=====  ====================================================  ==============  ==========
+No.    Tree                                                  Arrival (ns)    Skew (ns)
+=====  ====================================================  ==============  ==========
+stock  tree builder's tree, leaf balance                     3.57 to 3.95    0.38
+t8     t7 trunk ported: lane tap, spine taps east of it,     latest 6.31     n/a
+       leaf balance kept
+t9     t8 with the leaf balance skipped                      3.17 to 5.11    1.94
+t10    hub above the pin, 1,400 um reach                     2.80 to 4.73    1.92
+=====  ====================================================  ==============  ==========
+
+In t8 the latest register stood at 5.09 ns before the leaf balance, which
+found 2,113 entries more than 0.52 ns early in its first round and put a delay buffer in front of each. The buffers loaded
+the quarter taps, the latest register moved later every round, and after
+eight rounds 13,027 delay buffers stood in the tree. The run was stopped
+at global routing. In t9 the hub stood halfway between the outer columns,
+so the pin leg took two stages, and the three south bands were reached
+through the hub on the spine's centre line, about 1,200 um of detour. The
+hub of t10 stands above the pin, and the 1,400 um reach lets the root
+drive the whole 1,360 um leg to it, which saved one stage on every path.
+
+4 Result
 ========
 
-Trials t5 and t6 were routed with no router violations and extracted by the
-flow. The table below compares them with the reference layout.
+Each routed layout was extracted with ``make view-spef``, and its ECO
+database was measured with ``make clock-report STAGE_DB=../eco/6_final.odb``
+on that extraction. Register clock pin slews and clock cell input slews
+came from a scratch session on the same database and SPEF. Timing,
+overflow and router figures are the flow's own (``6_finish.rpt``, the last
+GRT-9038 line of ``5_1_grt.log`` and ``5_2_route.log``). The table below
+compares the three routed layouts.
 
-====================================  ==============  ==============  ==============  ==============
-Figure                                87b68eb         t5              t6              t7
-====================================  ==============  ==============  ==============  ==============
-core_clk, ss, estimate (ns)           5.87 to 6.43    4.10 to 4.79    4.00 to 4.70    3.75 to 4.95
-core_clk skew, ss, estimate (ns)      0.56            0.70            0.70            1.21
-core_clk, ss, flow extraction (ns)    5.83 to 6.48    4.44 to 5.18    4.21 to 5.07    not routed
-core_clk skew, ss, flow extr. (ns)    0.65            0.74            0.86            not routed
-core_clk, ss, sign-off extr. (ns)     6.09 to 7.05    not run         not run         not run
-core_clk, ff, estimate (ns)           n/a             1.66 to 1.94    1.61 to 1.91    1.51 to 1.97
-core_clk, ff, extraction (ns)         2.23 to 2.55 *  1.76 to 2.09    1.67 to 2.07    not routed
-lane clocks, ss, latest (ns)          2.04 *          1.60            1.60            1.62
-lane clock skew, ss, worst (ns)       0.41 *          0.29            0.29            0.27
-cells from pin to register            14 to 22        n/a             8 to 13         8 to 14
-register slew, tt, worst (ns)         0.211 *         n/a             0.392           0.109 (est.)
-register pins over 150 ps, tt         1,876 *         n/a             15,350          0 (est.)
-clock cell input slew, ss, worst      1.222 *         n/a             0.626           not measured
-delay buffers in the tree             9,725           72              72              88
-router violations                     0               0               0               not routed
-====================================  ==============  ==============  ==============  ==============
+========================================  ==============  ==============  ==============
+Figure                                    stock           t9              t10
+========================================  ==============  ==============  ==============
+core_clk, ss (ns)                         3.79 to 4.20    3.38 to 5.49    3.12 to 5.14
+core_clk skew, ss (ns)                    0.40            2.11            2.02
+core_clk, ff (ns)                         1.40 to 1.55    1.27 to 2.04    1.17 to 1.88
+core_clk skew, ff (ns)                    0.14            0.76            0.71
+lane clocks, ss, latest (ns)              1.67            1.73            1.73
+lane clock skew, ss, worst (ns)           0.14            0.14            0.14
+cells from pin to latest register         10              12              11
+register clock pins over 150 ps, tt       0               34              34
+register clock slew, tt, worst (ns)       0.104           0.183           0.184
+clock cell input slew, ss, worst (ns)     0.359           0.578           0.563
+func setup worst slack, ss (ns)           0.64            0.55            0.45
+hold worst slack, ff (ns)                 0.14            0.09            0.06
+global route overflow (tracks, edges)     300, 265        402, 346        441, 375
+router violations                         0               0               0
+========================================  ==============  ==============  ==============
 
-Figures marked * are on the sign-off extraction of the reference layout.
-For t5 and t6 the lane, slew and level figures are on the flow's
-extraction, and for t7 on the placement estimate.
-The flow's extraction reads the latest arrival 0.37 to 0.39 ns later than
-the placement estimate on the new trunk, against 0.05 ns on the old tree,
-and on the old tree the sign-off extraction read another 0.58 ns later.
+The stock tree meets every target of this comparison: latest 4.20 ns
+against the 4.5 ns limit and skew 0.40 ns against 0.6 ns. Both trunks miss
+insertion and skew, cost 0.09 to 0.19 ns of setup slack, 0.05 to 0.08 ns
+of hold slack and 100 to 140 tracks of overflow, and leave 34 registers of
+the APB front end (``u_apb_front.request_wdata``) over 150 ps at the
+typical corner. The trunk therefore stays off.
 
-4 Open points
+The latest paths show why. The trunk stages of t10 above the quarter taps
+take 0.53 to 0.74 ns each, and the band of its latest register (engine 2)
+is reached only at the fourth stage, 2.69 ns from the pin, and its quarter
+tap at the fifth, 3.08 ns. Below it the tree builder still needs three
+stages to the gate copy and two behind it, which add 2.06 ns. The hub was
+moved west of the state SRAM to x = 1,204 um, beside the column's own
+branch at 1,206 um, so that branch adds 0.72 ns without covering any
+distance. The stock tree reaches the band of its latest register (engine
+4) at its second stage and spends five more stages within about 500 um of
+it, as the tree builder does, but it is still one stage shorter. The
+table below gives the arrivals along both paths at ss_100C_1v60.
+
+=========================================  ========  ========
+Latest path, ss (ns)                       stock     t10
+=========================================  ========  ========
+first cell in the register's band          0.90      2.69
+clock gate input                           3.21      4.22
+register                                   4.20      5.14
+=========================================  ========  ========
+
+5 Open points
 =============
 
-The core_clk tree still misses both limits at the slow corner: 4.95 ns
-against 4.5 ns and 1.21 ns against 0.6 ns at the estimate of t7. The skew
-of t7 comes from gated branches that the tree builder leaves unbalanced
-once their nets are listed, and the tap balance only acts at the quarter
-taps. The hub and branch stages take 0.5 to 0.7 ns each, because each
-drives 1,100 to 1,300 um of wire. Sign-off was not run on any trial, t7
-was not routed, and the typical-corner slews of t5 were not measured.
+A trunk that splits at the pin into a south row, the spine and a north
+row, drops a branch that stands at the hub, and delays its early taps
+without loading them (the tap balance of t4, which the merge removed) was
+not tried. By the stage delays above it would reach about 4.0 ns at best,
+with the south row then to be delayed by about 1 ns. Sign-off was not run
+on any of these layouts, and the comparison was made before the state
+SRAM keep-out and the 80 um APB corridor of the current floorplan.
