@@ -78,9 +78,9 @@ export PRE_DETAIL_PLACE_TCL  = $(FLOW_DIR)/placement.tcl
 export SKIP_CTS_REPAIR_TIMING = 1
 export PRE_CTS_TCL            = $(FLOW_DIR)/pre_cts.tcl
 
-# The designed core_clk trunk (flow/clock_trunk.tcl) is off: on the freeze
-# outline the tree builder's own tree came out earlier and more even
-# (runs/clock_trunk.rst)
+# The designed core_clk trunk (flow/clock_trunk.tcl) is off, because it
+# left about 2 ns of core_clk skew and APB front-end registers over the
+# clock slew limit (runs/clock_trunk.rst)
 export CLOCK_TRUNK ?= 0
 export POST_CTS_TCL           = $(FLOW_DIR)/cts.tcl
 export HOLD_SLACK_MARGIN      = 0.15

@@ -59,6 +59,6 @@ handoff_views         hand-off SPEF from the sign-off extraction, derated
                       clock-to-output arcs in the timing views
 clock_tree_cause      tree buffers kept out of the engine regions set the
                       core_clk insertion, skew and clock slews
-clock_trunk           core_clk trunk to quarter taps, left off on the freeze
-                      outline, where the tree builder's tree is earlier
+clock_trunk           core_clk trunk to quarter taps, left off for its skew
+                      and clock slews
 ====================  ====================================================

@@ -144,13 +144,54 @@ clock gate input                           3.21      4.22
 register                                   4.20      5.14
 =========================================  ========  ========
 
-5 Open points
+5 Trials on the current floorplan
+=================================
+
+The floorplan changes that main made meanwhile (the state SRAM at the top
+of the spine, keep-outs at its corner, an 80 um APB corridor and placement
+density 0.42) were merged, and the stock tree and the trunk of t10 were
+run again in the same way on one placement of commit 7664cc6, with the
+same measurements. The table below compares them.
+
+========================================  ==============  ==============
+Figure                                    stock           t10
+========================================  ==============  ==============
+core_clk, ss (ns)                         5.28 to 5.67    3.11 to 5.01
+core_clk skew, ss (ns)                    0.39            1.91
+core_clk, ff (ns)                         1.96 to 2.10    1.17 to 1.81
+core_clk skew, ff (ns)                    0.14            0.64
+core_clk, ss, placement estimate (ns)     5.09 to 5.35    2.83 to 4.56
+lane clocks, ss, latest (ns)              2.00            1.64
+lane clock skew, ss, worst (ns)           0.14            0.11
+cells from pin to latest register         14              10
+register clock pins over 150 ps, tt       0               47
+register clock slew, tt, worst (ns)       0.104           0.185
+clock cell input slew, ss, worst (ns)     0.334           0.677
+func setup worst slack, ss (ns)           0.45            0.56
+hold worst slack, ff (ns)                 0.11            0.12
+global route overflow (tracks, edges)     50, 40          56, 45
+router violations                         0               0
+========================================  ==============  ==============
+
+On this floorplan the tree builder's own tree grew from 12 to 16 levels,
+and core_clk misses its 4.5 ns limit by 1.17 ns at the slow corner. Its
+latest path serves the shared unit's FIFO registers in the spine (gate
+``u_shared.u_fifo.g_word[13].u_gate.u_cell``), and 11 of its 13 buffers
+stand within a box of 410 by 600 um before the gate. The latest register
+of the trunk is 0.66 ns earlier, and the trunk gains 0.11 ns of setup
+slack, but it
+leaves 1.91 ns of skew, since early taps are no longer delayed, and 47
+registers of the APB front end over 150 ps at the typical corner, so it
+still stays off.
+
+6 Open points
 =============
 
-A trunk that splits at the pin into a south row, the spine and a north
-row, drops a branch that stands at the hub, and delays its early taps
-without loading them (the tap balance of t4, which the merge removed) was
-not tried. By the stage delays above it would reach about 4.0 ns at best,
-with the south row then to be delayed by about 1 ns. Sign-off was not run
-on any of these layouts, and the comparison was made before the state
-SRAM keep-out and the 80 um APB corridor of the current floorplan.
+Neither tree meets the core_clk limits on the current floorplan. The
+cause of the stock tree's four extra levels there was not found. The
+trunk needs a balance of its own for the early taps (lane receiver and
+spine), which the leaf balance of the stock tree is not, and the quarter
+taps that serve the APB front end in the north pin channel need their
+local trees checked for slew. A trunk that splits at the pin into a south
+row, the spine and a north row, and drops a branch that stands at the
+hub, was not tried. Sign-off was not run on any of these layouts.
