@@ -78,9 +78,10 @@ t10    hub above the pin, 1,400 um reach                     2.80 to 4.73    1.9
 =====  ====================================================  ==============  ==========
 
 In t8 the latest register stood at 5.09 ns before the leaf balance, which
-found 2,113 entries more than 0.52 ns early in its first round and put a delay buffer in front of each. The buffers loaded
-the quarter taps, the latest register moved later every round, and after
-eight rounds 13,027 delay buffers stood in the tree. The run was stopped
+found 2,113 entries more than 0.52 ns early in its first round and put a
+delay buffer in front of each. The buffers loaded the quarter taps, the
+latest register moved later every round, and after eight rounds 13,027
+delay buffers stood in the tree. The run was stopped
 at global routing. In t9 the hub stood halfway between the outer columns,
 so the pin leg took two stages, and the three south bands were reached
 through the hub on the spine's centre line, about 1,200 um of detour. The
@@ -120,9 +121,9 @@ router violations                         0               0               0
 The stock tree meets every target of this comparison: latest 4.20 ns
 against the 4.5 ns limit and skew 0.40 ns against 0.6 ns. Both trunks miss
 insertion and skew, cost 0.09 to 0.19 ns of setup slack, 0.05 to 0.08 ns
-of hold slack and 100 to 140 tracks of overflow, and leave 34 registers of
-the APB front end (``u_apb_front.request_wdata``) over 150 ps at the
-typical corner. The trunk therefore stays off.
+of hold slack and 100 to 140 tracks of overflow, and leave 34 register
+clock pins over 150 ps at the typical corner, the worst of them in the APB
+front end (``u_apb_front.request_wdata[27]``). The trunk therefore stays off.
 
 The latest paths show why. The trunk stages of t10 above the quarter taps
 take 0.53 to 0.74 ns each, and the band of its latest register (engine 2)
@@ -179,10 +180,9 @@ latest path serves the shared unit's FIFO registers in the spine (gate
 ``u_shared.u_fifo.g_word[13].u_gate.u_cell``), and 11 of its 13 buffers
 stand within a box of 410 by 600 um before the gate. The latest register
 of the trunk is 0.66 ns earlier, and the trunk gains 0.11 ns of setup
-slack, but it
-leaves 1.91 ns of skew, since early taps are no longer delayed, and 47
-registers of the APB front end over 150 ps at the typical corner, so it
-still stays off.
+slack, but it leaves 1.91 ns of skew, since early taps are no longer
+delayed, and 47 register clock pins over 150 ps at the typical corner, the
+worst again in the APB front end, so it still stays off.
 
 6 Open points
 =============
@@ -190,8 +190,7 @@ still stays off.
 Neither tree meets the core_clk limits on the current floorplan. The
 cause of the stock tree's four extra levels there was not found. The
 trunk needs a balance of its own for the early taps (lane receiver and
-spine), which the leaf balance of the stock tree is not, and the quarter
-taps that serve the APB front end in the north pin channel need their
-local trees checked for slew. A trunk that splits at the pin into a south
+spine), which the leaf balance of the stock tree is not, and the local
+trees of the register clock pins over 150 ps were not examined. A trunk that splits at the pin into a south
 row, the spine and a north row, and drops a branch that stands at the
 hub, was not tried. Sign-off was not run on any of these layouts.
