@@ -123,9 +123,6 @@ foreach gate $gates {
       set copy $gate
     } else {
       set copy [odb::dbInst_create $block $db_gate_master "[$gate getName]_copy$index"]
-      if {[$gate getGroup] ne "NULL"} {
-        [$gate getGroup] addInst $copy
-      }
       foreach pin {CLK GATE SCE} {
         set source [[$gate findITerm $pin] getNet]
         if {$source ne "NULL"} {
@@ -152,3 +149,36 @@ utl::info FLW 301 "[llength $gates] clock gates, $copies copies placed at their 
 estimate_parasitics -placement
 repair_design
 detailed_placement
+
+# Distance of each gate from the centre of its registers after legalizing
+set farthest 0.0
+set farthest_gate ""
+set far_gates 0
+foreach inst [$block getInsts] {
+  if {![string match sky130_fd_sc_hd__sdlclkp_* [[$inst getMaster] getName]]} {
+    continue
+  }
+  set net [[$inst findITerm GCLK] getNet]
+  if {$net eq "NULL" || [llength [gate_sinks $net]] == 0} {
+    continue
+  }
+  set sinks [gate_sinks $net]
+  set sum_x 0
+  set sum_y 0
+  foreach iterm $sinks {
+    lassign [[$iterm getInst] getLocation] x y
+    incr sum_x $x
+    incr sum_y $y
+  }
+  lassign [$inst getLocation] x y
+  set distance [expr {(abs($x - $sum_x / [llength $sinks]) + abs($y - $sum_y / [llength $sinks])) / double($dbu)}]
+  if {$distance > $gate_diameter} {
+    incr far_gates
+  }
+  if {$distance > $farthest} {
+    set farthest $distance
+    set farthest_gate [$inst getName]
+  }
+}
+utl::info FLW 302 [format "Gates over %.0f um from their registers' centre: %d, farthest %.1f um (%s)." \
+  $gate_diameter $far_gates $farthest $farthest_gate]

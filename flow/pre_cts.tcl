@@ -1,5 +1,5 @@
 # ============================================================================
-# pre_cts.tcl : padding and clock gate copies ahead of the tree
+# pre_cts.tcl : padding, clock gate copies and the core_clk trunk
 # ============================================================================
 
 source $::env(FLOW_HOOKS)/placement.tcl
@@ -13,3 +13,7 @@ foreach group [[ord::get_db_block] getGroups] {
 }
 
 source $::env(FLOW_HOOKS)/clock_gates.tcl
+
+if {$::env(CLOCK_TRUNK)} {
+  source $::env(FLOW_HOOKS)/clock_trunk.tcl
+}

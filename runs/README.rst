@@ -69,6 +69,10 @@ first_full_pass       reset branches, SRAM read buffers, taller regions,
 full_pass_2           the whole sign-off on the landed layout: SIGNOFF OPEN
 handoff_views         hand-off SPEF from the sign-off extraction, derated
                       clock-to-output arcs in the timing views
+clock_tree_cause      tree buffers kept out of the engine regions set the
+                      core_clk insertion, skew and clock slews
+clock_trunk           core_clk trunk to quarter taps, left off for its skew
+                      and clock slews
 floorplan_freeze      SRAM columns, engine bands, cleared SRAM rows, region
                       groups dissolved before the tree
 ====================  ====================================================
