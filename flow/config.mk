@@ -42,7 +42,7 @@ export CORNERS        = slow fast
 export SLOW_LIB_FILES = $(CELL_LIBS)/sky130_fd_sc_hd__ss_100C_1v60.lib $(SRAM_LIBS)
 export FAST_LIB_FILES = $(CELL_LIBS)/sky130_fd_sc_hd__ff_n40C_1v95.lib $(SRAM_LIBS)
 
-# The typical corner serves only the hand-off timing view
+# The hand-off timing views add the typical corner to the two above
 export TYP_LIB_FILES  = $(CELL_LIBS)/sky130_fd_sc_hd__tt_025C_1v80.lib $(SRAM_LIBS)
 
 # ----------------------------------------------------------------------------
@@ -64,9 +64,9 @@ export POST_PDN_TCL        = $(FLOW_DIR)/supply_pins.tcl
 # ----------------------------------------------------------------------------
 # Placement
 # ----------------------------------------------------------------------------
-# The engine bands are 41% full at placement. The shared unit in the spine
-# packs to this density, and at 0.50 it grew to 61 to 80% with the tree and
-# repair and overflowed global routing at the spine's centre.
+# The shared unit in the spine packs to this density. At 0.50 it grew to 61
+# to 80% with the tree and repair and overflowed global routing at the
+# spine's centre.
 export PLACE_DENSITY         = 0.42
 export POST_GLOBAL_PLACE_TCL = $(FLOW_DIR)/scan_stitch.tcl
 export PRE_RESIZE_TCL        = $(FLOW_DIR)/sram_buffers.tcl
@@ -77,11 +77,6 @@ export PRE_DETAIL_PLACE_TCL  = $(FLOW_DIR)/placement.tcl
 # ----------------------------------------------------------------------------
 export SKIP_CTS_REPAIR_TIMING = 1
 export PRE_CTS_TCL            = $(FLOW_DIR)/pre_cts.tcl
-
-# The designed core_clk trunk (flow/clock_trunk.tcl) is off, because it
-# left about 2 ns of core_clk skew and APB front-end registers over the
-# clock slew limit (runs/clock_trunk.rst)
-export CLOCK_TRUNK ?= 0
 export POST_CTS_TCL           = $(FLOW_DIR)/cts.tcl
 export HOLD_SLACK_MARGIN      = 0.15
 

@@ -160,8 +160,8 @@ dict set members port_east $result_flops
 # Each engine's region is the band of its column inside its SRAM's port-0
 # edge, sized for region_density once the tree and repair have grown its
 # cells. Engine cells grew by 22% from the floorplan to the routed layout of
-# the frozen design. The placer keeps a group's cells inside its region,
-# while other cells may still enter it.
+# the frozen design. The placer keeps a group's cells inside its region and
+# other cells out of it, until the groups are dissolved before the tree.
 set region_density 0.50
 set growth         1.22
 
@@ -244,10 +244,9 @@ set spine_bottom [expr {[$core yMin] + $sram_height + $band_height}]
 set corridor     [expr {($spine_top - $spine_bottom - [$state_master getHeight]) / 2}]
 set state_y      [expr {[$core yMin] + [snap [expr {$spine_bottom + $corridor - [$core yMin]}] $row_height]}]
 
-# The port-0 corner sits on the global router's 6.9 um cell grid, so that
-# the cells beside it keep their whole capacity. A cell cut by 0.5 um of the
-# SRAM's edge overflowed there, so the SRAM stands up to one cell west of the
-# core edge.
+# The port-0 corner sits on the global router's 6.9 um gcell grid, so that
+# the gcells beside it keep their whole capacity. The SRAM therefore stands
+# up to one gcell west of the core edge.
 set gcell   [to_dbu 6.9]
 set state_x [expr {(([$core xMax] - [$state_master getWidth]) / $gcell) * $gcell}]
 set state_y [expr {round(double($state_y) / $gcell) * $gcell}]
@@ -307,13 +306,11 @@ port_region port_east \
 # SRAM rows
 # ----------------------------------------------------------------------------
 # The strips beside the SRAMs carry their side pins and the pin channels'
-# wires. Filled with logic, they stretched each engine over the SRAM row and
-# raised the placed wire length by 40%. Under soft blockages, legalization
-# packed about 300 tree and repair buffers into each strip, and global
-# routing overflowed at its mouth. The SRAM rows therefore keep no cell rows
-# except the APB front end's region in the north pin channel and a strip at
-# the south pins. Without that strip the clock's first buffer stood 400 um
-# from the core_clk pin, behind 0.81 ns of port wire at the slow corner.
+# wires, so they keep no cell rows. Logic there stretched each engine over
+# the SRAM row, and soft blockages still let buffers pack in and overflow
+# the strips' mouths. The APB front end's region in the north pin channel
+# and a strip at the south pins keep their rows, the second so that the
+# clock's first buffer stands next to the core_clk pin.
 set south_low  [[[dict get $engine_srams [expr {$north_count + $pin_channel}] inst] getBBox] xMax]
 set south_high [[[dict get $engine_srams [expr {$north_count + $pin_channel + 1}] inst] getBBox] xMin]
 set north_row_low [expr {[$core yMax] - $sram_height}]

@@ -1,19 +1,14 @@
 # ============================================================================
-# pre_cts.tcl : padding, clock gate copies and the core_clk trunk
+# pre_cts.tcl : padding, groups dissolved and clock gate copies
 # ============================================================================
 
 source $::env(FLOW_HOOKS)/placement.tcl
 
-# Regions guide global placement only. Tree and repair buffers join no
-# group, and legalization kept them out of every region (1,838 buffers piled
-# in the 40 um below the north engine bands), so the groups are dissolved
-# once every cell is placed. The regions stay for the reports.
+# Tree and repair buffers join no group, and the legalizer keeps them out of
+# every region, so the groups are dissolved before the tree is built. The
+# regions stay for the reports.
 foreach group [[ord::get_db_block] getGroups] {
   odb::dbGroup_destroy $group
 }
 
 source $::env(FLOW_HOOKS)/clock_gates.tcl
-
-if {$::env(CLOCK_TRUNK)} {
-  source $::env(FLOW_HOOKS)/clock_trunk.tcl
-}

@@ -5,8 +5,9 @@ Layout run: core_clk trunk
 1 Design
 ========
 
-With ``CLOCK_TRUNK = 1`` (``flow/config.mk``), ``flow/clock_trunk.tcl``
-builds the upper core_clk tree of clkbuf_16 cells ahead of the tree step.
+With ``CLOCK_TRUNK = 1`` in the flow settings of commit 8a5f9b8, the trunk
+script of that commit (``flow/clock_trunk.tcl``) builds the upper core_clk
+tree of clkbuf_16 cells ahead of the tree step.
 A root stands at the south-edge pin, a hub on the spine's centre line
 straight above it, and one branch on that line above each engine column.
 Each branch drives one tap in each engine band of its column and one in
