@@ -23,12 +23,7 @@ PNR_MAKE = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
 # -max_sink_slew holds the register pins themselves. Marking the gate
 # copies as leaves (set_cts_config -leaf_gates) cut the skew to 0.86 ns but
 # raised the latest arrival to 5.1 ns and the slew at registers to 0.63 ns,
-# so it is not used. With CLOCK_TRUNK = 1 the core_clk trunk is built
-# ahead of the tree step (flow/clock_trunk.tcl), which appends -clk_nets
-# with the quarter tap nets, the nets behind their clock gates and the
-# other clocks' port nets, so these settings shape only the local trees
-# below the taps and the lane and APB trees. Given that list, the builder
-# leaves every other net as it stands, the trunk included.
+# so it is not used.
 PNR_CTS_ARGS = -max_skew 0.4 -no_timing -no_tree_balance -max_slew 0.2 -max_sink_slew 0.2 \
   -buf_list {sky130_fd_sc_hd__clkbuf_8 sky130_fd_sc_hd__clkbuf_16}
 
