@@ -15,7 +15,7 @@ VIEW_MODES      = func shift
 corner_field    = $(word $(2),$(subst :, ,$(filter $(1):%,$(VIEW_CORNERS))))
 corner_name     = $(call corner_field,$(1),2)
 corner_rules    = $(call corner_field,$(1),3)
-corner_libs     = $(CELL_LIB_DIR)/sky130_fd_sc_hd__$(call corner_name,$(1)).lib $(VIEW_SRAM_LIBS)
+view_corner_libs = $(CELL_LIB_DIR)/sky130_fd_sc_hd__$(call corner_name,$(1)).lib $(VIEW_SRAM_LIBS)
 FLOW_CORNERS    = $(foreach corner,$(VIEW_CORNERS),$(firstword $(subst :, ,$(corner))))
 
 # ============================================================================
@@ -53,7 +53,7 @@ view-spef:
 view-sdc:
 	$(foreach mode,$(VIEW_MODES),\
 	  SQM_MODE=$(mode) CONSTRAINTS=$(SYNTH_SDC) LAYOUT_DB=$(ECO_RESULTS)/6_final.odb \
-	    SLOW_LIBS="$(call corner_libs,slow)" FAST_LIBS="$(call corner_libs,fast)" \
+	    SLOW_LIBS="$(call view_corner_libs,slow)" FAST_LIBS="$(call view_corner_libs,fast)" \
 	    SLOW_SPEF=$(BUILD_DIR)/$(DESIGN)_slow.spef FAST_SPEF=$(BUILD_DIR)/$(DESIGN)_fast.spef \
 	    MODE_SDC=$(BUILD_DIR)/$(DESIGN)_$(mode).sdc \
 	    $(PNR_TCL) flow/mode_sdc.tcl > $(BUILD_DIR)/$(DESIGN)_$(mode).sdc.log 2>&1 \
@@ -98,7 +98,7 @@ CHECK_DIR         ?= $(VIEW_CHECK_DIR)
 
 check-view-corner:
 	LAYOUT_DB=$(ECO_RESULTS)/6_final.odb LAYOUT_SPEF=$(call check_spef,$(CHECK_CORNER)) CONSTRAINTS=$(SYNTH_SDC) \
-	  CORNER_LIBS="$(call corner_libs,$(CHECK_CORNER))" VIEW_CORNER=$(CHECK_CORNER) VIEW_CHECK_DIR=$(CHECK_DIR) \
+	  CORNER_LIBS="$(call view_corner_libs,$(CHECK_CORNER))" VIEW_CORNER=$(CHECK_CORNER) VIEW_CHECK_DIR=$(CHECK_DIR) \
 	  $(PNR_TCL) scripts/view_reference.tcl > $(CHECK_DIR)/reference_$(CHECK_CORNER).log 2>&1 \
 	  || { tail -n 20 $(CHECK_DIR)/reference_$(CHECK_CORNER).log; exit 1; }
 	@echo "check_views at $(CHECK_CORNER): $(TIMING_VIEW_FILE) against the block on $(call check_spef,$(CHECK_CORNER))"
