@@ -62,12 +62,6 @@ reason = "scan flops are swapped in and the 21 chains stitched after the floorpl
 # ============================================================================
 
 [[crossing]]
-scheme = "other"
-from   = ["core_rst_n", "lane_rst_n0", "lane_rst_n1", "lane_rst_n2", "lane_rst_n3", "apb_rst_n"]
-modes  = ["shift"]
-reason = "scan_mode passes each reset pin straight to its flops; the shift procedure holds every reset at 1 while the chains shift and moves a reset only with the clocks stopped, so the shift constraints set the six pins constant"
-
-[[crossing]]
 scheme = "reset"
 from   = ["core_rst_n", "lane_rst_n0", "lane_rst_n1", "lane_rst_n2", "lane_rst_n3", "apb_rst_n"]
 modes  = ["func"]
