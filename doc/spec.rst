@@ -302,10 +302,13 @@ passes its reset pin through.
 
 The outline is fixed at RTL freeze (section 13). The die is 1,914.06 um by
 2,744.48 um (5.253 mm2, 1.43 to 1), and the core is inset to whole sites and
-rows, 1,893.82 um by 2,722.72 um (4,117 sites by 1,001 rows, 5.156 mm2). The
-frozen design's routed layout held 2.990 mm2 of cells, taps and SRAMs, which
-is 58% of that core. The core's top edge lies 1.2 um above a 6.9 um grid
-line, which the north SRAM row needs to route.
+rows, 1,893.82 um by 2,722.72 um (4,117 sites by 1,001 rows, 5.156 mm2).
+The outline was sized for 58% with the 2.990 mm2 of cells, taps and SRAMs
+of the frozen design's first routed layout (run 9 of the run table). On
+this floorplan the routed layout holds 2.871 mm2, or 55.7% (section 11.4),
+since its tree and repair take 0.12 mm2 less cell area. The core's top edge
+lies 1.2 um above a 6.9 um grid line, which the north SRAM row needs to
+route.
 
 The data flow runs from the lanes at the west edge through the lane
 receiver and the broadcast along the spine, into the six engines and back
@@ -314,14 +317,15 @@ have their SRAMs in a row along the north edge (R0, port-0 edge facing
 south), and engines 3 to 5 along the south edge (MX, port-0 edge facing
 north), counted from the west. Each row is cut into three columns of 1,372
 sites (631.12 um, the last 631.58 um), one per engine, so that every engine
-has the same shape and the same distance to the spine. Each SRAM is centred
+column has the same width and the same distance to the spine. Each SRAM is centred
 in its column, which leaves 75.4 um and 75.9 um at the core edges and
 channels of 151.3 um and 151.8 um between the SRAMs.
 
 The channel between the second and third SRAM of the north row carries the
-88 APB and time-mark pins (121 um at a pitch of 1.38 um), and the one below
-it in the south row carries the 46 clock, reset and scan pins (127 um at
-2.76 um). The SRAM rows keep no cell rows beside the SRAMs, except the top
+88 APB and time-mark pins on met2 (120 um at a pitch of 1.38 um), and the
+one below it in the south row carries the 46 clock, reset and scan pins on
+met2 (124 um at 2.76 um). The lane pins are on met3 at the west edge and
+the result pins on met3 at the east edge. The SRAM rows keep no cell rows beside the SRAMs, except the top
 150 um of the north pin channel, which holds the APB front end, and the
 bottom 60 um of the south pin channel, which holds the port buffers and the
 clock's first buffer. Logic in those strips stretched each engine over the
@@ -334,30 +338,39 @@ SRAM's port-0 edge. The band is sized so that the engine's cells, grown by
 22% with the clock trees and repair (as measured on the frozen design),
 fill 50% of it, and all bands take the height of the largest. The two
 north bands under the APB pin channel leave an 80 um corridor between them
-for the APB wires to the spine. The bands are 669.1 um tall, and the routed
-layout fills them to about 50%.
+for the APB wires to the spine, so those two bands are 40 um narrower than
+the others and set the common height. The bands are 669.1 um tall, and the
+routed layout fills them to 46.5 to 50.3%.
 
 The spine between the bands is 589.5 um tall. The lane receiver takes its
 west end, in a region as wide as its cells need at the same 50% (237 um).
 The 512x32 SRAM (R0) closes the east end, centred in the spine with its
 port-0 corner on the global router's 6.9 um grid, 6.44 um west of the core
-edge. Strips of 15 um along its port-0 edges and a 50 um square at their
-corner are kept free of logic, because the read data, the write data and
-the address meet there. The result registers are guided into a band 100 um
+edge. Soft blockages 15 um wide cover the first 200 um of its west edge
+and the first 550 um of its south edge from the port-0 corner, because the
+read data, the write data and the address meet there. A 50 um square at
+the corner was tried as well and raised the overflow there. The result registers are guided into a band 100 um
 wide at the east core edge below the state SRAM. The shared unit, the
 register fabric and the broadcast are placed freely in the spine at a
 placement density of 0.42.
 
-The regions guide global placement only. Tree and repair buffers belong to
-no region, and the legalizer keeps such cells out of every region, so the
-flow dissolves the regions' groups before the clock tree is built.
+The regions hold their groups' cells through placement, and the legalizer
+keeps cells of no group out of them. Tree and repair buffers belong to no
+group, so the flow dissolves the groups before the clock gate copies and
+the clock tree are placed, and from then on every cell may stand among the
+registers that it serves. The regions stay in the database for the
+reports.
 
-Each SRAM read output has a buffer in the free row beside its pin, because
-the output allows only 27.6 fF, about 130 um of wire.
+Each SRAM read output has a buffer in the first row beside its pin, inside
+the engine band or the spine, because the output allows only 27.6 fF,
+about 130 um of wire.
 
 Signals route on met1 to met4. The grid uses met1 rails, met4 straps over
 the standard cells and met5 straps over the whole die, the SRAMs included.
-The supply pins are the met5 straps, fed at their east and west ends.
+The supply pins are the met5 straps, fed at their east and west ends, so
+the chip cannot route over the block. The three columns need at least
+479.78 um each for the engine SRAMs, which admits no more than six engines
+in this outline.
 
 10 Clock trees and scan
 =======================
@@ -414,13 +427,12 @@ mm2 of cells after the clock trees and repair, with 2.19 mm2 of macros and a
 core of 6.12 mm2 at 58% utilization. At 6 engines the figures are as below.
 Cells, registers and cell area at synthesis are measured on the synthesized
 netlist, before scan, clock trees and repair. The routed figures are those
-of the freeze outline's first routed layout (Floorplan on the freeze
-outline, trial fp7).
+of the routed layout of run 15 in the run table.
 
 ==============================  =====================  ==========================
 Figure                          6 engines              Basis
 ==============================  =====================  ==========================
-cells at synthesis              89,629                 measured, 10% late derate
+cells at synthesis              89,629                 measured on the netlist
 registers                       26,117                 measured, all scan flops
 standard-cell area, synthesis   0.99 mm2               measured
 cell area, routed               1.38 mm2               measured, without taps
