@@ -193,3 +193,69 @@ replaced.
 ``tests/cases`` holds the two faults that the run must catch, as patches for
 the sign-off's fault check: every ``CTRL`` write clearing a pending close, and
 the lane reset synchronizers with ``scan_mode`` inverted.
+
+4 Floorplan and clock review
+============================
+
+The floorplan of the freeze outline and the clock structure that goes with
+it (commits 87b68eb to 8a5f9b8) were read by a reviewer who had only the
+requirements and the change: the floorplan, clock tree and flow settings and
+sections 9 and 11.4 of the specification. Nothing was run for the review.
+The table gives each finding, what changed and the run or report that
+covers it. Figures are from run 15 of the run table.
+
+=====  ========  ==========================================  ==========================================  ==========================================
+ID     Severity  Finding                                     Fix                                         Covered by
+=====  ========  ==========================================  ==========================================  ==========================================
+FR-1   error     Section 9 gave 15 um strips along the       Section 9 now gives the script's two soft   Layout picture; the strips hold 28 and 71
+                 state SRAM's port-0 edges and a 50 um       blockages (200 um of the west edge, 550 um  placed cells on run 15, 32 of them the
+                 corner square, the script two partial       of the south edge) and why the square was   read-data buffers meant to stand there
+                 strips and no square                        left out
+FR-2   error     The designed core_clk trunk was in the      The trunk script is taken out of the flow;  ``make clock-report`` on the sign-off
+                 flow but switched off, and a shell          its record names the commit that holds it.  extraction of run 15: 3.58 to 4.11 ns,
+                                                                                                         0.53 ns of skew
+                 variable could switch it on                 Section 10 describes the tree as built
+FR-3   error     Section 9 sized the core from 2.990 mm2     Section 9 gives both figures with their     ``make utilization`` on run 15: 55.7%,
+                 (58%), section 11.4 gave 2.87 mm2 (55.7%)   layouts: the outline was sized on run 9,    engine bands 46.5 to 50.3%
+                 for the same outline                        the current layout holds 2.871 mm2
+FR-4   risk      The south-edge core_clk pin makes a long    None                                        Sign-off slack in both modes at all three
+                 tree, and the result outputs' 4.58 ns and                                               corners on run 15 (results outputs and
+                 the time mark's hold absorb its delay                                                   ``time_mark`` included): all pass, setup
+                                                                                                         +0.482 ns, results outputs +3.080 ns
+FR-5   risk      With no rows beside the SRAMs, the read     Section 9 says where the buffers stand      Sign-off electrical check on run 15
+                 buffers may stand far from their pins       (first row inside the band or spine)        (capacitance at every SRAM read pin):
+                                                                                                         0 pins over, worst 4.0 fF of 27.6 fF
+FR-6   risk      Section 9 said the regions guide global     Section 9 and the scripts' comments now     Sign-off clocks and electrical checks on
+                 placement only; the legalizer keeps other   say that groups fence legalization until    run 15 (register clock slew, slew at the
+                 cells out until the groups are dissolved    they are dissolved before the tree          gate copies' outputs): both pass, 102.5
+                                                                                                         ps worst, 0 nets over 0.75 ns
+FR-7   risk      The state SRAM's soft keep-outs may fill    None                                        Cells in the strips on run 15 (FR-1);
+                 with tree and repair buffers                                                            global-route overflow of 33 tracks at the
+                                                                                                         port-0 corner, listed as open
+FR-8   risk      Cells may be stranded in the 6.44 um        None                                        The rows end at the SRAM's west edge; no
+                 strip east of the state SRAM                                                            cell stands east of it on run 15
+FR-9   risk      The engine SRAMs' port-0 edges are off      None                                        Global-route congestion report of run 15:
+                 the 6.9 um gcell grid                                                                   no overflow along any engine SRAM edge
+FR-10  risk      The south pin channel has no corridor and   None                                        Global-route congestion report of run 15:
+                 the north APB corridor is not protected                                                 2 tracks in the north pin channel, none
+                                                                                                         at the south pins or band boundaries
+FR-11  remark    The lane and APB scan chains run far from   None                                        Sign-off slack in the shift mode on run
+                 their south-edge scan ports                                                             15, and ``make scan-shift``
+FR-12  risk      The outline was widened at freeze from a    None; the outline is the locked goal        Sign-off goals check (die area against
+                 routed layout                                                                           the locked 5,253,100 um2)
+FR-13  remark    The band fill leaves little margin to the   None                                        ``make utilization`` on run 15 (FR-3)
+                 placement density
+FR-14  remark    The hand-off timing view seemed to be       The flow settings' comment now says that    ``make views`` and ``make check-views``
+                 built at the typical corner only            the views add the typical corner to the     on run 15, one view per corner
+                                                             slow and fast ones
+FR-15  remark    Section 9 said every engine has the same    Section 9 corrected (column widths, the     Reading of section 9 against the
+                 shape, and overstated the pin spans         two narrower bands, pin spans of 120 and    floorplan script
+                                                             124 um)
+FR-16  remark    Section 9 lacked pin layers, the ban on     Section 9 gives them; the insertion delays  ``doc/integration.rst``, section 6
+                 routing over the block, the engine limit    per corner stand in the integration notes
+                 of the outline and the insertion delay
+FR-17  remark    The area table's basis for the cell count   Basis corrected                             Section 11.4
+                 named a derate
+FR-18  remark    Comments narrated run history and cited a   Comments shortened, the citation removed    Reading of the flow scripts
+                 run record by file name
+=====  ========  ==========================================  ==========================================  ==========================================

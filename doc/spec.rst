@@ -382,6 +382,19 @@ their edges. The lane trees keep within 0.5 ns of skew and 3.5 ns of
 insertion delay. Clock gates are the kit's sdlclkp cells behind
 ``sqm_clock_gate``, with ``scan_en`` as test enable.
 
+Each clock gate is copied for every group of nearby registers that it
+feeds, once the placement groups are dissolved, so that each copy stands
+among its registers. The tree builder then builds every tree from clkbuf_8
+and clkbuf_16 cells on met3 and met4, with at most 0.2 ns of slew at each
+register pin, and the earliest leaves are padded toward the latest. On the
+routed layout of run 15, ``core_clk`` reaches its registers 3.58 to 4.11 ns
+after the pin at ss_100C_1v60 (0.53 ns of skew) and 1.32 to 1.53 ns at
+ff_n40C_1v95. The builder's insertion delay moves by more than 1 ns from
+one placement to the next (4.23 to 4.71 ns and 5.09 to 5.47 ns on the same
+floorplan at placement densities of 0.46 and 0.50), so every layout is
+judged by the clock report. A trunk of strong buffers to balanced taps was
+built and left about 2 ns of skew between its taps, so it is not used.
+
 The design has full scan with mux-D flops in 21 chains: chains 0 to 15 on
 ``core_clk``, 16 to 19 on ``lane_clk0`` to ``lane_clk3`` and 20 on
 ``apb_clk``. No chain changes clock, and none ends on a synchronizer's first
