@@ -32,6 +32,9 @@ No.  Record                Engines   Stage       WNS             TNS        Hold
 12   floorplan_freeze      6         routed      +0.804          0          +0.130  28        0    n/a         89,629
 13   floorplan_freeze      6         routed      n/a             n/a        n/a     36        n/a  n/a         89,629
 14   floorplan_freeze      6         routed      n/a             n/a        n/a     33        n/a  n/a         89,629
+15   full_pass_3           6         sign-off    +0.482 (s)      0 (s)      +0.122  33        0    1.38        89,622
+16   full_pass_3           6         routed      +0.69           0          n/a     108       0    n/a         89,622
+17   full_pass_3           6         routed      +0.74           0          n/a     110       0    n/a         89,622
 ===  ====================  ========  ==========  ==============  =========  ======  ========  ===  ==========  =======
 
 Run 6 is the whole sign-off on layout r8, run 7 the layout with the reset
@@ -42,6 +45,10 @@ extraction, in the functional mode; runs 7 and 8 were judged with
 ``--only slack,electrical,clocks``. Run 9 is the whole sign-off on the
 layout of run 8 with the port buffers (commit 87b68eb); its shift-mode
 slack was -0.79 ns (recovery from the reset pins).
+
+Run 15 is the whole sign-off on the kept plan c5 (commit 420d2fb), and
+runs 16 and 17 the same floorplan at placement densities of 0.46 and 0.50,
+judged by the flow's own figures and the clock report.
 
 Runs 10 to 14 are the freeze outline's trials fp7, c2, c3, c4 and c5 of
 ``floorplan_freeze``. Run 10 was judged with ``--only
@@ -75,4 +82,7 @@ clock_trunk           core_clk trunk to quarter taps, left off for its skew
                       and clock slews
 floorplan_freeze      SRAM columns, engine bands, cleared SRAM rows, region
                       groups dissolved before the tree
+full_pass_3           the whole sign-off on the freeze floorplan: every
+                      check passed but crossings and record, both faults
+                      of the configuration; density kept at 0.42
 ====================  ====================================================
