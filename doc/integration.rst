@@ -7,12 +7,12 @@ Penobscot-SQM integration notes
 
 Penobscot-SQM is delivered as one flat hard block, ``penobscot_sqm``, on
 sky130hd with six correlator engines and 12 satellite contexts. The outline
-is fixed at RTL freeze. Its size is to be filled from the release run (the
-routed layout of commit 87b68eb measures 1,859.78 by 2,744.48 um). Ports and
+is fixed at RTL freeze at 1,914.06 by 2,744.48 um. Ports and
 registers are given in the Penobscot-SQM interface specification, and the
 floorplan and clocking in the Penobscot-SQM design specification. The block
-is not signed off, and its open items stand in ``signoff/pending``. Every
-figure below names the layout that it was measured on.
+is not signed off until its release run, and its open items stand in
+``signoff/pending``. The figures below were measured on the routed layout
+of run 15 (commit 420d2fb) unless named otherwise.
 
 2 Hand-off views
 ================
@@ -130,21 +130,21 @@ port by name, direction and use, with the macro size against the die.
 abstract without ``res_valid``, and passes only if both are refused.
 
 The table below gives the largest difference between view and block at
-each corner, from ``make check-views`` on the routed layout of commit
-87b68eb with the sign-off extraction of that layout. None of the probed
-paths passes through an SRAM. The figures of the release layout are to be
-filled from the release run.
+each corner, from ``make check-views`` on the routed layout of run 15 with
+the sign-off extraction of that layout. None of the probed paths passes
+through an SRAM.
 
 =========  ======================  ======================  ===========
 CORNER     Setup, largest (ns)     Hold, largest (ns)      Result
 =========  ======================  ======================  ===========
-``slow``   0.008 (apb_psel)        0.018 (apb_psel)        pass
-``typ``    0.004 (apb_pwdata[17])  0.011 (apb_psel)        pass
-``fast``   0.003 (lane_data2[3])   0.008 (apb_psel)        pass
+``slow``   0.018 (lane_data2[3])   0.033 (lane_data2[3])   pass
+``typ``    0.014 (lane_data2[3])   0.021 (lane_data2[3])   pass
+``fast``   0.010 (lane_data2[3])   0.011 (apb_pwdata[17])  pass
 =========  ======================  ======================  ===========
 
-The abstract of the same layout passed with all 211 pins on 1,859.78 by
-2,744.48 um. The views that the flow wrote before these steps, from the
+The abstract of the same layout passed with all 211 pins on 1,914.06 by
+2,744.48 um. On an earlier layout (commit 87b68eb) the views that the flow
+wrote before these steps, from the
 flow's own constraints and extraction, missed by up to 0.75 ns on the results
 outputs at the slow corner (``runs/handoff_views.rst``).
 
@@ -215,16 +215,15 @@ window 22.5 ns late (first change at 24.5 ns, settled at 38.5 ns) and
 passes only if the slow corner then fails.
 
 The table below gives the worst slack of each lane from ``make phy-timing``
-with the timing views of the routed layout of commit 87b68eb. The figures
-of the release layout are to be filled from the release run.
+with the timing views of the routed layout of run 15.
 
 ====  ==================  =================  ==================  =================
 Lane  Setup, slow (ns)    Hold, slow (ns)    Setup, fast (ns)    Hold, fast (ns)
 ====  ==================  =================  ==================  =================
-0     21.820              1.613              21.982              1.787
-1     21.913              1.461              22.001              1.741
-2     21.877              1.462              22.005              1.735
-3     21.626              1.761              21.905              1.841
+0     21.984              1.446              22.025              1.731
+1     21.795              1.584              21.969              1.772
+2     22.010              1.374              22.040              1.698
+3     21.950              1.395              22.025              1.719
 ====  ==================  =================  ==================  =================
 
 The fault case gave setup slacks of -0.587 to -0.874 ns at the slow corner
@@ -276,9 +275,12 @@ block is fed from nowhere else.
 The static IR-drop limit of the block is 3% per rail, from its pins to every
 cell. In a hierarchy the drops of the levels add, so the chip grid must
 deliver the supply at the pin stubs within its own share of the chip budget
-and leave the block its 3%. The drop has not been analysed yet. The SRAM
-power behind it is an estimate of 3 mW for each 256x32 and 4 mW for the
-512x32, 22 mW for the seven.
+and leave the block its 3%. The sign-off's static analysis on run 15, with
+the supply ideal at every pin stub, gave 0.112% on VDD and 0.113% on VSS
+(2.0 mV). The block draws 143.6 mW on the workload at tt_025C_1v80, from
+switching activity of the workload test without cell delays, so glitch
+power is left out. The SRAM power in it is an estimate of 3 mW for each
+256x32 and 4 mW for the 512x32, 22 mW for the seven.
 
 6 Clocks
 ========
@@ -304,6 +306,25 @@ each other. In scan shift every clock port runs at 40 ns.
 Setup uncertainty is 3% of each period and hold uncertainty 50 ps. Timing
 holds at ss_100C_1v60 and ff_n40C_1v95 with 5% on-chip variation on cells
 and nets.
+
+The chip balances its clock tree against the block's insertion delay,
+from each clock pin to the block's registers and SRAM clock pins. The
+table below gives the earliest and latest arrival of each tree on run 15,
+from ``make clock-report`` on the sign-off extraction. The typical corner
+is not in that report; there the sign-off's port check puts the mean
+``core_clk`` arrival at the port registers at 2.04 ns (3.66 ns at the slow
+corner and 1.36 ns at the fast one).
+
+==============  =========  ===================  ===================
+Clock           Registers  ss_100C_1v60 (ns)    ff_n40C_1v95 (ns)
+==============  =========  ===================  ===================
+``core_clk``    24,893     3.580 to 4.106       1.323 to 1.529
+``lane_clk0``   285        1.620 to 1.687       0.579 to 0.614
+``lane_clk1``   285        1.392 to 1.505       0.506 to 0.544
+``lane_clk2``   285        1.706 to 1.857       0.618 to 0.668
+``lane_clk3``   285        1.545 to 1.627       0.568 to 0.604
+``apb_clk``     91         1.196 to 1.219       0.417 to 0.445
+==============  =========  ===================  ===================
 
 7 Port timing
 =============
