@@ -35,6 +35,7 @@ No.  Record                Engines   Stage       WNS             TNS        Hold
 15   full_pass_3           6         sign-off    +0.482 (s)      0 (s)      +0.122  33        0    1.38        89,622
 16   full_pass_3           6         routed      +0.69           0          n/a     108       0    n/a         89,622
 17   full_pass_3           6         routed      +0.74           0          n/a     110       0    n/a         89,622
+18   release_1_0           6         sign-off    +0.482 (s)      0 (s)      +0.122  33        0    1.38        89,622
 ===  ====================  ========  ==========  ==============  =========  ======  ========  ===  ==========  =======
 
 Run 6 is the whole sign-off on layout r8, run 7 the layout with the reset
@@ -48,7 +49,9 @@ slack was -0.79 ns (recovery from the reset pins).
 
 Run 15 is the whole sign-off on the kept plan c5 (commit 420d2fb), and
 runs 16 and 17 the same floorplan at placement densities of 0.46 and 0.50,
-judged by the flow's own figures and the clock report.
+judged by the flow's own figures and the clock report. Run 18 is release
+1.0, the whole sign-off in its release form from a clean checkout of
+commit c6ea574, which ended SIGNOFF PASS.
 
 Runs 10 to 14 are the freeze outline's trials fp7, c2, c3, c4 and c5 of
 ``floorplan_freeze``. Run 10 was judged with ``--only
@@ -85,4 +88,5 @@ floorplan_freeze      SRAM columns, engine bands, cleared SRAM rows, region
 full_pass_3           the whole sign-off on the freeze floorplan: every
                       check passed but crossings and record, both faults
                       of the configuration; density kept at 0.42
+release_1_0           release 1.0 from a clean checkout: SIGNOFF PASS
 ====================  ====================================================
