@@ -2,8 +2,8 @@
 # clock_balance.tcl : core_clk leaf arrivals into one window
 # ============================================================================
 
-# The tree builder leaves core_clk arrivals spread over more than 1.2 ns at
-# the slow corner. Each tree entry (a leaf buffer, or the clock gate above
+# The core_clk tree of clock_tree.tcl leaves its register arrivals spread
+# wider than the window at the slow corner. Each tree entry (a leaf buffer, or the clock gate above
 # it) whose registers arrive more than balance_window before the latest
 # register gets delay buffers in front, one a round, while its own latest
 # register stays ahead of the latest of all. Moving late leaves up the tree

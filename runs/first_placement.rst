@@ -26,20 +26,20 @@ The table gives the figures at the slow corner in the functional mode.
 Placed slacks use ideal clocks. At global route the clock tree is built and
 parasitics are estimated.
 
-==============================================  ==========  ================
-Figure                                          Placed      Global route
-==============================================  ==========  ================
-utilization (cells, taps and SRAMs / core)      59.0%       61.5%
+==============================================  ====================  ================
+Figure                                          Placed                Global route
+==============================================  ====================  ================
+utilization (cells, taps and SRAMs / core)      59.0%                 61.5%
 engine regions (480 x 607 um)                   58.9-59.3%
 lane receiver region / spine / channels         48.7 / 16.6 / 2.0%
-worst setup slack, core_clk                     -1.01 ns    -0.57 ns
-total negative slack, core_clk                              -12.2 ns
+worst setup slack, core_clk                     -1.01 ns              -0.57 ns
+total negative slack, core_clk                                        -12.2 ns
 worst setup slack, APB / lane clocks            +8.56 / +20.4 ns
-hold, slow corner                                           +0.46 ns
-global route overflow                                       807 tracks
-core_clk insertion delay                                    3.90-5.20 ns
-core_clk skew                                               1.30 ns
-==============================================  ==========  ================
+hold, slow corner                                                     +0.46 ns
+global route overflow                                                 807 tracks
+core_clk insertion delay                                              3.90-5.20 ns
+core_clk skew                                                         1.30 ns
+==============================================  ====================  ================
 
 3 Long paths and changes
 ========================

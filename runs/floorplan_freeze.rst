@@ -24,31 +24,31 @@ was judged before routing; the others are the flow's own global route with
 
 The trials are listed in order. HPWL is the placer's final wire length.
 
-=====  =====================================================  ==========  ==============  ===============
-Trial  Change                                                 HPWL (m)    First routes    Overflow
-=====  =====================================================  ==========  ==============  ===============
-ref    layout of run 9 (old outline)                          4.03        30,237          3,574 (3), 907
-fp2    SRAMs centred in three columns; regions are whole      5.66        172,072         39,849 (3)
+=====  ========================================================  ==========  ==============  ===============
+Trial  Change                                                    HPWL (m)    First routes    Overflow
+=====  ========================================================  ==========  ==============  ===============
+ref    layout of run 9 (old outline)                             4.03        30,237          3,574 (3), 907
+fp2    SRAMs centred in three columns; regions are whole         5.66        172,072         39,849 (3)
        columns (strips beside the SRAMs included), all at
        the core's even density of 42%
-d60    fp2 with placement density 0.60                        5.60        184,912         48,462 (3)
-fp3    regions are the bands inside the SRAMs' port-0 edges,  4.71        52,153          8,628 (3)
+d60    fp2 with placement density 0.60                           5.60        184,912         48,462 (3)
+fp3    regions are the bands inside the SRAMs' port-0 edges,     4.71        52,153          8,628 (3)
        sized for 50%; strips soft-blocked
-fp5    strips without cell rows                               4.67        86,645          15,216 (3)
-fp6    fp5 with the region groups dissolved before the tree   4.67        17,119          1,008 (3)
-fp7    fp6 through detailed routing, density 0.50             4.67        20,458          370
-c1     density 0.42                                           n/a         21,175          118
-c2     c1 with a 50 um corridor under the north pin channel   n/a         16,487          42
+fp5    strips without cell rows                                  4.67        86,645          15,216 (3)
+fp6    fp5 with the region groups dissolved before the tree      4.67        17,119          1,008 (3)
+fp7    fp6 through detailed routing, density 0.50                4.67        20,458          370
+c1     density 0.42                                              n/a         21,175          118
+c2     c1 with a 50 um corridor under the north pin channel      n/a         16,487          42
        and rows kept at the south pins
-c3     c2 with keep-outs at the state SRAM's port-0 edges     n/a         14,004          28
-c4     c3 with the keep-out closed round the corner and the   n/a         15,022          36
+c3     c2 with keep-outs at the state SRAM's port-0 edges        n/a         14,004          28
+c4     c3 with the keep-out closed round the corner and the      n/a         15,022          36
        corridor 80 um
-c5     c4 with the state SRAM's port-0 corner on the router's  n/a         12,977          33
+c5     c4 with the state SRAM's port-0 corner on the router's    n/a         12,977          33
        6.9 um cell grid
-c6     c5 with a 50 um square kept free at that corner         n/a         14,233          52
-c7     c5 with the state SRAM at the top of the spine (40 um   n/a         13,073          50
+c6     c5 with a 50 um square kept free at that corner           n/a         14,233          52
+c7     c5 with the state SRAM at the top of the spine (40 um      n/a         13,073          50
        above, 133 um below), without the square
-=====  =====================================================  ==========  ==============  ===============
+=====  ========================================================  ==========  ==============  ===============
 
 The flow of c5 is the one kept (c6 and c7 were reverted).
 
