@@ -45,8 +45,8 @@ EQUIV_NETLIST ?= $(SYNTH_NETLIST)
 EQUIV_DEF     ?=
 EQUIV_THREADS ?= 6
 EQUIV_SOURCE   = $(if $(EQUIV_DEF),$(EQUIV_DEF),$(EQUIV_NETLIST))
-EQUIV_DIR      = $(realpath build)/$(DESIGN)/equiv
-FAULT_DIR      = $(realpath build)/$(DESIGN)/equiv_fault
+EQUIV_DIR      = $(realpath $(BUILD_DIR))/equiv
+FAULT_DIR      = $(realpath $(BUILD_DIR))/equiv_fault
 
 # Fill, tap, decap and antenna cells carry no logic and are left out
 PHYSICAL_CELLS = sky130_*__fill_* sky130_*__tapvpwrvgnd_* sky130_*__decap_* sky130_*__diode_*
