@@ -306,3 +306,52 @@ OR-8   low       Section 9 gave the state SRAM 6.44 um       Sections 9, 10, 11.
 OR-9   low       The balance loops end after their last      None: the clock report fails any layout     ``make clock-report`` in CI and in ``make
                  round with an information message only      whose spread is over its limit              signoff``
 =====  ========  ==========================================  ==========================================  ==========================================
+
+6 Release 1.2 change review
+===========================
+
+The plan of the release 1.2 change (saturating status counters) was read
+before its layout was taken for the release, by a reviewer who had only the
+requirements, the change request and the plan: the patches, the cone
+script and its output, the layout stage with the log of a trial run, the
+make rules and the sign-off configuration. The reviewer worked the cases
+by hand and in Python on the netlists and DEFs of the trial, without
+layout tools or sign-off runs. The table gives each finding, what changed
+and the run that covers it.
+
+=====  ========  ==========================================  ==========================================  ==========================================
+ID     Severity  Finding                                     Fix                                         Covered by
+=====  ========  ==========================================  ==========================================  ==========================================
+CR-1   high      The fault case that runs the patched bench  The list of patches is kept in a file that  Sign-off faults check of the release run:
+                 on release 1.1's RTL built nothing: the     is rewritten when it differs, and the       ``release_1_1_rtl`` fails the slip run
+                 patched copy only depended on file dates,   patched copy depends on it
+                 so the bench ran the patched RTL again
+CR-2   medium    Timing repair in the stage worked on every  Every existing cell and signal net is held  The stage stops (FLW-0528) if a held net
+                 endpoint: 139 buffers went on paths the     during repair, so repair only sizes new     changes its pins; frozen check and scan
+                 change never touches, 10 scan data pins     cells and buffers new nets                  trace of the release run
+                 among them, and setup rose to the margin
+CR-3   medium    The dead-gate sweep removed a full adder    A gate is removed only when none of its     Equivalence and frozen checks of the
+                 while its carry output still had loads      outputs has a load left, with all its       release run; the trial's 886 removed
+                 (they happened to die later), and left      output nets                                 cells and 0 empty nets
+                 five nets without pins
+CR-4   medium    Nothing showed that the rebuilt release     The release 1.1 DEF's SHA-256 is kept in    ``make release-1-1-check`` and ``make
+                 1.1 layout is the released one, nor that    ``eco/`` and checked before the change;     counters-lef-check`` in ``make signoff``
+                 the abstract is unchanged                   the two abstracts are compared              and CI
+CR-5   low       The stage's stop test looked at setup       The test takes setup and hold in both       Stage summary of the release run; hold in
+                 only, so a hold miss after routing left     modes at both corners, and slew and         the sign-off slack check
+                 no error                                    capacitance
+CR-6   low       Later rounds unwired every net of the new   From the second round only nets whose       Stage log of the release run
+                 cells, not only those that repair changed   pins or cell sizes changed are unwired
+CR-7   low       The size goals were fitted to one trial     Goals derived from the cone size, the       Sign-off goals check of the release run;
+                 (1,547 cells added against 1,600)           anchor nets and the released cones, with    derivation in the run record
+                                                             a quarter for repair
+CR-8   low       The change's equivalence jobs wrote into    Each job's folder follows its build         ``make change-equiv`` and ``make equiv``
+                 the base's folders, and CI ran the change   folder; CI builds the change after the      in CI
+                 beside the routed sign-off on 22 threads    base's proof, on 4 threads
+CR-9   low       Reports fall back to estimates when the     ``make signoff`` checks that the three      ``make change-parasitics`` in ``make
+                 sign-off extraction is missing              extractions exist before the reports        signoff``
+CR-10  low       The stage's own checks had no failing       ``make counters-fault``: an unknown         ``make counters-fault`` in ``make
+                 case, and the four-state check reads the    register pattern, an anchor missing from    signoff``; the four-state check stays on
+                 patched RTL, not the layout                 the database and a list of removed cells    the RTL, as for release 1.1
+                                                             that lacks one must each fail
+=====  ========  ==========================================  ==========================================  ==========================================

@@ -218,16 +218,32 @@ Offset  Name              Access  Reset       Fields
 0x04    ``ALIGN_WORD``    RW      0x000000B5  [7:0] alignment word
 0x08    ``ALIGN_PERIOD``  RW      0x00000100  [9:0] words between alignment words, 64 to 1023
 0x0C    ``LANE_STATUS``   RO      0           [3:0] lane aligned, [4] common alignment running,
-                                              [15:8] restarts of common alignment (wraps),
-                                              [23:16] lane misalignments (wraps)
+                                              [15:8] restarts of common alignment (counts),
+                                              [23:16] lane misalignments (counts)
 0x10    ``RESULT_CTRL``   RW      0x009A8408  [4:0] ``RESULT_SHIFT``, [11:8] ``K1``,
                                               [15:12] ``K2``, [31:16] ``CMC_SCALE``
-0x14    ``LOST_EPOCHS``   RO      0           [31:0] epochs lost over all satellites
+0x14    ``LOST_EPOCHS``   RO      0           [31:0] epochs lost over all satellites (counts)
 0x18    ``MARK_COUNT``    RO      0           [15:0] time marks received
 ======  ================  ======  ==========  =================================================
 
 A write to ``ALIGN_WORD`` or ``ALIGN_PERIOD`` restarts the common alignment.
 ``ALIGN_PERIOD`` values below 64 are taken as 64.
+
+The fields marked as counts start at 0 after the core reset and are cleared
+only by it. Up to four lanes can add to the misalignment count, and up to
+six engines to ``LOST_EPOCHS``, in one core cycle. The behaviour at the top
+of a count depends on the release, as the table below gives.
+
+=======  ==========================================================================
+Release  Counts of ``LANE_STATUS``, ``LOST_EPOCHS`` and the context ``STATUS``
+=======  ==========================================================================
+1.1      wrap modulo 2^8, 2^32 and 2^16
+1.2      saturate, holding all ones (0xFF, 0xFFFF_FFFF, 0xFFFF) until the core reset
+=======  ==========================================================================
+
+A count that reaches its top in the middle of a multi-lane or multi-engine
+addition ends at all ones. ``MARK_COUNT`` is a time-mark index and wraps in
+both releases.
 
 5.3 Context registers
 ---------------------
@@ -246,13 +262,15 @@ Offset  Name              Access  Reset       Fields
 0x14    ``CODE_PHASE``    WO      0           [31:0] code NCO phase, see section 6.3
 0x18    ``W_CHIPS``       RW      20          [4:0] P chips per W interval, 16 to 31
 0x1C    ``L2_TAP``        RW      0x00000105  [4:0] L2 prompt tap, [10:8] early-late spacing
-0x20    ``STATUS``        RO      0           [15:0] discarded intervals, [31:16] lost epochs
+0x20    ``STATUS``        RO      0           [15:0] discarded intervals (counts),
+                                              [31:16] lost epochs (counts)
 ======  ================  ======  ==========  ================================================
 
 ``W_CHIPS`` values below 16 are taken as 16. A read of ``CODE_PHASE`` returns
 0. Writing ``CTRL`` with start = 1 and enable = 1 starts the channel at the
 next period start; writing enable = 0 stops it at once, discards its
-partials and lets a draining interval finish. ``STATUS`` counts wrap.
+partials and lets a draining interval finish. The ``STATUS`` counts behave
+as section 5.2 gives for each release.
 
 6 Channel processing
 ====================
