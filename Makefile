@@ -13,6 +13,7 @@ include tools/eco_bench.mk
 
 PLATFORM_DIR := $(FLOW_HOME)/platforms/sky130hd
 BASE_DIR     := build/$(DESIGN)
+CHANGE_DIR   := build/$(DESIGN)_eco
 MACRO_VIEWS  := $(BASE_DIR)/macros
 FLOW_WORK    := $(BASE_DIR)/flow
 FLOW_RESULTS := $(FLOW_WORK)/results/sky130hd/$(DESIGN)/base
@@ -86,10 +87,16 @@ final: $(FLOW_INPUTS)
 	$(FLOW) $(FLOW_LOGS)/6_report.log $(FLOW_RESULTS)/6_final.sdc
 	$(MAKE) --no-print-directory $(BUILD_DIR)/final.def
 
+# The change's own make reads this file with the change's build folder and
+# flow variant, where the base layout's rules below must not stand
+ifneq ($(BUILD_DIR),$(CHANGE_DIR))
+
 $(BUILD_DIR)/final.def: $(ECO_RESULTS)/6_final.gds
 	cp $(ECO_RESULTS)/6_final.gds $(BUILD_DIR)/final.gds
 	cp $(ECO_RESULTS)/6_final.v   $(BUILD_DIR)/final.v
 	cp $(ECO_RESULTS)/6_final.def $@
+
+endif
 
 # ============================================================================
 # Engineering change
@@ -120,12 +127,18 @@ eco: $(ECO_RESULTS)/6_final.gds
 # An older SPEF or edit file chosen in place of the last one is a change of
 # input too, so the choice is kept in a file that is rewritten only when it
 # differs
+ifneq ($(BUILD_DIR),$(CHANGE_DIR))
+
 $(ECO_CHOICE): FORCE
 	mkdir -p $(ECO_RESULTS)
 	echo "$(ECO_SLOW_SPEF) $(ECO_FAST_SPEF) $(ECO_EDITS)" | cmp -s - $@ || \
 	  echo "$(ECO_SLOW_SPEF) $(ECO_FAST_SPEF) $(ECO_EDITS)" > $@
 
+endif
+
 FORCE:
+
+ifneq ($(BUILD_DIR),$(CHANGE_DIR))
 
 # The ECO times each sign-off mode in turn, so the database keeps the
 # flow's own constraints, as every flow stage passes them on
@@ -138,6 +151,8 @@ $(ECO_RESULTS)/6_1_fill.odb: $(ECO_INPUTS)
 # The GDS is the last file that the flow's final steps write
 $(ECO_RESULTS)/6_final.gds: $(ECO_RESULTS)/6_1_fill.odb
 	$(ECO_FLOW) do-6_report do-gds
+
+endif
 
 # An edit that shifts a placed cell, and parasitics of another layout, must
 # each stop the ECO. Both run in a variant of their own.
@@ -260,7 +275,6 @@ clock-report-fault:
 # The change is a set of patches to copies of the RTL, bench and model. The
 # patched RTL is synthesized on its own, and the cones of the registers that
 # the patch assigns are built into release 1.1's routed database.
-CHANGE_DIR       := build/$(DESIGN)_eco
 CHANGE_SOURCES   := $(CHANGE_DIR)/src
 CHANGE_PATCHES   ?= eco/rtl.patch eco/model.patch eco/tb.patch
 CHANGE_RTL       := $(addprefix $(CHANGE_SOURCES)/,$(RTL_FILES))
