@@ -533,8 +533,11 @@ signoff: views counters-views
 
 .PHONY: signoff-base signoff-change change-parasitics $(filter change-%,$(CHANGE_STEPS))
 
+# The change is judged in the release form, in which nothing may be open
+SIGNOFF_FORM ?= --release
+
 signoff-change:
-	$(SIGNOFF_CHANGE) -j $(SIGNOFF_CORES)
+	$(SIGNOFF_CHANGE) $(SIGNOFF_FORM) -j $(SIGNOFF_CORES)
 
 # The reports below read the sign-off extraction, and would otherwise fall
 # back to estimates

@@ -14,6 +14,34 @@ floorplan and clocking in the Penobscot-SQM design specification. The
 figures below were measured on the routed layout of release 1.1 (runs 20
 and 22, which are the same layout), unless named otherwise.
 
+1.1 Release 1.2
+---------------
+
+Release 1.2 changes only the status counts, which saturate instead of
+wrapping (interface specification, section 5.2). It is an ECO on release
+1.1's routed layout with every existing cell in place, so the outline,
+ports, pins and their order are those of release 1.1, and its LEF abstract
+equals release 1.1's byte for byte. The timing views, the netlist, the SPEF
+and the GDS are renewed, and the chip must take all of them from release
+1.2. The insertion delays below stay within 3 ps of release 1.1's, as
+``make clock-report`` gives them on release 1.2's sign-off extraction.
+
+==============  =========  ===================  ===================
+Clock           Registers  ss_100C_1v60 (ns)    ff_n40C_1v95 (ns)
+==============  =========  ===================  ===================
+``core_clk``    24,893     3.631 to 4.150       1.346 to 1.533
+``lane_clk0``   285        1.260 to 1.309       0.448 to 0.493
+``lane_clk1``   285        1.620 to 1.674       0.583 to 0.615
+``lane_clk2``   285        1.681 to 1.738       0.601 to 0.631
+``lane_clk3``   285        1.481 to 1.529       0.542 to 0.568
+``apb_clk``     91         0.973 to 1.008       0.337 to 0.369
+==============  =========  ===================  ===================
+
+The lane interface through the PHY view is unchanged at both corners
+(section 3.3), and ``make check-views`` passes on release 1.2's views at
+the three corners within 0.050 ns. The release 1.2 views are built by
+``make counters-views`` into ``build/penobscot_sqm_eco``.
+
 2 Hand-off views
 ================
 
