@@ -15,33 +15,34 @@ the functional mode unless marked (f), which is the flow's own mode with
 the test pins free. Hold is at ff_n40C_1v95. Area is that of the standard
 cells, without the SRAMs and taps.
 
-===  ====================  ========  ==========  ==============  =========  ======  ========  ===  ==========  =======
-No.  Record                Engines   Stage       WNS             TNS        Hold    Overflow  DRC  Area (mm2)  Cells
-===  ====================  ========  ==========  ==============  =========  ======  ========  ===  ==========  =======
-1    trial_synthesis       10        synthesis   -4.68 (+0.01)   -4,416     n/a     n/a       n/a  1.54        135,113
-2    trial_synthesis       6         synthesis   -4.63 (+0.10)   -3,726     n/a     n/a       n/a  0.99        86,816
-3    trial_synthesis       6         synthesis   -4.46 (+0.22)   -3,689     n/a     n/a       n/a  0.99        89,379
-4    first_placement       10        global rt.  not read        not read   n/a     4,300     n/a  n/a         135,113
-5    first_placement       6         global rt.  -0.57           -12.2      +0.46   807       n/a  n/a         89,379
-6    first_full_pass       6         sign-off    -0.66 (s)       -36.4 (s)  +0.071  581       0    1.39        89,672
-7    first_full_pass       6         routed      -1.95 (s)       -49.0 (s)  +0.075  n/a       n/a  n/a         89,629
-8    first_full_pass       6         routed      -0.029 (s)      -0.03 (s)  +0.055  907       0    1.50        89,629
-9    full_pass_2           6         sign-off    -0.029 (s)      -0.03 (s)  +0.055  907       0    1.50        89,622
-10   floorplan_freeze      6         routed      +0.695 (s)      0 (s)      +0.119  370       0    1.38        89,629
-11   floorplan_freeze      6         routed      +0.28           0          n/a     42        0    n/a         89,629
-12   floorplan_freeze      6         routed      +0.804          0          +0.130  28        0    n/a         89,629
-13   floorplan_freeze      6         routed      n/a             n/a        n/a     36        n/a  n/a         89,629
-14   floorplan_freeze      6         routed      n/a             n/a        n/a     33        n/a  n/a         89,629
-15   full_pass_3           6         sign-off    +0.482 (s)      0 (s)      +0.122  33        0    1.38        89,622
-16   full_pass_3           6         routed      +0.69           0          n/a     108       0    n/a         89,622
-17   full_pass_3           6         routed      +0.74           0          n/a     110       0    n/a         89,622
-18   release_1_0           6         sign-off    +0.482 (s)      0 (s)      +0.122  33        0    1.38        89,622
-19   outline_58            6         routed      +0.74 (f)       0 (f)      n/a     52        0    1.42        89,629
-20   outline_58            6         routed      +0.15 (f)       0 (f)      n/a     68        0    1.40        89,629
-21   outline_58            6         routed      +0.62 (f)       0 (f)      n/a     106       0    1.39        89,629
-22   release_1_1           6         sign-off    +0.187 (s)      0 (s)      +0.084  68        0    1.40        89,622
-23   release_1_1           6         sign-off    +0.187 (s)      0 (s)      +0.084  68        0    1.40        89,622
-===  ====================  ========  ==========  ==============  =========  ======  ========  ===  ==========  =======
+===  ========================  ========  ==========  ==============  =========  ======  ========  ===  ==========  =======
+No.  Record                    Engines   Stage       WNS             TNS        Hold    Overflow  DRC  Area (mm2)  Cells
+===  ========================  ========  ==========  ==============  =========  ======  ========  ===  ==========  =======
+1    trial_synthesis           10        synthesis   -4.68 (+0.01)   -4,416     n/a     n/a       n/a  1.54        135,113
+2    trial_synthesis           6         synthesis   -4.63 (+0.10)   -3,726     n/a     n/a       n/a  0.99        86,816
+3    trial_synthesis           6         synthesis   -4.46 (+0.22)   -3,689     n/a     n/a       n/a  0.99        89,379
+4    first_placement           10        global rt.  not read        not read   n/a     4,300     n/a  n/a         135,113
+5    first_placement           6         global rt.  -0.57           -12.2      +0.46   807       n/a  n/a         89,379
+6    first_full_pass           6         sign-off    -0.66 (s)       -36.4 (s)  +0.071  581       0    1.39        89,672
+7    first_full_pass           6         routed      -1.95 (s)       -49.0 (s)  +0.075  n/a       n/a  n/a         89,629
+8    first_full_pass           6         routed      -0.029 (s)      -0.03 (s)  +0.055  907       0    1.50        89,629
+9    full_pass_2               6         sign-off    -0.029 (s)      -0.03 (s)  +0.055  907       0    1.50        89,622
+10   floorplan_freeze          6         routed      +0.695 (s)      0 (s)      +0.119  370       0    1.38        89,629
+11   floorplan_freeze          6         routed      +0.28           0          n/a     42        0    n/a         89,629
+12   floorplan_freeze          6         routed      +0.804          0          +0.130  28        0    n/a         89,629
+13   floorplan_freeze          6         routed      n/a             n/a        n/a     36        n/a  n/a         89,629
+14   floorplan_freeze          6         routed      n/a             n/a        n/a     33        n/a  n/a         89,629
+15   full_pass_3               6         sign-off    +0.482 (s)      0 (s)      +0.122  33        0    1.38        89,622
+16   full_pass_3               6         routed      +0.69           0          n/a     108       0    n/a         89,622
+17   full_pass_3               6         routed      +0.74           0          n/a     110       0    n/a         89,622
+18   release_1_0               6         sign-off    +0.482 (s)      0 (s)      +0.122  33        0    1.38        89,622
+19   outline_58                6         routed      +0.74 (f)       0 (f)      n/a     52        0    1.42        89,629
+20   outline_58                6         routed      +0.15 (f)       0 (f)      n/a     68        0    1.40        89,629
+21   outline_58                6         routed      +0.62 (f)       0 (f)      n/a     106       0    1.39        89,629
+22   release_1_1               6         sign-off    +0.187 (s)      0 (s)      +0.084  68        0    1.40        89,622
+23   release_1_1               6         sign-off    +0.187 (s)      0 (s)      +0.084  68        0    1.40        89,622
+24   eco_saturating_counters   6         sign-off    +0.128 (s)      0 (s)      +0.084  n/a       0    1.40        89,812
+===  ========================  ========  ==========  ==============  =========  ======  ========  ===  ==========  =======
 
 Run 6 is the whole sign-off on layout r8, run 7 the layout with the reset
 branches (exp2), and run 8 the layout with the SRAM read buffers, the last
@@ -58,6 +59,13 @@ judged by the flow's own figures and the clock report. Run 18 is release
 1.0, the whole sign-off in its release form from a clean checkout of
 commit c6ea574, which ended SIGNOFF PASS.
 
+Run 24 is the release 1.2 change (``eco_saturating_counters``) on release
+1.1's layout, judged with ``--only
+bench,size,placement,routing,power,slack,constrained,exceptions,frozen,equiv,goals
+--record``, which wrote its figures to ``runs/signoff.csv``. The change
+routes incrementally, so it has no global routing overflow of its own. The
+trials t1 to t5 of its record ran the stage alone.
+
 Runs 10 to 14 are the freeze outline's trials fp7, c2, c3, c4 and c5 of
 ``floorplan_freeze``. Run 10 was judged with ``--only
 slack,electrical,clocks`` (its setup and hold figures are the worst over
@@ -70,35 +78,38 @@ global routing, before detailed routing, for every layout run.
 
 The records are listed below.
 
-====================  ====================================================
-Record                Decision
-====================  ====================================================
-trial_synthesis       cell count at 10 engines, and ``N_ENGINES`` = 6
-first_placement       outline 1,800 x 2,640 um at 6 engines; engine register
-                      response registered
-layout_clock_gates    clock gate copies at their register groups
-layout_tree_corner    the tree built at the slow corner alone
-layout_clock_balance  early leaves padded to the latest
-first_full_pass       reset branches, SRAM read buffers, taller regions,
-                      RTL freeze and the 58% outline
-full_pass_2           the whole sign-off on the landed layout: SIGNOFF OPEN
-handoff_views         hand-off SPEF from the sign-off extraction, derated
-                      clock-to-output arcs in the timing views
-clock_tree_cause      tree buffers kept out of the engine regions set the
-                      core_clk insertion, skew and clock slews
-clock_trunk           core_clk trunk to quarter taps, left off for its skew
-                      and clock slews
-floorplan_freeze      SRAM columns, engine bands, cleared SRAM rows, region
-                      groups dissolved before the tree
-full_pass_3           the whole sign-off on the freeze floorplan: every
-                      check passed but crossings and record, both faults
-                      of the configuration; density kept at 0.42
-release_1_0           release 1.0 from a clean checkout: SIGNOFF PASS
-clock_tree_structure  core_clk built by the flow to a fixed shape, since
-                      the tree builder's tree swung by 2 ns between
-                      neighbouring placements
-outline_58            outline of 3,995 sites for 57.7%, SRAM strips sized
-                      by the pins they carry
-release_1_1           release 1.1 from a clean checkout, the sign-off
-                      record renewed, then the release-form run
-====================  ====================================================
+=========================  ====================================================
+Record                     Decision
+=========================  ====================================================
+trial_synthesis            cell count at 10 engines, and ``N_ENGINES`` = 6
+first_placement            outline 1,800 x 2,640 um at 6 engines; engine register
+                           response registered
+layout_clock_gates         clock gate copies at their register groups
+layout_tree_corner         the tree built at the slow corner alone
+layout_clock_balance       early leaves padded to the latest
+first_full_pass            reset branches, SRAM read buffers, taller regions,
+                           RTL freeze and the 58% outline
+full_pass_2                the whole sign-off on the landed layout: SIGNOFF OPEN
+handoff_views              hand-off SPEF from the sign-off extraction, derated
+                           clock-to-output arcs in the timing views
+clock_tree_cause           tree buffers kept out of the engine regions set the
+                           core_clk insertion, skew and clock slews
+clock_trunk                core_clk trunk to quarter taps, left off for its skew
+                           and clock slews
+floorplan_freeze           SRAM columns, engine bands, cleared SRAM rows, region
+                           groups dissolved before the tree
+full_pass_3                the whole sign-off on the freeze floorplan: every
+                           check passed but crossings and record, both faults
+                           of the configuration; density kept at 0.42
+release_1_0                release 1.0 from a clean checkout: SIGNOFF PASS
+clock_tree_structure       core_clk built by the flow to a fixed shape, since
+                           the tree builder's tree swung by 2 ns between
+                           neighbouring placements
+outline_58                 outline of 3,995 sites for 57.7%, SRAM strips sized
+                           by the pins they carry
+release_1_1                release 1.1 from a clean checkout, the sign-off
+                           record renewed, then the release-form run
+eco_saturating_counters    release 1.2 as an ECO on release 1.1's layout: cone
+                           transfer, repair of the new logic only, two
+                           routing rounds
+=========================  ====================================================
