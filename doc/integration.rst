@@ -24,7 +24,8 @@ ports, pins and their order are those of release 1.1, and its LEF abstract
 equals release 1.1's byte for byte. The timing views, the netlist, the SPEF
 and the GDS are renewed, and the chip must take all of them from release
 1.2. The insertion delays below stay within 3 ps of release 1.1's, as
-``make clock-report`` gives them on release 1.2's sign-off extraction.
+``make clock-report`` gives them on release 1.2's sign-off extraction
+(run 25).
 
 ==============  =========  ===================  ===================
 Clock           Registers  ss_100C_1v60 (ns)    ff_n40C_1v95 (ns)

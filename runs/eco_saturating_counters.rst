@@ -66,8 +66,8 @@ that the release uses.
 3 Release stage
 ===============
 
-The stage's summary for t5, which make rebuilds exactly (the DEF of three
-runs had the same SHA-256):
+The stage's summary for t5 follows. Make rebuilds it exactly: the changed
+DEF of three runs here and of the clean run 25 had the same SHA-256.
 
 .. code-block:: text
 
@@ -126,11 +126,12 @@ shift  ff_n40C_1v95    +6.184           +6.184           +0.084          +0.084
 =====  ==============  ===============  ===============  ==============  ==============
 
 Only the functional setup slack at the slow corner moved. Its worst path
-is now ``g_engine[1].u_engine.context_b_cycle`` to ``product_l2_q[5]``, a
-path that the change does not touch. ``context_b_cycle`` is an anchor of
-the new cones, and its output now carries 19.4 fF, so its clock-to-output
-delay reached 0.869 ns. The new counter cones' own worst path follows at
-+0.174 ns:
+is still ``g_engine[1].u_engine.context_b_cycle`` to ``product_l2_q[5]``, as
+in release 1.1, a path that the change does not touch. ``context_b_cycle``
+is an anchor of the new cones, and its output now carries 19.4 fF against
+15.6 fF, so its clock-to-output delay rose from 0.839 to 0.869 ns. The
+rest of the 0.059 ns is spread over the path. The new counter cones' own worst
+path follows at +0.174 ns:
 
 .. code-block:: text
 
