@@ -23,7 +23,22 @@ script gives these figures:
 
 The registers are the 8 restart and 8 misalignment bits of the lane
 receiver, the 32 bits of ``LOST_EPOCHS`` and the 2 x 16 bits of each of the
-12 contexts. The review counted 267 of the 1,365 cone cells that duplicate
+12 contexts. The table below gives each group's cone in both syntheses. A
+cell that two groups share counts in each.
+
+=====================  =========  ==================  ==================
+Counter                Registers  Cone, release 1.1   Cone, release 1.2
+=====================  =========  ==================  ==================
+restart count          8          36                  36
+misalignment count     8          17                  23
+``LOST_EPOCHS``        32         66                  110
+``STATUS`` discarded   192        537                 615
+``STATUS`` lost        192        614                 705
+=====================  =========  ==================  ==================
+
+The new cones are mostly two-input gates: 240 ``nor2_1``, 197 ``nand2_1``,
+117 ``o21a_1``, 114 ``inv_1``, 100 ``a21oi_1``, 93 ``nand4_1``, 88
+``xnor2_1`` and 59 ``xor2_1`` of the 1,365. The review counted 267 of the 1,365 cone cells that duplicate
 gates which stay in the layout for their other loads.
 
 2 Trials
@@ -95,9 +110,12 @@ The sign-off's frozen check reads:
     figures: cells_added 1396, cells_removed 886, cells_resized 0, cells_moved 0,
              nets_rerouted 3415
 
-The size goals follow from the cones with a quarter added for repair
-(specification, section 14). The table below sets them against the
-figures.
+The size goals follow from the cones with a quarter added for the
+buffers and sizing of repair and the router's rework (specification,
+section 14): 1.25 x 1,365 cone cells gives 1,706 cells added, 1.25 x
+1,153 cells of the released cones gives 1,441 cells removed, and 1.25 x
+(1,370 new nets + 624 anchor nets + 1,153 old cone nets) gives 3,934 nets
+rerouted. The table below sets them against the figures.
 
 =================  ============  =========
 Figure             Goal (max)    Measured
