@@ -43,6 +43,7 @@ No.  Record                    Engines   Stage       WNS             TNS        
 23   release_1_1               6         sign-off    +0.187 (s)      0 (s)      +0.084  68        0    1.40        89,622
 24   eco_saturating_counters   6         sign-off    +0.128 (s)      0 (s)      +0.084  n/a       0    1.40        89,812
 25   release_1_2               6         sign-off    +0.128 (s)      0 (s)      +0.084  68 / n/a  0    1.40        89,812
+26   release_1_2               6         sign-off    +0.128 (s)      0 (s)      +0.084  68 / n/a  0    1.40        89,812
 ===  ========================  ========  ==========  ==============  =========  ======  ========  ===  ==========  =======
 
 Run 6 is the whole sign-off on layout r8, run 7 the layout with the reset
@@ -68,7 +69,9 @@ routes incrementally, so it has no global routing overflow of its own. The
 trials t1 to t5 of its record ran the stage alone. Run 25 is release 1.2,
 ``make signoff`` from a clean checkout of commit 1f2fed2 with the change's
 sign-off in its release form, which ended SIGNOFF PASS; its overflow is
-that of the rebuilt release 1.1 layout.
+that of the rebuilt release 1.1 layout. Run 26 is ``signoff run
+signoff/penobscot_sqm_eco.toml --release`` in the same folder after it,
+which also ended SIGNOFF PASS.
 
 Runs 10 to 14 are the freeze outline's trials fp7, c2, c3, c4 and c5 of
 ``floorplan_freeze``. Run 10 was judged with ``--only

@@ -1,5 +1,5 @@
 ====================================
-Release 1.2 (run 25)
+Release 1.2 (runs 25 and 26)
 ====================================
 
 1 Run
@@ -16,6 +16,12 @@ hand-off views, ran the change's sign-off in its release form
 project report with its failing case on the changed layout. It took
 114 minutes (6,845 s), of which the sign-off took about 80. CI ran
 beside its first 26 minutes.
+
+Run 26 then ran ``signoff run signoff/penobscot_sqm_eco.toml --release
+-j 14`` in the same folder on the same commit. It ended ``SIGNOFF PASS
+penobscot_sqm-eco: 32 passed; not applicable: rebuilt, levels`` in 83
+minutes (4,991 s), with the same check lines as section 2 and the same
+figures.
 
 The rebuilt release 1.1 DEF has the released SHA-256
 (``1559ff36...798cb4``), and the changed DEF has the SHA-256 of run 24
