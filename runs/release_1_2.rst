@@ -20,8 +20,8 @@ beside its first 26 minutes.
 Run 26 then ran ``signoff run signoff/penobscot_sqm_eco.toml --release
 -j 14`` in the same folder on the same commit. It ended ``SIGNOFF PASS
 penobscot_sqm-eco: 32 passed; not applicable: rebuilt, levels`` in 83
-minutes (4,991 s), with the same check lines as section 2 and the same
-figures.
+minutes (4,991 s), with every check of section 2 passing again and the
+same figures.
 
 The rebuilt release 1.1 DEF has the released SHA-256
 (``1559ff36...798cb4``), and the changed DEF has the SHA-256 of run 24
