@@ -16,6 +16,45 @@ def signed32(value):
 
 
 # ----------------------------------------------------------------------------
+# Status counters
+# ----------------------------------------------------------------------------
+def count_up(count, events, width):
+    return min(count + events, (1 << width) - 1)
+
+
+class StatusCounts:
+    def __init__(self, contexts):
+        self.contexts = contexts
+        self.clear()
+
+    def clear(self):
+        self.restarts = 0
+        self.misalignments = 0
+        self.lost_epochs = 0
+        self.discards = [0] * self.contexts
+        self.lost = [0] * self.contexts
+
+    def restart(self, events=1):
+        self.restarts = count_up(self.restarts, events, 8)
+
+    def misalign(self, lanes):
+        self.misalignments = count_up(self.misalignments, lanes, 8)
+
+    def discard(self, ctx, events=1):
+        self.discards[ctx] = count_up(self.discards[ctx], events, 16)
+
+    def lose(self, ctx, events=1):
+        self.lost[ctx] = count_up(self.lost[ctx], events, 16)
+        self.lost_epochs = count_up(self.lost_epochs, events, 32)
+
+    def lane_counts(self):
+        return (self.misalignments << 8) | self.restarts
+
+    def status(self, ctx):
+        return (self.lost[ctx] << 16) | self.discards[ctx]
+
+
+# ----------------------------------------------------------------------------
 # P code generator
 # ----------------------------------------------------------------------------
 X1A_TAPS = (6, 8, 11, 12)
@@ -117,6 +156,7 @@ class Channel:
         self.phase_pending = None
         self.sample_index = 0
         self.discarded_total = 0
+        self.discard_events = 0
         self._clear_partials()
         self.record = None
         self.record_w = 1
@@ -174,7 +214,8 @@ class Channel:
         return code_word, carr1_word, carr2_word
 
     def _discard(self):
-        self.discarded_total = (self.discarded_total + 1) & MASK16
+        self.discarded_total = count_up(self.discarded_total, 1, 16)
+        self.discard_events += 1
         self.epoch_discarded += 1
         self._clear_partials()
 
@@ -482,10 +523,80 @@ class SignalSource:
 
 
 # ----------------------------------------------------------------------------
-# First chips of a PRN
+# Status counter check
+# ----------------------------------------------------------------------------
+def check_status_counts():
+    failures = []
+
+    def expect(what, got, wanted):
+        if got != wanted:
+            failures.append("%s: 0x%X, expected 0x%X" % (what, got, wanted))
+
+    # from zero
+    counts = StatusCounts(12)
+    expect("LANE_STATUS counts after reset", counts.lane_counts(), 0)
+    counts.restart()
+    counts.misalign(3)
+    expect("one restart, three lanes", counts.lane_counts(), 0x0301)
+
+    # 8-bit counts at the top and past it
+    for _ in range(255):
+        counts.restart()
+    expect("256 restarts", counts.restarts, 0xFF)
+    counts.restart()
+    expect("257 restarts", counts.restarts, 0xFF)
+    for _ in range(63):
+        counts.misalign(4)
+    expect("255 misalignments", counts.misalignments, 0xFF)
+    counts.misalign(4)
+    expect("259 misalignments", counts.lane_counts(), 0xFFFF)
+
+    # 16- and 32-bit counts from a few counts below the top
+    counts.clear()
+    counts.discards[11] = 0xFFFC
+    counts.lost[11] = 0xFFFC
+    counts.lost_epochs = 0xFFFFFFFC
+    for _ in range(5):
+        counts.discard(11)
+    expect("context 11 after 5 discards", counts.status(11), 0xFFFCFFFF)
+    counts.lose(11, 2)
+    counts.lose(0, 3)
+    expect("context 11 after 2 lost", counts.status(11), 0xFFFEFFFF)
+    expect("context 0 after 3 lost", counts.status(0), 0x00030000)
+    expect("LOST_EPOCHS after 5 lost", counts.lost_epochs, 0xFFFFFFFF)
+    counts.lose(11, 4)
+    expect("context 11 after 6 lost", counts.status(11), 0xFFFFFFFF)
+    expect("LOST_EPOCHS after 9 lost", counts.lost_epochs, 0xFFFFFFFF)
+
+    # core reset clears every count
+    counts.clear()
+    expect("LOST_EPOCHS after reset", counts.lost_epochs, 0)
+    expect("context 11 after reset", counts.status(11), 0)
+    counts.lose(11)
+    expect("context 11 lost epoch after reset", counts.status(11), 0x00010000)
+
+    # channel discards hold too, and the events count on
+    channel = Channel(1, 0, 0, 0x33333333, 20, 5, 1)
+    channel.discarded_total = 0xFFFE
+    channel._discard()
+    channel._discard()
+    expect("channel discarded_total", channel.discarded_total, 0xFFFF)
+    expect("channel discard events", channel.discard_events, 2)
+    return failures
+
+
+# ----------------------------------------------------------------------------
+# First chips of a PRN, or the counter check
 # ----------------------------------------------------------------------------
 if __name__ == "__main__":
     import sys
+
+    if len(sys.argv) > 1 and sys.argv[1] == "counters":
+        problems = check_status_counts()
+        for line in problems:
+            print(line)
+        print("status counters: %s" % ("FAIL" if problems else "PASS"))
+        sys.exit(1 if problems else 0)
 
     prn = int(sys.argv[1]) if len(sys.argv) > 1 else 1
     chips = int(sys.argv[2]) if len(sys.argv) > 2 else 64

@@ -57,6 +57,71 @@ package sqm_model_pkg;
   endfunction
 
   // ==========================================================================
+  // Status counters
+  // ==========================================================================
+  // Event counts readable over APB hold at all ones instead of wrapping
+  function automatic bit [31:0] count_up(bit [31:0] count, int unsigned events, int width);
+    longint top;
+    longint total;
+    top   = (longint'(1) << width) - 1;
+    total = longint'({32'b0, count}) + longint'({32'b0, events});
+    return 32'((total > top) ? top : total);
+  endfunction
+
+  // Counts of LANE_STATUS [23:8], LOST_EPOCHS and every context's STATUS.
+  // A new object, or clear(), is the state after core reset. Several events
+  // in one cycle add as one sum, which saturates the same way.
+  class sqm_status_counts;
+    bit [7:0]  restarts;
+    bit [7:0]  misalignments;
+    bit [31:0] lost_epochs;
+    bit [15:0] discards [];
+    bit [15:0] lost [];
+
+    function new(int contexts);
+      discards = new[contexts];
+      lost     = new[contexts];
+      clear();
+    endfunction
+
+    function void clear();
+      restarts      = '0;
+      misalignments = '0;
+      lost_epochs   = '0;
+      foreach (discards[c]) begin
+        discards[c] = '0;
+        lost[c]     = '0;
+      end
+    endfunction
+
+    function void restart(int events = 1);
+      restarts = 8'(count_up(32'(restarts), events, 8));
+    endfunction
+
+    function void misalign(int lanes);
+      misalignments = 8'(count_up(32'(misalignments), lanes, 8));
+    endfunction
+
+    function void discard(int c, int events = 1);
+      discards[c] = 16'(count_up(32'(discards[c]), events, 16));
+    endfunction
+
+    // lost epochs of one context, which also count in LOST_EPOCHS
+    function void lose(int c, int events = 1);
+      lost[c]     = 16'(count_up(32'(lost[c]), events, 16));
+      lost_epochs = count_up(lost_epochs, events, 32);
+    endfunction
+
+    function bit [15:0] lane_counts();
+      return {misalignments, restarts};
+    endfunction
+
+    function bit [31:0] status(int c);
+      return {lost[c], discards[c]};
+    endfunction
+  endclass
+
+  // ==========================================================================
   // P code generator
   // ==========================================================================
   // new(prn)       PRN 1 to 37 after masking to 6 bits, else taken as 1
@@ -163,6 +228,7 @@ package sqm_model_pkg;
   // discarded and counted (discarded_total and the epoch), even when the
   // previous sample completed an interval, so no record is made and step()
   // returns 0. The generator, chip counter and code history run on.
+  // discarded_total holds at 0xFFFF, while discard_events counts on.
   //
   // Epochs:
   //   request_epoch(mark_count)  the epoch closes at the next closing
@@ -199,6 +265,7 @@ package sqm_model_pkg;
     bit [31:0] phase_value;
     longint    slot_index;
     bit [15:0] discarded_total;
+    longint    discard_events;
 
     // interval partials
     int        partial [28];
@@ -252,6 +319,7 @@ package sqm_model_pkg;
       phase_value     = '0;
       slot_index      = 0;
       discarded_total = '0;
+      discard_events  = 0;
       epoch_requested = 1'b0;
       epoch_mark      = '0;
       epoch_lost      = 1'b0;
@@ -326,7 +394,8 @@ package sqm_model_pkg;
     endfunction
 
     function void discard_interval();
-      discarded_total = discarded_total + 16'd1;
+      discarded_total = 16'(count_up(32'(discarded_total), 1, 16));
+      discard_events  = discard_events + 1;
       epoch_discarded = epoch_discarded + 1;
       clear_partials();
     endfunction

@@ -442,8 +442,8 @@ module sqm_engine_context (
       status_discards <= '0;
       status_lost     <= '0;
     end else begin
-      status_discards <= status_discards + {15'd0, discard};
-      status_lost     <= status_lost + {15'd0, lost_now};
+      status_discards <= status_discards + {15'd0, discard & (status_discards != 16'hFFFF)};
+      status_lost     <= status_lost + {15'd0, lost_now & (status_lost != 16'hFFFF)};
     end
   end
 

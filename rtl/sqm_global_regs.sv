@@ -133,6 +133,7 @@ module sqm_global_regs
   logic [SUM_WIDTH-1:0] lost_count;
   logic [SUM_WIDTH-1:0] lost_sum;
   logic [31:0]          lost_epochs;
+  logic [32:0]          lost_total;
   logic                 lost_clk;
 
   always_comb begin
@@ -159,11 +160,14 @@ module sqm_global_regs
     .gated_clk   (lost_clk)
   );
 
+  // The count holds at all ones until the core reset clears it
+  assign lost_total = {1'b0, lost_epochs} + 33'(lost_sum);
+
   always_ff @(posedge lost_clk or negedge rst_n) begin
     if (!rst_n) begin
       lost_epochs <= '0;
     end else begin
-      lost_epochs <= lost_epochs + 32'(lost_sum);
+      lost_epochs <= lost_total[32] ? 32'hFFFF_FFFF : lost_total[31:0];
     end
   end
 

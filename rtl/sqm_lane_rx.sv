@@ -227,6 +227,7 @@ module sqm_lane_rx (
   // --------------------------------------------------------------------------
   logic [N_LANES-1:0] misaligned_q;
   logic [2:0]         misaligned_lanes;
+  logic [8:0]         misalign_sum;
 
   always_comb begin
     misaligned_lanes = '0;
@@ -235,6 +236,9 @@ module sqm_lane_rx (
     end
   end
 
+  // Both counts hold at all ones until the core reset clears them
+  assign misalign_sum = {1'b0, misalign_count} + 9'(misaligned_lanes);
+
   always_ff @(posedge core_clk or negedge core_rst_n) begin
     if (!core_rst_n) begin
       misaligned_q   <= '0;
@@ -242,10 +246,10 @@ module sqm_lane_rx (
       misalign_count <= '0;
     end else begin
       misaligned_q <= misaligned;
-      if (restart || realign_q) begin
+      if ((restart || realign_q) && restart_count != 8'hFF) begin
         restart_count <= restart_count + 8'd1;
       end
-      misalign_count <= misalign_count + 8'(misaligned_lanes);
+      misalign_count <= misalign_sum[8] ? 8'hFF : misalign_sum[7:0];
     end
   end
 

@@ -103,3 +103,10 @@ max = 0
 [[goal]]
 figure = "die_area_um2"
 max = 5100000
+
+# Power on the workload at the typical corner: the 143.6 mW of release 1.0
+# less 2.5%, after the 157.7 mW that the fixed-shape core_clk tree of
+# release 1.1 brought
+[[goal]]
+figure = "power_mw"
+max = 140.0

@@ -80,7 +80,7 @@ package sqm_tb_scoreboard;
     longint         interval_first;
     bit             invalid1_now;
     bit             invalid2_now;
-    bit [15:0]      discarded_seen;
+    longint         discarded_seen;
     sqm_tb_write    writes [$];
     sqm_slot_state  slot;
 
@@ -212,7 +212,7 @@ package sqm_tb_scoreboard;
       ch.interval_first     = 0;
       ch.invalid1_now       = 1'b0;
       ch.invalid2_now       = 1'b0;
-      ch.discarded_seen     = '0;
+      ch.discarded_seen     = 0;
       ch.slot               = new();
       ch.bank_known         = 1'b0;
       ch.previous_mark      = mark_time.size();
@@ -326,8 +326,8 @@ package sqm_tb_scoreboard;
       valid2 = band_valid(1, s);
       closed = ch.model.step(l1_i, l1_q, l2_i, l2_q, valid1, valid2);
 
-      if (ch.model.discarded_total != ch.discarded_seen) begin
-        ch.discarded_seen  = ch.model.discarded_total;
+      if (ch.model.discard_events != ch.discarded_seen) begin
+        ch.discarded_seen  = ch.model.discard_events;
         record             = new();
         record.first       = ch.interval_first;
         record.stop        = n;
