@@ -7,15 +7,13 @@ include tools/pnr.mk
 include tools/xprop.mk
 include tools/scan.mk
 include scripts/views.mk
-include tools/eco_bench.mk
+include tools/counters.mk
 
 .DEFAULT_GOAL := all
 
 PLATFORM_DIR := $(FLOW_HOME)/platforms/sky130hd
-BASE_DIR     := build/$(DESIGN)
-CHANGE_DIR   := build/$(DESIGN)_eco
-MACRO_VIEWS  := $(BASE_DIR)/macros
-FLOW_WORK    := $(BASE_DIR)/flow
+MACRO_VIEWS  := $(BUILD_DIR)/macros
+FLOW_WORK    := $(BUILD_DIR)/flow
 FLOW_RESULTS := $(FLOW_WORK)/results/sky130hd/$(DESIGN)/base
 FLOW_LOGS    := $(FLOW_WORK)/logs/sky130hd/$(DESIGN)/base
 ECO_VARIANT  ?= eco
@@ -87,16 +85,10 @@ final: $(FLOW_INPUTS)
 	$(FLOW) $(FLOW_LOGS)/6_report.log $(FLOW_RESULTS)/6_final.sdc
 	$(MAKE) --no-print-directory $(BUILD_DIR)/final.def
 
-# The change's own make reads this file with the change's build folder and
-# flow variant, where the base layout's rules below must not stand
-ifneq ($(BUILD_DIR),$(CHANGE_DIR))
-
 $(BUILD_DIR)/final.def: $(ECO_RESULTS)/6_final.gds
 	cp $(ECO_RESULTS)/6_final.gds $(BUILD_DIR)/final.gds
 	cp $(ECO_RESULTS)/6_final.v   $(BUILD_DIR)/final.v
 	cp $(ECO_RESULTS)/6_final.def $@
-
-endif
 
 # ============================================================================
 # Engineering change
@@ -127,18 +119,12 @@ eco: $(ECO_RESULTS)/6_final.gds
 # An older SPEF or edit file chosen in place of the last one is a change of
 # input too, so the choice is kept in a file that is rewritten only when it
 # differs
-ifneq ($(BUILD_DIR),$(CHANGE_DIR))
-
 $(ECO_CHOICE): FORCE
 	mkdir -p $(ECO_RESULTS)
 	echo "$(ECO_SLOW_SPEF) $(ECO_FAST_SPEF) $(ECO_EDITS)" | cmp -s - $@ || \
 	  echo "$(ECO_SLOW_SPEF) $(ECO_FAST_SPEF) $(ECO_EDITS)" > $@
 
-endif
-
 FORCE:
-
-ifneq ($(BUILD_DIR),$(CHANGE_DIR))
 
 # The ECO times each sign-off mode in turn, so the database keeps the
 # flow's own constraints, as every flow stage passes them on
@@ -151,8 +137,6 @@ $(ECO_RESULTS)/6_1_fill.odb: $(ECO_INPUTS)
 # The GDS is the last file that the flow's final steps write
 $(ECO_RESULTS)/6_final.gds: $(ECO_RESULTS)/6_1_fill.odb
 	$(ECO_FLOW) do-6_report do-gds
-
-endif
 
 # An edit that shifts a placed cell, and parasitics of another layout, must
 # each stop the ECO. Both run in a variant of their own.
@@ -269,150 +253,27 @@ clock-report-fault:
 	grep -x "clock_report: 1 clocks reach no sink: apb_clk" $(CLOCK_FAULT_DIR)/clock_report.txt
 
 # ============================================================================
-# Release 1.2 change
+# Model counter check
 # ============================================================================
 
-# The change is a set of patches to copies of the RTL, bench and model. The
-# patched RTL is synthesized on its own, and the cones of the registers that
-# the patch assigns are built into release 1.1's routed database.
-CHANGE_SOURCES   := $(CHANGE_DIR)/src
-CHANGE_PATCHES   ?= eco/rtl.patch eco/model.patch eco/tb.patch
-CHANGE_RTL       := $(addprefix $(CHANGE_SOURCES)/,$(RTL_FILES))
-PATCHED_RTL_FILES = $(CHANGE_RTL)
-CHANGE_SYNTH     := $(CHANGE_DIR)/synth.v
-CHANGE_RESULTS   := $(FLOW_WORK)/results/sky130hd/$(DESIGN)/counters
-CHANGE_FLOW       = $(FLOW) FLOW_VARIANT=counters
-CHANGE_REGISTERS  = u_lane_rx.restart_count* u_lane_rx.misalign_count* u_global_regs.lost_epochs* \
-  *.u_context.status_discards* *.u_context.status_lost*
+# The model's own check of its saturating status counts, and the same check
+# on a copy of the model whose counts wrap, which must fail it
+MODEL_FAULT     = tests/cases/model_counts_wrap.patch
+MODEL_FAULT_DIR = $(BUILD_DIR)/model_fault
 
-# Reports and views of the changed layout run in a make of their own, with
-# the change's build folder and flow variant in place of the base ones
-CHANGE_PARASITICS = build/signoff/$(DESIGN)-eco/parasitics
-CHANGE_MAKE = $(MAKE) --no-print-directory BUILD_DIR=$(CHANGE_DIR) ECO_VARIANT=counters RTL_FILES="$(CHANGE_RTL)" \
-  PARASITICS=$(CHANGE_PARASITICS) CHECK_PARASITICS=$(CHANGE_PARASITICS) SCAN_ORDER=$(FLOW_RESULTS)/scan_chains.txt \
-  CLOCK_FAULT_DB=$(CHANGE_RESULTS)/6_final.odb
+.PHONY: model-counters model-counters-fault
 
-# The change's own make reads this file again with its build folder, where
-# the rules below would stand twice
-ifneq ($(BUILD_DIR),$(CHANGE_DIR))
+model-counters:
+	$(PYTHON) model/sqm_model.py counters
 
-.PHONY: counters-sources counters-synth counters-layout counters-views
-
-counters-sources: $(CHANGE_SOURCES)/.done
-
-# Another list of patches is a change of input too, so the list is kept in
-# a file that is rewritten only when it differs
-CHANGE_CHOICE = $(CHANGE_DIR)/patches.txt
-
-$(CHANGE_CHOICE): FORCE
-	mkdir -p $(CHANGE_DIR)
-	echo "$(CHANGE_PATCHES)" | cmp -s - $@ || echo "$(CHANGE_PATCHES)" > $@
-
-$(CHANGE_SOURCES)/.done: $(CHANGE_CHOICE) $(CHANGE_PATCHES) design.json $(RTL_FILES) \
-  $(wildcard tb/*.sv tb/models/*.sv model/*) scripts/eco_design.py
-	rm -rf $(CHANGE_SOURCES)
-	mkdir -p $(CHANGE_SOURCES)
-	cp -r rtl tb model $(CHANGE_SOURCES)/
-	for patch in $(CHANGE_PATCHES); do \
-	  patch -d $(CHANGE_SOURCES) -p1 -s --no-backup-if-mismatch < $$patch || exit 1; \
-	done
-	$(PYTHON) scripts/eco_design.py design.json $(CHANGE_SOURCES) > $(CHANGE_SOURCES)/design.json
-	touch $@
-
-# The patched model's own check of its saturating counts, and the preload
-# bench of the wide counters on the patched RTL
-.PHONY: model-counters
-
-model-counters: $(CHANGE_SOURCES)/.done
-	$(PYTHON) $(CHANGE_SOURCES)/model/sqm_model.py counters
-
-counter-preload: $(CHANGE_SOURCES)/.done
-
-counters-synth: $(CHANGE_SOURCES)/.done
-	$(MAKE) --no-print-directory synth BUILD_DIR=$(CHANGE_DIR) RTL_FILES="$(CHANGE_RTL)"
-
-# Cells of the changed cones, taken from the patched synthesis
-$(CHANGE_DIR)/cones.tcl: $(SYNTH_NETLIST) $(CHANGE_SYNTH) scripts/eco_cones.py
-	$(PYTHON) scripts/eco_cones.py $(SYNTH_NETLIST) $(CHANGE_SYNTH) $(addprefix --lib ,$(CELL_LIB) $(SRAM_LIBS)) \
-	  $(foreach register,$(CHANGE_REGISTERS),--register '$(register)') --tcl $@ > $(CHANGE_DIR)/cones.txt \
-	  || { tail -n 3 $(CHANGE_DIR)/cones.txt; exit 1; }
-	tail -n 1 $(CHANGE_DIR)/cones.txt
-
-$(CHANGE_SYNTH): $(CHANGE_SOURCES)/.done
-	$(MAKE) --no-print-directory counters-synth
-
-# The change starts from release 1.1's final database and the flow's own
-# extraction of it
-CHANGE_INPUTS = $(ECO_RESULTS)/6_final.gds $(CHANGE_DIR)/cones.tcl flow/eco_counters.tcl \
-  flow/route.tcl flow/placement.tcl flow/config.mk $(SYNTH_SDC)
-
-$(CHANGE_RESULTS)/6_1_fill.odb: $(CHANGE_INPUTS)
-	rm -f $@
-	$(CHANGE_FLOW) RUN_SCRIPT=$(CURDIR)/flow/eco_counters.tcl RUN_LOG_NAME_STEM=6_0_change \
-	  CHANGE_DB=$(ECO_RESULTS)/6_final.odb CHANGE_SPEF=$(ECO_RESULTS)/6_final.spef \
-	  CHANGE_CONES=$(CHANGE_DIR)/cones.tcl CHANGE_OUT=$@ \
-	  CHANGE_REPAIR_ARGS="$(PNR_ECO_REPAIR_ARGS)" CHANGE_HOLD_ARGS="$(PNR_ECO_HOLD_ARGS)" run
-	cp $(ECO_RESULTS)/6_final.sdc $(CHANGE_RESULTS)/6_1_fill.sdc
-	cp $(ECO_RESULTS)/6_final.sdc $(CHANGE_RESULTS)/6_final.sdc
-
-$(CHANGE_RESULTS)/6_final.gds: $(CHANGE_RESULTS)/6_1_fill.odb
-	$(CHANGE_FLOW) do-6_report do-gds
-
-$(CHANGE_DIR)/final.def: $(CHANGE_RESULTS)/6_final.gds
-	cp $(CHANGE_RESULTS)/6_final.gds $(CHANGE_DIR)/final.gds
-	cp $(CHANGE_RESULTS)/6_final.v   $(CHANGE_DIR)/final.v
-	cp $(CHANGE_RESULTS)/6_final.def $@
-
-counters-layout: $(CHANGE_DIR)/final.def
-
-# The change starts from release 1.1's routed layout exactly as released,
-# and leaves its abstract as it was
-release-1-1-check:
-	sha256sum -c eco/release_1_1.sha256
-
-counters-lef-check:
-	cmp $(BASE_DIR)/$(DESIGN).lef $(CHANGE_DIR)/$(DESIGN).lef \
-	  && echo "counters-lef-check: the abstract of release 1.2 equals release 1.1's"
-
-# A pattern that matches no register, an anchor that the database lacks and
-# a list of removed cells that misses one must each fail
-CHANGE_FAULT_DIR = $(CHANGE_DIR)/fault
-
-counters-fault: $(CHANGE_DIR)/cones.tcl
-	mkdir -p $(CHANGE_FAULT_DIR)
-	! $(PYTHON) scripts/eco_cones.py $(SYNTH_NETLIST) $(CHANGE_SYNTH) $(addprefix --lib ,$(CELL_LIB) $(SRAM_LIBS)) \
-	  --register 'u_lane_rx.no_such_count*' --tcl $(CHANGE_FAULT_DIR)/cones.tcl > $(CHANGE_FAULT_DIR)/cones.txt 2>&1
-	grep "patterns that match no register" $(CHANGE_FAULT_DIR)/cones.txt
-	sed '0,/{a0 pin {/s//{a0 pin {no_such_register/' $(CHANGE_DIR)/cones.tcl > $(CHANGE_FAULT_DIR)/anchor.tcl
-	! $(CHANGE_FLOW) FLOW_VARIANT=counters_fault RUN_SCRIPT=$(CURDIR)/flow/eco_counters.tcl RUN_LOG_NAME_STEM=6_0_change \
-	  CHANGE_DB=$(ECO_RESULTS)/6_final.odb CHANGE_SPEF=$(ECO_RESULTS)/6_final.spef \
-	  CHANGE_CONES=$(CHANGE_FAULT_DIR)/anchor.tcl CHANGE_OUT=$(CHANGE_FAULT_DIR)/anchor.odb \
-	  CHANGE_REPAIR_ARGS="$(PNR_ECO_REPAIR_ARGS)" CHANGE_HOLD_ARGS="$(PNR_ECO_HOLD_ARGS)" run > $(CHANGE_FAULT_DIR)/anchor.log 2>&1
-	grep "FLW-0520" $(CHANGE_FAULT_DIR)/anchor.log
-	sed '0,/^  "/{/^  "/d}' signoff/$(DESIGN)_eco_removed.toml > $(CHANGE_FAULT_DIR)/removed.toml
-	! $(MAKE) --no-print-directory counters-removed-check REMOVED_LIST=$(CHANGE_FAULT_DIR)/removed.toml \
-	  > $(CHANGE_FAULT_DIR)/removed.log 2>&1
-	@echo "counters-fault: the unknown pattern, the missing anchor and the short list each failed"
-
-# The frozen check's exceptions name the removed cells, and the committed
-# list must equal the one that the change stage writes
-CHANGE_REMOVED = $(FLOW_WORK)/reports/sky130hd/$(DESIGN)/counters/6_0_change_removed.txt
-
-.PHONY: counters-removed counters-removed-check release-1-1-check counters-lef-check counters-fault
-
-counters-removed: $(CHANGE_RESULTS)/6_1_fill.odb
-	$(PYTHON) scripts/eco_removed.py $(CHANGE_REMOVED) > signoff/$(DESIGN)_eco_removed.toml
-
-REMOVED_LIST ?= signoff/$(DESIGN)_eco_removed.toml
-
-counters-removed-check: $(CHANGE_RESULTS)/6_1_fill.odb
-	$(PYTHON) scripts/eco_removed.py $(CHANGE_REMOVED) | diff -q - $(REMOVED_LIST) \
-	  && echo "counters-removed-check: the committed list of removed cells equals the change's"
-
-counters-views: counters-layout
-	$(CHANGE_MAKE) view-files
-
-endif
+model-counters-fault:
+	rm -rf $(MODEL_FAULT_DIR)
+	mkdir -p $(MODEL_FAULT_DIR)
+	cp -r model $(MODEL_FAULT_DIR)/
+	patch -d $(MODEL_FAULT_DIR) -p1 -s --no-backup-if-mismatch < $(MODEL_FAULT)
+	! $(PYTHON) $(MODEL_FAULT_DIR)/model/sqm_model.py counters > $(MODEL_FAULT_DIR)/counters.txt 2>&1
+	grep -x "status counters: FAIL" $(MODEL_FAULT_DIR)/counters.txt
+	@echo "model-counters-fault: the wrapping model fails its counter check, as it must"
 
 # ============================================================================
 # Continuous integration and sign-off
@@ -428,7 +289,7 @@ CI_FUNCTION_CORES ?= 3
 CI_EARLY_CORES    ?= 4
 
 .PHONY: all ci ci-function ci-layout ci-place ci-early ci-final ci-routed ci-final-checks \
-  ci-clock-reports ci-gray-report ci-change signoff
+  ci-clock-reports ci-gray-report signoff signoff-run parasitics
 
 all: views
 
@@ -436,9 +297,7 @@ all: views
 # anything else that fails stops the run
 ci-function:
 	$(SIGNOFF) --only lock,design,bench,coverage,mutants --out build/signoff/ci-function -j $(CI_FUNCTION_CORES)
-	$(MAKE) --no-print-directory counters-sources
-	$(SIGNOFF_CHANGE) --only lock,design,bench --out build/signoff/ci-change-function -j $(CI_FUNCTION_CORES)
-	$(MAKE) --no-print-directory model-counters counter-preload counter-preload-fault
+	$(MAKE) --no-print-directory model-counters model-counters-fault counter-preload counter-preload-fault
 
 # The layout goes to GDS at full size. Sign-off then judges its constraints,
 # macros, supplies, routing and slack, and the own reports run on it. An own
@@ -486,16 +345,7 @@ ci-clock-reports: ci-routed
 ci-gray-report: ci-routed
 	$(MAKE) --no-print-directory -j1 gray-report PARASITICS=$(CI_OUT)/parasitics
 
-# The change is built into the routed layout, held to its start by the
-# frozen check and proved equal to the patched RTL
-ci-change: ci-final-checks
-	$(MAKE) --no-print-directory -j1 release-1-1-check
-	$(MAKE) --no-print-directory -j1 counters-layout PNR_THREADS=$(CI_EARLY_CORES) SYNTH_THREADS=$(CI_EARLY_CORES)
-	$(MAKE) --no-print-directory -j1 counters-removed-check
-	$(SIGNOFF_CHANGE) --only frozen,equiv --out build/signoff/ci-change -j $(CI_EARLY_CORES)
-	$(MAKE) --no-print-directory -j1 change-equiv EQUIV_THREADS=$(CI_EARLY_CORES)
-
-ci-layout: ci-early ci-routed ci-final-checks ci-clock-reports ci-gray-report ci-change
+ci-layout: ci-early ci-routed ci-final-checks ci-clock-reports ci-gray-report
 
 # A miss passes only under its own row of signoff/pending
 listed = { grep -q "^$(1) " signoff/pending && echo "ci: $(1) is over its limit, as signoff/pending lists"; }
@@ -505,73 +355,54 @@ listed = { grep -q "^$(1) " signoff/pending && echo "ci: $(1) is over its limit,
 ci:
 	$(MAKE) --no-print-directory -j 4 -Oline ci-function ci-layout
 
-# Release 1.1's configuration on its own layout
-signoff-base: views
-	$(SIGNOFF) -j $(SIGNOFF_CORES)
+# make signoff runs the sign-off on the final layout, then every own report
+# and its failing case on that layout. A step that fails does not stop the
+# rest, and the run fails at the end, naming each failed step. Open items of
+# signoff/pending end the sign-off as SIGNOFF OPEN, which passes here; the
+# release form (SIGNOFF_FORM=--release) allows none.
+SIGNOFF_FORM ?=
+FINAL_DEF     = LAYOUT_DEF=$(BUILD_DIR)/final.def
 
-# make signoff judges release 1.2: the change's configuration on the changed
-# layout, then every own report and its fault case on that layout. A step
-# that fails does not stop the rest, and the run fails at the end, naming
-# each failed step.
-SIGNOFF_CHANGE = signoff run signoff/$(DESIGN)_eco.toml
+SIGNOFF_STEPS = signoff-run parasitics check-views check-views-fault phy-timing phy-timing-fault \
+  check-floorplan check-floorplan-fault scan-chains scan-shift scan-shift-fault \
+  final-clock-report clock-report-fault gray-report gray-report-fault \
+  final-utilization final-utilization-fault xprop xprop-fault \
+  final-equiv equiv-fault model-counters model-counters-fault counter-preload counter-preload-fault
 
-CHANGE_STEPS = release-1-1-check signoff-change change-parasitics counters-removed-check counters-lef-check counters-fault \
-  change-check-views change-check-views-fault change-phy-timing change-phy-timing-fault \
-  change-check-floorplan change-check-floorplan-fault change-scan-chains change-scan-shift change-scan-shift-fault \
-  change-clock-report change-clock-report-fault change-gray-report change-gray-report-fault \
-  change-utilization change-utilization-fault change-xprop change-xprop-fault \
-  change-equiv change-equiv-fault model-counters counter-preload counter-preload-fault
-
-signoff: views counters-views
+signoff: views
 	@failed=""; \
-	for step in $(CHANGE_STEPS); do \
+	for step in $(SIGNOFF_STEPS); do \
 	  echo "make signoff: $$step"; \
-	  $(MAKE) --no-print-directory $$step || failed="$$failed $$step"; \
+	  case $$step in \
+	    check-floorplan|gray-report|gray-report-fault) $(MAKE) --no-print-directory $(FINAL_DEF) $$step ;; \
+	    *) $(MAKE) --no-print-directory $$step ;; \
+	  esac || failed="$$failed $$step"; \
 	done; \
 	if [ -n "$$failed" ]; then echo "make signoff: FAIL in$$failed"; exit 1; fi; \
 	echo "make signoff: every step passed"
 
-.PHONY: signoff-base signoff-change change-parasitics $(filter change-%,$(CHANGE_STEPS))
-
-# The change is judged in the release form, in which nothing may be open
-SIGNOFF_FORM ?= --release
-
-signoff-change:
-	$(SIGNOFF_CHANGE) $(SIGNOFF_FORM) -j $(SIGNOFF_CORES)
+signoff-run:
+	$(SIGNOFF) $(SIGNOFF_FORM) -j $(SIGNOFF_CORES)
 
 # The reports below read the sign-off extraction, and would otherwise fall
 # back to estimates
-change-parasitics:
-	ls $(CHANGE_PARASITICS)/ss_100C_1v60.spef $(CHANGE_PARASITICS)/tt_025C_1v80.spef $(CHANGE_PARASITICS)/ff_n40C_1v95.spef
+parasitics:
+	ls $(PARASITICS)/ss_100C_1v60.spef $(PARASITICS)/tt_025C_1v80.spef $(PARASITICS)/ff_n40C_1v95.spef
 
-# Own reports on the changed layout, in the change's own make
-CHANGE_DEF = LAYOUT_DEF=$(CHANGE_DIR)/final.def
+.PHONY: final-clock-report final-utilization final-utilization-fault final-equiv
 
-change-check-views change-check-views-fault change-phy-timing change-phy-timing-fault \
-change-scan-chains change-scan-shift change-scan-shift-fault change-gray-report-fault \
-change-xprop change-xprop-fault change-clock-report-fault change-check-floorplan-fault:
-	$(CHANGE_MAKE) $(CHANGE_DEF) $(patsubst change-%,%,$@)
+final-clock-report:
+	$(MAKE) --no-print-directory clock-report STAGE_DB=../eco/6_final.odb \
+	  || { $(clock_limits_only) && $(call listed,core_clk_tree); }
 
-change-gray-report:
-	$(CHANGE_MAKE) $(CHANGE_DEF) gray-report
+final-utilization:
+	$(MAKE) --no-print-directory $(FINAL_DEF) utilization || $(call listed,utilization)
 
-change-check-floorplan:
-	$(CHANGE_MAKE) $(CHANGE_DEF) check-floorplan
+final-utilization-fault:
+	$(MAKE) --no-print-directory $(FINAL_DEF) utilization-fault
 
-change-clock-report:
-	$(CHANGE_MAKE) clock-report STAGE_DB=../counters/6_final.odb
-
-change-utilization:
-	$(CHANGE_MAKE) $(CHANGE_DEF) utilization
-
-change-utilization-fault:
-	$(CHANGE_MAKE) $(CHANGE_DEF) utilization-fault
-
-change-equiv:
-	$(CHANGE_MAKE) equiv EQUIV_DEF=$(CHANGE_DIR)/final.def
-
-change-equiv-fault:
-	$(CHANGE_MAKE) equiv-fault
+final-equiv:
+	$(MAKE) --no-print-directory equiv EQUIV_DEF=$(BUILD_DIR)/final.def
 
 # ============================================================================
 # Gray pointer report

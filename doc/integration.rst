@@ -40,8 +40,19 @@ Clock           Registers  ss_100C_1v60 (ns)    ff_n40C_1v95 (ns)
 
 The lane interface through the PHY view is unchanged at both corners
 (section 3.3), and ``make check-views`` passes on release 1.2's views at
-the three corners within 0.050 ns. The release 1.2 views are built by
-``make counters-views`` into ``build/penobscot_sqm_eco``.
+the three corners within 0.050 ns. The release 1.2 views are built from
+its commit (1f2fed2) by ``make counters-views`` into
+``build/penobscot_sqm_eco``.
+
+1.2 Release 1.3 (in work)
+-------------------------
+
+Release 1.3 builds release 1.2's function from its RTL in a full layout
+run, with a clock network and sizing designed for power. Its outline, pin
+sides and pin order are release 1.2's unless the recovered cell area takes
+utilization below 57.5% (design specification, section 9). Until it is
+released, the chip takes release 1.2's views; the insertion delays, views
+and power of release 1.3 will be given here when it is.
 
 2 Hand-off views
 ================

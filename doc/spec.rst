@@ -525,19 +525,23 @@ sustained workload on all 12 satellites, which measures the throughput and
 gives the activity for power, and each case of the design review. An RTL
 assertion holds the 7-cycle broadcast latency in every run.
 
-For release 1.2 the testbench takes the 8-bit counts of ``LANE_STATUS``
+Since release 1.2 the testbench takes the 8-bit counts of ``LANE_STATUS``
 past their top by traffic. The restart run writes ``ALIGN_WORD`` 260 times,
 and the slip run moves all four lanes 65 times for 259 misalignments, each
 count read against the model. No bench run reaches the top of
 ``LOST_EPOCHS`` or of a context's ``STATUS`` counts, and the sign-off bench
 may not reach inside the design. A preload bench of the project's own
-(``tests/eco/counter_preload_tb.sv``, on the patched RTL) therefore forces
+(``tests/counters/counter_preload_tb.sv``) therefore forces
 ``LOST_EPOCHS`` to 0xFFFF_FFFC and both ``STATUS`` counts of contexts 0 and
 11 to 0xFFFC before the channels start. It then drives discarded intervals
 and lost epochs by function past the top, checks that each count holds at
 all ones while a neighbouring context counts from zero, and checks that a
 core reset clears them. This preload is the only forced state in the
-project's tests.
+project's tests. On a copy of the RTL whose counters wrap, as release 1.1's
+did (``tests/cases/counters_wrap.patch``), the preload bench must fail on
+each wide counter, and the sign-off bench's slip run must fail; the model's
+own counter check must fail on a model whose counts wrap
+(``tests/cases/model_counts_wrap.patch``).
 
 The project's own scripts cover what the sign-off command does not measure:
 utilization and region density, skew and insertion delay per clock, the Gray
@@ -555,54 +559,29 @@ recorded in ``runs/`` with that reason. The outline was first sized at freeze fr
 the 2.990 mm2 of cells, taps and SRAMs of the frozen design's first routed
 layout. Closure then took 0.12 mm2 of cells out, so release 1.1 keeps the
 RTL, function, ports and pin sides and derives a smaller outline from the
-routed area (section 9).
+routed area (section 9). The one RTL change after the freeze is release
+1.2's saturating counters (section 14), whose patch release 1.3 folds into
+the RTL. Any further change, such as a clock-gate enable, needs a figure
+from a report as its reason.
 
 14 Release 1.2 change
 =====================
 
-Release 1.2 changes only the event counts of ``LANE_STATUS``,
+Release 1.2 changed only the event counts of ``LANE_STATUS``,
 ``LOST_EPOCHS`` and the context ``STATUS`` registers, which saturate
-instead of wrapping (interface specification, section 5.2). It is built as
-an ECO on release 1.1's routed layout. The RTL, constraints and flow
-scripts of release 1.1 stay as they are, so that ``make`` rebuilds its
-layout exactly, and the check against the released DEF's SHA-256 shows it.
-The RTL, model and testbench changes are patches in ``eco/``, which make
-applies to copies.
+instead of wrapping (interface specification, section 5.2). It was built
+as an ECO on release 1.1's routed layout: the RTL, model and testbench
+changes were patches applied to copies, a layout stage built the 432
+changed register bits' cones into release 1.1's final database with every
+existing cell in place, and a sign-off configuration of its own held
+ports, pins, outline, placement and clock trees to release 1.1's layout.
+That stage, its configuration and its make rules are described in this
+specification at commit 1f2fed2, from which release 1.2 is rebuilt.
 
-Each patched counter keeps the register type of release 1.1, so that
-synthesis keeps its register names. The 8-bit restart count keeps its
-enable, and the context counts add the saturation to their increment
-instead of an enable. The changed registers are the 432 bits that the patch
-assigns. Their data cones in the patched synthesis hold 1,365 cells and
-read 624 nets of unchanged registers and ports. The same registers' cones
-in release 1.1's synthesis hold 1,153 cells.
-
-The layout stage (``flow/eco_counters.tcl``) works on release 1.1's final
-database in these steps:
-
-1. The changed registers let go of their old data nets, and the cone cells
-   are created under new names and joined to the anchor nets.
-2. Gates whose outputs no longer reach a pin are removed, back from the old
-   data nets, with the antenna diodes on their nets.
-3. Each new cell starts at the mean place of the registers that it feeds
-   and moves in 20 rounds to the mean of its nets' other pins. It is then
-   legalized on free sites, with every existing cell locked.
-4. Repair sizes the new cells and buffers their nets, with every existing
-   cell and signal net held, using margins of 20% on slew and capacitance
-   and 0.3 ns on setup.
-5. The changed nets lose their wires and are routed again incrementally,
-   antennas are repaired in up to three rounds, and the wires are
-   extracted. Steps 4 and 5 repeat, up to three times, while setup, hold,
-   slew or capacitance still fails in either mode at either corner.
-6. Fill is placed again, and the database is written.
-
-The sign-off configuration of release 1.2 (``signoff/penobscot_sqm_eco.toml``)
-holds the locked limits and a ``[frozen]`` table against release 1.1's
-final layout, which keeps ports, pins, pin order, outline, placement and
-clock trees. Its exceptions name the removed cells, from a generated list
-that must equal the one the stage writes. Its size goals follow from the
-cones, with a quarter added for repair: at most 1,706 cells added (1.25
-times 1,365), at most 1,441 cells removed (1.25 times 1,153), and at most
-3,934 nets rerouted (1.25 times the 1,370 new nets, 624 anchor nets and
-1,153 released cone nets).
+Each patched counter keeps the register type of release 1.1: the 8-bit
+restart count keeps its enable, and the context counts add the saturation
+to their increment instead of an enable. Release 1.3 folds the three
+patches into ``rtl/``, ``model/`` and ``tb/``, each file equal to release
+1.2's patched copy, and builds the counters from the RTL with the rest of
+the design.
 
