@@ -293,7 +293,7 @@ CI_EARLY_CORES    ?= 4
 
 all: views
 
-# Open items listed in signoff/pending end as SIGNOFF OPEN, which passes;
+# Open items listed in tb/pending end as SIGNOFF OPEN, which passes;
 # anything else that fails stops the run
 ci-function:
 	$(SIGNOFF) --only lock,design,bench,coverage,mutants --out build/signoff/ci-function -j $(CI_FUNCTION_CORES)
@@ -301,7 +301,7 @@ ci-function:
 
 # The layout goes to GDS at full size. Sign-off then judges its constraints,
 # macros, supplies, routing and slack, and the own reports run on it. An own
-# report that fails passes CI only where signoff/pending lists its miss. The
+# report that fails passes CI only where tb/pending lists its miss. The
 # goals take the die area from the placement check and the throughput from
 # the bench, so both run here.
 CI_CHECKS = bench,placement,macros,grid,routing,sdc,constrained,exceptions,slack,electrical,goals
@@ -347,8 +347,8 @@ ci-gray-report: ci-routed
 
 ci-layout: ci-early ci-routed ci-final-checks ci-clock-reports ci-gray-report
 
-# A miss passes only under its own row of signoff/pending
-listed = { grep -q "^$(1) " signoff/pending && echo "ci: $(1) is over its limit, as signoff/pending lists"; }
+# A miss passes only under its own row of tb/pending
+listed = { grep -q "^$(1) " tb/pending && echo "ci: $(1) is over its limit, as tb/pending lists"; }
 
 # No more than four branches run at once. Output is kept whole line by line
 # (-Oline), so that the log goes on while long stages run.
@@ -358,7 +358,7 @@ ci:
 # make signoff runs the sign-off on the final layout, then every own report
 # and its failing case on that layout. A step that fails does not stop the
 # rest, and the run fails at the end, naming each failed step. Open items of
-# signoff/pending end the sign-off as SIGNOFF OPEN, which passes here; the
+# tb/pending end the sign-off as SIGNOFF OPEN, which passes here; the
 # release form (SIGNOFF_FORM=--release) allows none.
 SIGNOFF_FORM ?=
 FINAL_DEF     = LAYOUT_DEF=$(BUILD_DIR)/final.def
