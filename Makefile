@@ -253,6 +253,31 @@ clock-report-fault:
 	grep -x "clock_report: 1 clocks reach no sink: apb_clk" $(CLOCK_FAULT_DIR)/clock_report.txt
 
 # ============================================================================
+# Clock network power
+# ============================================================================
+
+# The clock networks' power by class and level, with their wire, from the
+# sign-off's power check and extraction of the same layout
+POWER_OUT      ?= build/signoff/$(DESIGN)
+POWER_CLOCKS    = core_clk lane_clk0 lane_clk1 lane_clk2 lane_clk3 apb_clk
+POWER_FAULT_DIR = $(BUILD_DIR)/clock_power_fault
+CLOCK_POWER     = $(PYTHON) scripts/clock_power.py --spef $(POWER_OUT)/parasitics/tt_025C_1v80.spef \
+  --netlist $(BUILD_DIR)/final.v $(addprefix --clock ,$(POWER_CLOCKS))
+
+.PHONY: clock-power clock-power-fault
+
+clock-power:
+	$(CLOCK_POWER) --instances $(POWER_OUT)/power/instances.tsv --report $(BUILD_DIR)/clock_power.rst \
+	  > $(BUILD_DIR)/clock_power.txt; status=$$?; cat $(BUILD_DIR)/clock_power.txt; exit $$status
+
+# A table without the root's row must fail
+clock-power-fault:
+	mkdir -p $(POWER_FAULT_DIR)
+	awk -F'\t' '$$1 != "clock_root"' $(POWER_OUT)/power/instances.tsv > $(POWER_FAULT_DIR)/instances.tsv
+	! $(CLOCK_POWER) --instances $(POWER_FAULT_DIR)/instances.tsv > $(POWER_FAULT_DIR)/clock_power.txt 2>&1
+	grep "^clock_power: FAIL clock cell clock_root " $(POWER_FAULT_DIR)/clock_power.txt
+
+# ============================================================================
 # Model counter check
 # ============================================================================
 
@@ -367,7 +392,8 @@ SIGNOFF_STEPS = signoff-run parasitics check-views check-views-fault phy-timing 
   check-floorplan check-floorplan-fault scan-chains scan-shift scan-shift-fault \
   final-clock-report clock-report-fault gray-report gray-report-fault \
   final-utilization final-utilization-fault xprop xprop-fault \
-  final-equiv equiv-fault model-counters model-counters-fault counter-preload counter-preload-fault
+  final-equiv equiv-fault clock-power clock-power-fault \
+  model-counters model-counters-fault counter-preload counter-preload-fault
 
 signoff: views
 	@failed=""; \
