@@ -278,6 +278,29 @@ clock-power-fault:
 	grep "^clock_power: FAIL clock cell clock_root " $(POWER_FAULT_DIR)/clock_power.txt
 
 # ============================================================================
+# Clock gating
+# ============================================================================
+
+# The share of registers behind a gate and each enable's activity on the
+# workload, from the sign-off's activity of the same layout
+GATING_FAULT_DIR = $(BUILD_DIR)/gating_fault
+GATING_REPORT    = $(PYTHON) scripts/gating_report.py --netlist $(BUILD_DIR)/final.v
+
+.PHONY: gating-report gating-report-fault
+
+gating-report:
+	$(GATING_REPORT) --activity $(POWER_OUT)/activity/activity.tcl --report $(BUILD_DIR)/gating_report.rst \
+	  > $(BUILD_DIR)/gating_report.txt; status=$$?; cat $(BUILD_DIR)/gating_report.txt; exit $$status
+
+# An activity file without one gate's enable must fail
+gating-report-fault:
+	mkdir -p $(GATING_FAULT_DIR)
+	grep -vF 'u_time_mark.u_count_gate.u_cell.GATE)' $(POWER_OUT)/activity/activity.tcl > $(GATING_FAULT_DIR)/activity.tcl
+	! $(GATING_REPORT) --activity $(GATING_FAULT_DIR)/activity.tcl > $(GATING_FAULT_DIR)/gating_report.txt 2>&1
+	grep "^gating_report: FAIL gate u_time_mark.u_count_gate.u_cell pin GATE has no activity" \
+	  $(GATING_FAULT_DIR)/gating_report.txt
+
+# ============================================================================
 # Model counter check
 # ============================================================================
 
@@ -392,7 +415,7 @@ SIGNOFF_STEPS = signoff-run parasitics check-views check-views-fault phy-timing 
   check-floorplan check-floorplan-fault scan-chains scan-shift scan-shift-fault \
   final-clock-report clock-report-fault gray-report gray-report-fault \
   final-utilization final-utilization-fault xprop xprop-fault \
-  final-equiv equiv-fault clock-power clock-power-fault \
+  final-equiv equiv-fault clock-power clock-power-fault gating-report gating-report-fault \
   model-counters model-counters-fault counter-preload counter-preload-fault
 
 signoff: views
