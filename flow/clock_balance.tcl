@@ -2,12 +2,16 @@
 # clock_balance.tcl : core_clk leaf arrivals into one window
 # ============================================================================
 
-# The core_clk tree of clock_tree.tcl leaves its register arrivals spread
-# wider than the window at the slow corner. Each tree entry (a leaf buffer, or the clock gate above
-# it) whose registers arrive more than balance_window before the latest
-# register gets delay buffers in front, one a round, while its own latest
-# register stays ahead of the latest of all. Moving late leaves up the tree
-# instead overloaded the upper nets and made the latest arrival later.
+# The core_clk tree of clock_tree.tcl is balanced by construction, level by
+# level, but clusters still differ in load and wire, so its register
+# arrivals spread wider than the window at the slow corner. A delay buffer
+# goes first in front of a whole tree leaf (or the small buffer in front of
+# it) whose registers all arrive more than balance_window before the latest
+# register, one a round, while the leaf's own latest register stays ahead of
+# the latest of all. Entries (a clock gate, or a buffer of registers without
+# a gate) that are still early then get delay buffers of their own in the
+# same way. Moving late leaves up the tree instead overloaded the upper nets
+# and made the latest arrival later.
 set balance_clock   core_clk
 set balance_window  0.30
 set balance_rounds  8
@@ -80,7 +84,25 @@ proc tree_entry {leaf} {
   return $entry
 }
 
+# The tree leaf above an entry, or the small buffer in front of that leaf,
+# where the tree has one; an entry without a leaf above stands for itself
+proc leaf_unit {entry} {
+  set above [net_driver [[clock_input $entry] getNet]]
+  if {$above eq "NULL" || ![string match {clock_leaf_[0-9]*} [$above getName]]} {
+    return $entry
+  }
+  set first [net_driver [[clock_input $above] getNet]]
+  if {$first ne "NULL" && [string match clock_leaf_first_* [$first getName]]} {
+    return $first
+  }
+  return $above
+}
+
+# Whole leaves are delayed first, one cell for all their entries; the
+# entries that are still early after that get cells of their own
 set added 0
+set added_leaves 0
+foreach phase {leaf entry} {
 for {set round 0} {$round < $balance_rounds} {incr round} {
   estimate_parasitics -placement
   set leaves [leaf_arrivals $balance_clock]
@@ -96,6 +118,9 @@ for {set round 0} {$round < $balance_rounds} {incr round} {
   dict for {name span} $leaves {
     lassign $span low high
     set entry [tree_entry [$block findInst $name]]
+    if {$phase eq "leaf"} {
+      set entry [leaf_unit $entry]
+    }
     set key [$entry getName]
     if {[dict exists $entries $key]} {
       lassign [dict get $entries $key] - entry_low entry_high
@@ -132,10 +157,14 @@ for {set round 0} {$round < $balance_rounds} {incr round} {
     incr added
     incr early
   }
-  utl::info FLW 401 [format "Round %d: latest %.3f ns, %d early entries delayed." $round $latest $early]
+  utl::info FLW 401 [format "Round %d of %s balance: latest %.3f ns, %d early units delayed." $round $phase $latest $early]
+  if {$phase eq "leaf"} {
+    incr added_leaves $early
+  }
   if {$early == 0} {
     break
   }
   detailed_placement
 }
-utl::info FLW 402 "Clock balance: $added delay buffers."
+}
+utl::info FLW 402 "Clock balance: $added delay buffers, $added_leaves of them in front of whole leaves."

@@ -5,15 +5,14 @@
 # A gate placed by its enable logic drives registers spread over several
 # hundred microns, and a tree below it adds 1.0 to 1.5 ns. Each gate is
 # therefore copied once for every group of at most gate_group registers
-# within gate_diameter, and each copy drives its group through one buffer.
+# within gate_diameter, and each copy drives its group itself or through
+# one buffer, as its load allows (Gate drive, below). At 24 registers within
+# 100 um a group's estimated load reaches about 95 fF, what clkbuf_16 drives
+# within the register clock slew; larger groups would need a second
+# buffer level.
 set gate_group    24
 set gate_diameter 100.0
 set gate_master   sky130_fd_sc_hd__sdlclkp_1
-set gate_buffer   sky130_fd_sc_hd__clkbuf_16
-set small_buffer  sky130_fd_sc_hd__clkbuf_8
-set small_load    70.0
-set least_buffer  sky130_fd_sc_hd__clkbuf_4
-set least_load    40.0
 
 set block [ord::get_db_block]
 set dbu   [$block getDbUnitsPerMicron]
@@ -166,17 +165,127 @@ utl::info FLW 302 [format "Gates over %.0f um from their registers' centre: %d, 
   $gate_diameter $far_gates $farthest $farthest_gate]
 
 # ----------------------------------------------------------------------------
-# Gate buffers
+# Gate drive
 # ----------------------------------------------------------------------------
-# A copy that drove up to 16 registers itself left 7,800 register clock pins
-# over 150 ps at the typical corner, so each copy drives one buffer beside
-# it, and the buffer drives the group. The buffer is sized by the group's
-# register count and by its load in fF, its clock pins and a wire of its
-# bounding box's half perimeter at 0.215 fF/um, the platform's clock wire.
-set db_gate_buffer  [[ord::get_db] findMaster $gate_buffer]
-set db_small_buffer [[ord::get_db] findMaster $small_buffer]
-set db_least_buffer [[ord::get_db] findMaster $least_buffer]
+# Each copy is sized by its load, its register clock pins and the wire to
+# them at the placement estimate. Where the gate's output meets the
+# register clock slew, a stronger gate drives its group itself, so that the
+# group has one cell fewer; otherwise the gate (sdlclkp_1) drives one clock
+# buffer beside it, sized by the same load. The loads in fF are the largest
+# for which each cell's output transition stays within 0.18 ns at
+# ss_100C_1v60 with a 0.25 ns input transition in the kit's Liberty tables,
+# about 0.12 ns at tt_025C_1v80 against the 150 ps register limit. A
+# group over the largest buffer's load keeps clkbuf_16.
+set direct_gates   {{sky130_fd_sc_hd__sdlclkp_2 18.0} {sky130_fd_sc_hd__sdlclkp_4 30.0}}
+set group_buffers  {{sky130_fd_sc_hd__clkbuf_4 33.0} {sky130_fd_sc_hd__clkbuf_8 58.0} {sky130_fd_sc_hd__clkbuf_16 99.0}}
+
+proc net_load_ff {net} {
+  set sta_net [sta::db_net_to_sta $net]
+  return [expr {[$sta_net capacitance [sta::cmd_scene] max] * 1e15}]
+}
+
+# The smallest master of a {{master load} ...} list that drives the load,
+# or "" where none does
+proc master_for_load {masters load} {
+  foreach entry $masters {
+    lassign $entry master limit
+    if {$load <= $limit} {
+      return $master
+    }
+  }
+  return ""
+}
+
+# A copy whose load is over what the strongest gate drives within the
+# register clock slew can be split in two, at the median of its registers'
+# longer side, for up to split_rounds rounds, so that gates drive their
+# registers themselves wherever a group can be split. Splitting every such
+# copy (four rounds) made 5,289 copies from 2,529 and took the latest
+# register only 0.15 ns earlier at the placement estimate; each copy's clock
+# pin toggles every cycle, so the rounds are left at none.
+set split_limit  [lindex $direct_gates end 1]
+set split_rounds 0
+set ::split_index 0
+
+proc centre_of_sinks {sinks} {
+  set sum_x 0
+  set sum_y 0
+  foreach iterm $sinks {
+    lassign [[$iterm getInst] getLocation] x y
+    incr sum_x $x
+    incr sum_y $y
+  }
+  return [list [expr {$sum_x / [llength $sinks]}] [expr {$sum_y / [llength $sinks]}]]
+}
+
+proc split_copy {gate net sinks} {
+  set block [ord::get_db_block]
+  set points {}
+  foreach iterm $sinks {
+    lassign [[$iterm getInst] getLocation] x y
+    lappend points [list $x $y $iterm]
+  }
+  set xs [lsort -integer [lmap point $points {lindex $point 0}]]
+  set ys [lsort -integer [lmap point $points {lindex $point 1}]]
+  set axis [expr {[lindex $xs end] - [lindex $xs 0] >= [lindex $ys end] - [lindex $ys 0] ? 0 : 1}]
+  set ordered [lsort -integer -index $axis $points]
+  set half [expr {[llength $ordered] / 2}]
+  set first  [lmap point [lrange $ordered 0 [expr {$half - 1}]] {lindex $point 2}]
+  set second [lmap point [lrange $ordered $half end] {lindex $point 2}]
+
+  incr ::split_index
+  set copy [odb::dbInst_create $block [$gate getMaster] "[$gate getName]_split$::split_index"]
+  foreach pin {CLK GATE SCE} {
+    set source [[$gate findITerm $pin] getNet]
+    if {$source ne "NULL"} {
+      [$copy findITerm $pin] connect $source
+    }
+  }
+  set copy_net [odb::dbNet_create $block "[$net getName]_split$::split_index"]
+  $copy_net setSigType CLOCK
+  [$copy findITerm GCLK] connect $copy_net
+  foreach iterm $second {
+    $iterm disconnect
+    $iterm connect $copy_net
+  }
+  lassign [centre_of_sinks $first] x y
+  $gate setLocation $x $y
+  lassign [centre_of_sinks $second] x y
+  $copy setLocation $x $y
+  $copy setPlacementStatus PLACED
+}
+
+# Wires of clock nets are estimated only for a propagated clock
+set_propagated_clock [get_clocks core_clk]
+for {set round 0} {$round < $split_rounds} {incr round} {
+  estimate_parasitics -placement
+  set split 0
+  foreach inst [$block getInsts] {
+    if {![string match sky130_fd_sc_hd__sdlclkp_* [[$inst getMaster] getName]]} {
+      continue
+    }
+    set net [[$inst findITerm GCLK] getNet]
+    if {$net eq "NULL"} {
+      continue
+    }
+    set sinks [gate_sinks $net]
+    if {[llength $sinks] < 2 || [net_load_ff $net] <= $split_limit} {
+      continue
+    }
+    split_copy $inst $net $sinks
+    incr split
+  }
+  utl::info FLW 305 "Gate split round $round: $split copies split."
+  if {$split == 0} {
+    break
+  }
+  detailed_placement
+}
+
+estimate_parasitics -placement
+set direct 0
 set buffers 0
+set buffer_masters {}
 foreach inst [$block getInsts] {
   if {![string match sky130_fd_sc_hd__sdlclkp_* [[$inst getMaster] getName]]} {
     continue
@@ -189,19 +298,19 @@ foreach inst [$block getInsts] {
   if {[llength $sinks] == 0} {
     continue
   }
-  set xs [lsort -integer [lmap iterm $sinks {lindex [[$iterm getInst] getLocation] 0}]]
-  set ys [lsort -integer [lmap iterm $sinks {lindex [[$iterm getInst] getLocation] 1}]]
-  set wire [expr {([lindex $xs end] - [lindex $xs 0] + [lindex $ys end] - [lindex $ys 0]) / double($dbu)}]
-  set load [expr {[llength $sinks] * 1.8 + $wire * 0.215}]
-  set count [llength $sinks]
-  if {$count > 8 || $load > $small_load} {
-    set master $db_gate_buffer
-  } elseif {$count > 4 || $load > $least_load} {
-    set master $db_small_buffer
-  } else {
-    set master $db_least_buffer
+  set load [net_load_ff $net]
+  set master [master_for_load $direct_gates $load]
+  if {$master ne ""} {
+    $inst swapMaster [[ord::get_db] findMaster $master]
+    incr direct
+    continue
   }
-  set buffer [odb::dbInst_create $block $master "[$inst getName]_buffer"]
+  set master [master_for_load $group_buffers $load]
+  if {$master eq ""} {
+    set master [lindex $group_buffers end 0]
+  }
+  dict incr buffer_masters $master
+  set buffer [odb::dbInst_create $block [[ord::get_db] findMaster $master] "[$inst getName]_buffer"]
   set buffered [odb::dbNet_create $block "[$net getName]_buffered"]
   $buffered setSigType CLOCK
   [$buffer findITerm A] connect $net
@@ -216,7 +325,7 @@ foreach inst [$block getInsts] {
   incr buffers
 }
 detailed_placement
-utl::info FLW 304 "$buffers clock gate buffers placed beside their gates."
+utl::info FLW 304 "Clock gates: $direct drive their registers, $buffers drive them through a buffer ($buffer_masters)."
 
 # The tree builder leaves the nets behind the gates and their buffers alone
 set gate_nets {}

@@ -5,28 +5,30 @@
 # The tree builder's own core_clk tree came out between 3.8 and 5.9 ns on
 # neighbouring placements, because its upper clusters join registers that
 # lie far apart and paths detour through their centres. This tree has a
-# fixed shape instead: a root at the pin, a hub on the spine's centre line
-# above it, one branch per zone beside the hub, a tap in each of the nine
-# zones (the south bands, the spine and the north bands of the three
-# columns), and below each tap up to three levels clustered by halving. The
-# sinks are the clock gates, each with its buffer, and two buffers for each
-# group of registers without a gate.
+# fixed shape instead: a root at the pin, repeaters up to a hub on the
+# spine's centre line above it, one branch per zone beside the hub with
+# repeaters along its wire, a tap in each of the nine zones (the south
+# bands, the spine and the north bands of the three columns), and below
+# each tap always the same three levels clustered by halving: uppers,
+# middles and leaves. Every register sits the same number of cells below
+# its tap. A clock gate that needs a buffer of its own hangs on a leaf; a
+# gate that drives its registers itself, and the one buffer of a group of
+# registers without a gate, hang on leaves of their own, each with one
+# small buffer in front, so that these sinks, one cell short, are as deep.
+#
+# Every tree cell is sized by its load, its pins and its wire at the
+# placement estimate, to the smallest clock buffer whose output transition
+# stays within a bound at ss_100C_1v60 (Tree sizing, below). Cells sized to
+# one output transition take about the same delay whatever their load
+# (0.45 to 0.52 ns at 0.30 ns), so the levels stay balanced by construction.
 set tree_clock   core_clk
-set tree_master  sky130_fd_sc_hd__buf_16
-set leaf_master  sky130_fd_sc_hd__clkbuf_16
-set flop_master  sky130_fd_sc_hd__clkbuf_16
-set flop_first   sky130_fd_sc_hd__clkbuf_2
-set leaf_small   sky130_fd_sc_hd__clkbuf_8
+set tree_first   sky130_fd_sc_hd__clkbuf_8
 
 set block [ord::get_db_block]
 set dbu   [$block getDbUnitsPerMicron]
 set core  [$block getCoreArea]
 set root  [$block findNet $tree_clock]
-set db_tree_master [[ord::get_db] findMaster $tree_master]
-set db_leaf_master [[ord::get_db] findMaster $leaf_master]
-set db_flop_master [[ord::get_db] findMaster $flop_master]
-set db_flop_first  [[ord::get_db] findMaster $flop_first]
-set db_leaf_small  [[ord::get_db] findMaster $leaf_small]
+set db_tree_first [[ord::get_db] findMaster $tree_first]
 
 # Halve a point set at the median of its longer side until every part has
 # at most count points within span; each part is {x y points}, placed at
@@ -131,25 +133,44 @@ foreach iterm [$root getITerms] {
 # Levels and taps
 # ----------------------------------------------------------------------------
 # Each zone is clustered level by level, each level with its own largest
-# cluster and span, until a tap can drive what is left
-set levels {
-  {16 150.0 leaf}
-  { 8 300.0 middle}
-  { 6 500.0 upper}
+# cluster and span. A level is built in every zone, even where it has one
+# cell, so that the depth is the same in all zones.
+set leaf_level   {16 150.0}
+set upper_levels {{ 8 300.0 middle} { 6 500.0 upper}}
+set flop_group   16
+set flop_span    100.0
+
+# A gate that drives a buffer of its own (clock_gates.tcl) is one cell
+# deeper than one that drives its registers or a buffer of registers
+# without a gate
+proc gate_has_buffer {gate} {
+  set net [[$gate findITerm GCLK] getNet]
+  if {$net eq "NULL"} {
+    return 0
+  }
+  set buffer [[ord::get_db_block] findInst "[$gate getName]_buffer"]
+  return [expr {$buffer ne "NULL" && [[$buffer findITerm A] getNet] eq $net}]
 }
-set tap_loads 6
+
 set cells {}
 set taps  {}
+set free_buffers {}
+set deep_gates 0
 dict for {zone sinks} $zones {
-  # Registers without a gate get two buffers of their own, so that every
-  # register sits two cells below a leaf, as a gated one sits behind its
-  # gate and the gate's buffer
-  set points {}
+  # Registers without a gate get one buffer for each group, which is as
+  # deep as a gate that drives its registers
+  set shallow {}
+  set deep {}
   set flops {}
   foreach sink $sinks {
-    set master [[[lindex $sink 2] getInst] getMaster]
-    if {[string match sky130_fd_sc_hd__sdlclkp_* [$master getName]]} {
-      lappend points $sink
+    set inst [[lindex $sink 2] getInst]
+    if {[string match sky130_fd_sc_hd__sdlclkp_* [[$inst getMaster] getName]]} {
+      if {[gate_has_buffer $inst]} {
+        lappend deep $sink
+        incr deep_gates
+      } else {
+        lappend shallow $sink
+      }
     } else {
       lappend flops $sink
     }
@@ -157,60 +178,180 @@ dict for {zone sinks} $zones {
   if {[llength $flops] == 0} {
     set flops_parts {}
   } else {
-    set flops_parts [halve_points $flops 16 [expr {100.0 * $dbu}]]
+    set flops_parts [halve_points $flops $flop_group [expr {$flop_span * $dbu}]]
   }
   foreach part $flops_parts {
     lassign $part x y members
     dict incr cells flop
-    set index [dict get $cells flop]
-    set master [expr {[llength $members] > 8 ? $db_flop_master : $db_leaf_small}]
-    set cell [tree_cell "clock_flop_$index" $master $x $y [lmap member $members {lindex $member 2}]]
-    set first [tree_cell "clock_flop_first_$index" $db_flop_first $x $y [list [$cell findITerm A]]]
-    lappend points [list $x $y [$first findITerm A]]
+    set cell [tree_cell "clock_flop_[dict get $cells flop]" $db_tree_first $x $y [lmap member $members {lindex $member 2}]]
+    lappend free_buffers $cell
+    lappend shallow [list $x $y [$cell findITerm A]]
   }
-  foreach level $levels {
-    if {[llength $points] <= $tap_loads && [lindex $level 2] ne "leaf"} {
-      break
+
+  # Leaves: a gate with a buffer of its own hangs on a leaf, as in release
+  # 1.1. In a zone that has such gates, the gates that drive their
+  # registers and the buffers of registers without a gate, one cell short,
+  # are clustered on leaves of their own, and each such leaf gets one small
+  # buffer in front, shared by its whole cluster, so that every register of
+  # the zone sits the same number of cells below its middle. (Leaves of one
+  # kind each, gates apart from register buffers, made 76 more leaves and
+  # the latest register 0.17 ns later at the placement estimate.)
+  set points {}
+  lassign $leaf_level count span
+  foreach {kind members_of_kind} [list deep $deep shallow $shallow] {
+    if {[llength $members_of_kind] == 0} {
+      continue
     }
+    foreach part [halve_points $members_of_kind $count [expr {$span * $dbu}]] {
+      lassign $part x y members
+      dict incr cells leaf
+      set index [dict get $cells leaf]
+      set cell [tree_cell "clock_leaf_$index" $db_tree_first $x $y [lmap member $members {lindex $member 2}]]
+      if {$kind eq "shallow" && [llength $deep] > 0} {
+        set cell [tree_cell "clock_leaf_first_$index" $db_tree_first $x $y [list [$cell findITerm A]]]
+      }
+      lappend points [list $x $y [$cell findITerm A]]
+    }
+  }
+  foreach level $upper_levels {
     lassign $level count span kind
-    set master [expr {$kind eq "leaf" ? $db_leaf_master : $db_tree_master}]
     set next {}
     foreach part [halve_points $points $count [expr {$span * $dbu}]] {
       lassign $part x y members
       dict incr cells $kind
-      set cell [tree_cell "clock_${kind}_[dict get $cells $kind]" $master $x $y [lmap member $members {lindex $member 2}]]
+      set cell [tree_cell "clock_${kind}_[dict get $cells $kind]" $db_tree_first $x $y [lmap member $members {lindex $member 2}]]
       lappend next [list $x $y [$cell findITerm A]]
     }
     set points $next
   }
   lassign [centre_of $points] x y
   lassign [clear_of_macros $x $y] x y
-  set tap [tree_cell "clock_tap_[join $zone _]" $db_tree_master $x $y [lmap point $points {lindex $point 2}]]
+  set tap [tree_cell "clock_tap_[join $zone _]" $db_tree_first $x $y [lmap point $points {lindex $point 2}]]
   lappend taps [list $x $y [$tap findITerm A] $zone]
 }
+utl::info FLW 503 "core_clk gates behind a buffer of their own: $deep_gates."
 
 # ----------------------------------------------------------------------------
-# Branches, hub and root
+# Branches, repeaters, hub and root
 # ----------------------------------------------------------------------------
 # The root beside the pin drives the hub on the spine's centre line above
 # it (west of the state SRAM where that stands above the pin), and the hub
-# drives one branch per tap beside itself. Each branch then
-# drives the single long wire to its tap. Stars of long wires were slow:
-# a branch that drove the three taps of its column took 1.0 ns at the slow
-# corner, since the slew at its far end slowed every cell below.
+# drives one branch per tap beside itself. Each branch then drives the long
+# wire to its tap. A long wire gets repeaters at most repeater_span apart,
+# so that no cell needs a large driver to meet the slew at the wire's far
+# end: on release 1.1 the buf_16 branches and root drove 1,360 to 1,560 um
+# of wire that slewed 0.48 to 0.55 ns at ss_100C_1v60.
+set ::repeater_span 1600.0
+set ::repeaters 0
+set ::db_repeater_master $db_tree_first
+
+# Cells between a driver's place and its load's, evenly spaced, each
+# driving the next; returns the input pin of the first, which the driver
+# is to drive
+proc repeat_wire {from_x from_y to_x to_y load name} {
+  set dbu [[ord::get_db_block] getDbUnitsPerMicron]
+  set length [expr {(abs($to_x - $from_x) + abs($to_y - $from_y)) / double($dbu)}]
+  set count [expr {int(ceil($length / $::repeater_span)) - 1}]
+  for {set step $count} {$step >= 1} {incr step -1} {
+    set x [expr {round($from_x + ($to_x - $from_x) * $step / double($count + 1))}]
+    set y [expr {round($from_y + ($to_y - $from_y) * $step / double($count + 1))}]
+    lassign [clear_of_macros $x $y] x y
+    set cell [tree_cell "clock_repeater_${name}_$step" $::db_repeater_master $x $y [list $load]]
+    set load [$cell findITerm A]
+    incr ::repeaters
+  }
+  return $load
+}
+
 set pin_box [[lindex [[$block findBTerm $tree_clock] getBPins] 0] getBBox]
 set pin_x   [expr {([$pin_box xMin] + [$pin_box xMax]) / 2}]
 lassign [clear_of_macros $pin_x $spine_centre] hub_x hub_y
 set branch_pins {}
 foreach tap $taps {
-  lassign $tap - - input zone
-  set branch [tree_cell "clock_branch_[join $zone _]" $db_tree_master $hub_x $hub_y [list $input]]
+  lassign $tap tap_x tap_y input zone
+  set first [repeat_wire $hub_x $hub_y $tap_x $tap_y $input "branch_[join $zone _]"]
+  set branch [tree_cell "clock_branch_[join $zone _]" $db_tree_first $hub_x $hub_y [list $first]]
   lappend branch_pins [$branch findITerm A]
 }
-set hub [tree_cell clock_hub $db_tree_master $hub_x $hub_y $branch_pins]
-set root_cell [tree_cell clock_root $db_tree_master $pin_x [$core yMin] [list [$hub findITerm A]]]
+set hub [tree_cell clock_hub $db_tree_first $hub_x $hub_y $branch_pins]
+set root_y [$core yMin]
+set first [repeat_wire $pin_x $root_y $hub_x $hub_y [$hub findITerm A] root]
+set root_cell [tree_cell clock_root $db_tree_first $pin_x $root_y [list $first]]
 [$root_cell findITerm A] connect $root
-utl::info FLW 501 "core_clk tree: [llength $taps] taps, cells below them by level: $cells."
+utl::info FLW 501 "core_clk tree: [llength $taps] taps, $::repeaters repeaters, cells below the taps: $cells."
+detailed_placement
+
+# ----------------------------------------------------------------------------
+# Tree sizing
+# ----------------------------------------------------------------------------
+# From the registers up, each cell takes the smallest clock buffer that
+# drives its load, pins and wire at the placement estimate, within an output
+# transition at ss_100C_1v60 with a 0.25 ns input transition: 0.25 ns below
+# the taps, 0.20 ns on the trunk (root, repeaters, hub, branches, taps),
+# whose few cells set much of the insertion delay, and 0.18 ns (about 0.12
+# ns at tt_025C_1v80) where a cell drives registers. The loads in fF come
+# from the kit's Liberty tables. A load over the largest keeps clkbuf_16.
+set tree_masters     {{sky130_fd_sc_hd__clkbuf_2 28.0} {sky130_fd_sc_hd__clkbuf_4 49.0}
+                      {sky130_fd_sc_hd__clkbuf_8 87.0} {sky130_fd_sc_hd__clkbuf_16 149.0}}
+set trunk_masters    {{sky130_fd_sc_hd__clkbuf_2 22.0} {sky130_fd_sc_hd__clkbuf_4 37.0}
+                      {sky130_fd_sc_hd__clkbuf_8 66.0} {sky130_fd_sc_hd__clkbuf_16 113.0}
+                      {sky130_fd_sc_hd__buf_16 1000.0}}
+set register_masters {{sky130_fd_sc_hd__clkbuf_4 33.0} {sky130_fd_sc_hd__clkbuf_8 58.0}
+                      {sky130_fd_sc_hd__clkbuf_16 99.0}}
+
+proc tree_load_ff {inst} {
+  set sta_net [sta::db_net_to_sta [[$inst findITerm X] getNet]]
+  return [expr {[$sta_net capacitance [sta::cmd_scene] max] * 1e15}]
+}
+
+proc size_cell {inst masters} {
+  set load [tree_load_ff $inst]
+  set chosen [lindex $masters end 0]
+  foreach entry $masters {
+    lassign $entry master limit
+    if {$load <= $limit} {
+      set chosen $master
+      break
+    }
+  }
+  if {[[$inst getMaster] getName] ne $chosen} {
+    $inst swapMaster [[ord::get_db] findMaster $chosen]
+  }
+  return $chosen
+}
+
+# Cells in the order of sizing, each level after the loads below it; the
+# repeaters of one wire from its load end up
+set order {}
+foreach {pattern masters} {
+  {clock_leaf_[0-9]*} tree_masters clock_leaf_first_* tree_masters clock_middle_* tree_masters
+  clock_upper_* tree_masters {clock_tap_[0-9]*} trunk_masters clock_repeater_branch_* trunk_masters
+  clock_branch_* trunk_masters clock_hub trunk_masters clock_repeater_root_* trunk_masters clock_root trunk_masters} {
+  set level {}
+  foreach inst [$block getInsts] {
+    if {[string match $pattern [$inst getName]]} {
+      lappend level $inst
+    }
+  }
+  lappend order [list [set $masters] [lsort -decreasing -command {apply {{a b} {
+    return [string compare [$a getName] [$b getName]]
+  }}} $level]]
+}
+
+# Wires of clock nets are estimated only for a propagated clock
+set_propagated_clock [get_clocks $tree_clock]
+estimate_parasitics -placement
+set sizes {}
+foreach cell $free_buffers {
+  dict incr sizes [size_cell $cell $register_masters]
+}
+foreach level $order {
+  lassign $level masters cells_of_level
+  foreach cell $cells_of_level {
+    dict incr sizes [size_cell $cell $masters]
+  }
+}
+utl::info FLW 504 "core_clk tree cells by size: $sizes."
 detailed_placement
 
 # ----------------------------------------------------------------------------
