@@ -31,10 +31,6 @@ proc clock_input {inst} {
   return NULL
 }
 
-proc is_tree_buffer {inst} {
-  return [string match sky130_fd_sc_hd__clkbuf_* [[$inst getMaster] getName]]
-}
-
 proc net_driver {net} {
   foreach iterm [$net getITerms] {
     if {[$iterm isOutputSignal]} {
@@ -54,7 +50,8 @@ proc leaf_arrivals {clock} {
     if {![string match *df* $master] && ![string match sky130_sram_* $master]} {
       continue
     }
-    if {[get_name [lindex [get_property $pin clocks] 0]] ne $clock} {
+    set clocks [get_property $pin clocks]
+    if {[llength $clocks] == 0 || [get_name [lindex $clocks 0]] ne $clock} {
       continue
     }
     set arrival [get_property $pin arrival_max_rise]
@@ -147,10 +144,6 @@ for {set round 0} {$round < $balance_rounds} {incr round} {
     $input disconnect
     $input connect $delayed
 
-    # The buffer joins the entry's region, or legalizing pushes it out
-    if {[$entry getGroup] ne "NULL"} {
-      [$entry getGroup] addInst $buffer
-    }
     lassign [$entry getLocation] x y
     $buffer setLocation $x $y
     $buffer setPlacementStatus PLACED

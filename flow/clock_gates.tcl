@@ -9,7 +9,11 @@
 # one buffer, as its load allows (Gate drive, below). At 24 registers within
 # 100 um a group's estimated load reaches about 95 fF, what clkbuf_16 drives
 # within the register clock slew; larger groups would need a second
-# buffer level.
+# buffer level. Splitting every copy that is over the strongest gate's load
+# until the gate drove its registers itself (a trial of release 1.3) made
+# 5,289 copies from 2,529 and took the latest register only 0.15 ns earlier
+# at the placement estimate; a copy's clock pin toggles every cycle, so
+# copies are not split for that.
 set gate_group    24
 set gate_diameter 100.0
 set gate_master   sky130_fd_sc_hd__sdlclkp_1
@@ -179,8 +183,13 @@ utl::info FLW 302 [format "Gates over %.0f um from their registers' centre: %d, 
 set direct_gates   {{sky130_fd_sc_hd__sdlclkp_2 18.0} {sky130_fd_sc_hd__sdlclkp_4 30.0}}
 set group_buffers  {{sky130_fd_sc_hd__clkbuf_4 33.0} {sky130_fd_sc_hd__clkbuf_8 58.0} {sky130_fd_sc_hd__clkbuf_16 99.0}}
 
+# A clock net's load in fF; a net with sinks but no wire would be an
+# estimate without parasitics, which sizes every cell too small
 proc net_load_ff {net} {
   set sta_net [sta::db_net_to_sta $net]
+  if {[$sta_net wire_capacitance [sta::cmd_scene] max] <= 0.0} {
+    utl::error FLW 306 "Clock net [$net getName] has no estimated wire."
+  }
   return [expr {[$sta_net capacitance [sta::cmd_scene] max] * 1e15}]
 }
 
@@ -196,92 +205,9 @@ proc master_for_load {masters load} {
   return ""
 }
 
-# A copy whose load is over what the strongest gate drives within the
-# register clock slew can be split in two, at the median of its registers'
-# longer side, for up to split_rounds rounds, so that gates drive their
-# registers themselves wherever a group can be split. Splitting every such
-# copy (four rounds) made 5,289 copies from 2,529 and took the latest
-# register only 0.15 ns earlier at the placement estimate; each copy's clock
-# pin toggles every cycle, so the rounds are left at none.
-set split_limit  [lindex $direct_gates end 1]
-set split_rounds 0
-set ::split_index 0
-
-proc centre_of_sinks {sinks} {
-  set sum_x 0
-  set sum_y 0
-  foreach iterm $sinks {
-    lassign [[$iterm getInst] getLocation] x y
-    incr sum_x $x
-    incr sum_y $y
-  }
-  return [list [expr {$sum_x / [llength $sinks]}] [expr {$sum_y / [llength $sinks]}]]
-}
-
-proc split_copy {gate net sinks} {
-  set block [ord::get_db_block]
-  set points {}
-  foreach iterm $sinks {
-    lassign [[$iterm getInst] getLocation] x y
-    lappend points [list $x $y $iterm]
-  }
-  set xs [lsort -integer [lmap point $points {lindex $point 0}]]
-  set ys [lsort -integer [lmap point $points {lindex $point 1}]]
-  set axis [expr {[lindex $xs end] - [lindex $xs 0] >= [lindex $ys end] - [lindex $ys 0] ? 0 : 1}]
-  set ordered [lsort -integer -index $axis $points]
-  set half [expr {[llength $ordered] / 2}]
-  set first  [lmap point [lrange $ordered 0 [expr {$half - 1}]] {lindex $point 2}]
-  set second [lmap point [lrange $ordered $half end] {lindex $point 2}]
-
-  incr ::split_index
-  set copy [odb::dbInst_create $block [$gate getMaster] "[$gate getName]_split$::split_index"]
-  foreach pin {CLK GATE SCE} {
-    set source [[$gate findITerm $pin] getNet]
-    if {$source ne "NULL"} {
-      [$copy findITerm $pin] connect $source
-    }
-  }
-  set copy_net [odb::dbNet_create $block "[$net getName]_split$::split_index"]
-  $copy_net setSigType CLOCK
-  [$copy findITerm GCLK] connect $copy_net
-  foreach iterm $second {
-    $iterm disconnect
-    $iterm connect $copy_net
-  }
-  lassign [centre_of_sinks $first] x y
-  $gate setLocation $x $y
-  lassign [centre_of_sinks $second] x y
-  $copy setLocation $x $y
-  $copy setPlacementStatus PLACED
-}
-
-# Wires of clock nets are estimated only for a propagated clock
-set_propagated_clock [get_clocks core_clk]
-for {set round 0} {$round < $split_rounds} {incr round} {
-  estimate_parasitics -placement
-  set split 0
-  foreach inst [$block getInsts] {
-    if {![string match sky130_fd_sc_hd__sdlclkp_* [[$inst getMaster] getName]]} {
-      continue
-    }
-    set net [[$inst findITerm GCLK] getNet]
-    if {$net eq "NULL"} {
-      continue
-    }
-    set sinks [gate_sinks $net]
-    if {[llength $sinks] < 2 || [net_load_ff $net] <= $split_limit} {
-      continue
-    }
-    split_copy $inst $net $sinks
-    incr split
-  }
-  utl::info FLW 305 "Gate split round $round: $split copies split."
-  if {$split == 0} {
-    break
-  }
-  detailed_placement
-}
-
+# Wires of clock nets are estimated only for propagated clocks, and the
+# lane and APB gates are sized here too
+set_propagated_clock [all_clocks]
 estimate_parasitics -placement
 set direct 0
 set buffers 0

@@ -18,17 +18,29 @@
 #
 # Every tree cell is sized by its load, its pins and its wire at the
 # placement estimate, to the smallest clock buffer whose output transition
-# stays within a bound at ss_100C_1v60 (Tree sizing, below). Cells sized to
-# one output transition take about the same delay whatever their load
-# (0.45 to 0.52 ns at 0.30 ns), so the levels stay balanced by construction.
+# stays within a bound at ss_100C_1v60 (Tree sizing, below). In the kit's
+# Liberty, cells sized to one output transition take about the same delay
+# whatever their load (0.39 to 0.45 ns at 0.25 ns with a 0.25 ns input),
+# so that the levels stay near balanced; the leaf balance of
+# clock_balance.tcl evens out the rest.
 set tree_clock   core_clk
 set tree_first   sky130_fd_sc_hd__clkbuf_8
+
+# The small cell in front of a leaf of sinks one cell short stands in for
+# the gate of the others. A delay cell matched to the gate's delay
+# (clkdlybuf4s18_1, 0.45 to 0.50 ns at ss_100C_1v60) made the gates that
+# drive their registers 0.07 ns later than the gates with a buffer and the
+# latest register 0.15 ns later (4.137 against 3.986 ns at the placement
+# estimate), so a small buffer stands there; clkbuf_1 and clkbuf_2 gave the
+# same arrivals, and the leaf balance evens out the rest.
+set front_master sky130_fd_sc_hd__clkbuf_1
 
 set block [ord::get_db_block]
 set dbu   [$block getDbUnitsPerMicron]
 set core  [$block getCoreArea]
 set root  [$block findNet $tree_clock]
 set db_tree_first [[ord::get_db] findMaster $tree_first]
+set db_front [[ord::get_db] findMaster $front_master]
 
 # Halve a point set at the median of its longer side until every part has
 # at most count points within span; each part is {x y points}, placed at
@@ -152,6 +164,17 @@ proc gate_has_buffer {gate} {
   return [expr {$buffer ne "NULL" && [[$buffer findITerm A] getNet] eq $net}]
 }
 
+# Front cells go in every zone once any gate has a buffer of its own, so
+# that all zones have the same depth
+set any_deep 0
+foreach iterm [$root getITerms] {
+  set inst [$iterm getInst]
+  if {[string match sky130_fd_sc_hd__sdlclkp_* [[$inst getMaster] getName]] && [gate_has_buffer $inst]} {
+    set any_deep 1
+    break
+  }
+}
+
 set cells {}
 set taps  {}
 set free_buffers {}
@@ -207,8 +230,8 @@ dict for {zone sinks} $zones {
       dict incr cells leaf
       set index [dict get $cells leaf]
       set cell [tree_cell "clock_leaf_$index" $db_tree_first $x $y [lmap member $members {lindex $member 2}]]
-      if {$kind eq "shallow" && [llength $deep] > 0} {
-        set cell [tree_cell "clock_leaf_first_$index" $db_tree_first $x $y [list [$cell findITerm A]]]
+      if {$kind eq "shallow" && $any_deep} {
+        set cell [tree_cell "clock_leaf_first_$index" $db_front $x $y [list [$cell findITerm A]]]
       }
       lappend points [list $x $y [$cell findITerm A]]
     }
@@ -237,11 +260,14 @@ utl::info FLW 503 "core_clk gates behind a buffer of their own: $deep_gates."
 # The root beside the pin drives the hub on the spine's centre line above
 # it (west of the state SRAM where that stands above the pin), and the hub
 # drives one branch per tap beside itself. Each branch then drives the long
-# wire to its tap. A long wire gets repeaters at most repeater_span apart,
-# so that no cell needs a large driver to meet the slew at the wire's far
-# end: on release 1.1 the buf_16 branches and root drove 1,360 to 1,560 um
-# of wire that slewed 0.48 to 0.55 ns at ss_100C_1v60.
-set ::repeater_span 1600.0
+# wire to its tap. A long wire can get repeaters at most repeater_span
+# apart, so that no cell needs a large driver to meet the slew at the
+# wire's far end: on release 1.1 the buf_16 branches and root drove 1,360
+# to 1,560 um of wire that slewed 0.48 to 0.55 ns at ss_100C_1v60. A trial
+# with 800 um spans made the latest register 0.44 ns later, which the 4.5
+# ns insertion limit does not leave room for, so the span is 0: no
+# repeaters, on every wire alike, whatever its length.
+set ::repeater_span 0.0
 set ::repeaters 0
 set ::db_repeater_master $db_tree_first
 
@@ -249,6 +275,9 @@ set ::db_repeater_master $db_tree_first
 # driving the next; returns the input pin of the first, which the driver
 # is to drive
 proc repeat_wire {from_x from_y to_x to_y load name} {
+  if {$::repeater_span <= 0.0} {
+    return $load
+  }
   set dbu [[ord::get_db_block] getDbUnitsPerMicron]
   set length [expr {(abs($to_x - $from_x) + abs($to_y - $from_y)) / double($dbu)}]
   set count [expr {int(ceil($length / $::repeater_span)) - 1}]
@@ -324,7 +353,7 @@ proc size_cell {inst masters} {
 # repeaters of one wire from its load end up
 set order {}
 foreach {pattern masters} {
-  {clock_leaf_[0-9]*} tree_masters clock_leaf_first_* tree_masters clock_middle_* tree_masters
+  {clock_leaf_[0-9]*} tree_masters clock_middle_* tree_masters
   clock_upper_* tree_masters {clock_tap_[0-9]*} trunk_masters clock_repeater_branch_* trunk_masters
   clock_branch_* trunk_masters clock_hub trunk_masters clock_repeater_root_* trunk_masters clock_root trunk_masters} {
   set level {}
@@ -333,9 +362,8 @@ foreach {pattern masters} {
       lappend level $inst
     }
   }
-  lappend order [list [set $masters] [lsort -decreasing -command {apply {{a b} {
-    return [string compare [$a getName] [$b getName]]
-  }}} $level]]
+  set named [lsort -decreasing -dictionary -index 0 [lmap inst $level {list [$inst getName] $inst}]]
+  lappend order [list [set $masters] [lmap pair $named {lindex $pair 1}]]
 }
 
 # Wires of clock nets are estimated only for a propagated clock

@@ -48,11 +48,15 @@ export TYP_LIB_FILES  = $(CELL_LIBS)/sky130_fd_sc_hd__tt_025C_1v80.lib $(SRAM_LI
 # ----------------------------------------------------------------------------
 # Floorplan
 # ----------------------------------------------------------------------------
-# A core of 3,995 sites by 1,001 rows (5.004 mm2), 58% full with the
-# routed design area, 1.48 to 1. Its top edge lies 1.2 um above a 6.9 um
-# grid line, which the north SRAM row needs to route.
-export DIE_AREA  = 0 0 1857.94 2744.48
-export CORE_AREA = 10.12 10.88 1847.82 2733.60
+# A core of 3,995 sites by 991 rows (4.954 mm2), 1.46 to 1. Release 1.3's
+# clock network took about 0.014 mm2 of cells out, which left release 1.2's
+# 1,001 rows 57.2% full, under the 57.5 to 58.0% that the target allows, so
+# the outline lost ten rows from its height; the width, pin sides and pin
+# order stay. The top edge now lies 1.6 um above a 6.9 um grid line (1.2 um
+# on release 1.2, where the north SRAM row routed with 0.8 and 1.2 um and
+# overflowed with 2.5 and 3.6 um).
+export DIE_AREA  = 0 0 1857.94 2717.28
+export CORE_AREA = 10.12 10.88 1847.82 2706.40
 
 export POST_FLOORPLAN_TCL  = $(FLOW_DIR)/scan_swap.tcl
 export MACRO_PLACEMENT_TCL = $(FLOW_DIR)/floorplan.tcl

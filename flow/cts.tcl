@@ -1,5 +1,5 @@
 # ============================================================================
-# cts.tcl : clock balance and timing repair against the built tree
+# cts.tcl : clock balance, timing repair and power recovery against the tree
 # ============================================================================
 
 set ::clock_tree_built 1
@@ -14,5 +14,14 @@ set_propagated_clock [all_clocks]
 estimate_parasitics -placement
 
 repair_timing_helper
+
+# Power recovery on the data paths: cells on paths with spare setup slack
+# at ss_100C_1v60 are made smaller, down to 0.3 ns of setup slack at the
+# placement estimate, which is meant to leave the routed slack positive
+# (release 1.2's sign-off setup slack was +0.128 ns). At 0.5 ns, above the
+# worst slack after repair (0.43 ns), the repair took itself back and
+# changed nothing.
+set power_setup_margin 0.3
+repair_timing -recover_power 100 -setup_margin $power_setup_margin
 detailed_placement
 check_placement -verbose

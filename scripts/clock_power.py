@@ -57,6 +57,7 @@ CLASSES = [
     (re.compile(r"clock_tap_"), "tap"),
     (re.compile(r"clock_upper_"), "upper"),
     (re.compile(r"clock_middle_"), "middle"),
+    (re.compile(r"clock_leaf_first_"), "leaf front"),
     (re.compile(r"clock_leaf_"), "leaf"),
     (re.compile(r"clock_flop_first_"), "free-register first"),
     (re.compile(r"clock_flop_"), "free-register buffer"),
