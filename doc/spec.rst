@@ -397,16 +397,26 @@ insertion delay. Clock gates are the kit's sdlclkp cells behind
 Each clock gate is copied for every group of up to 24 registers within
 100 um that it feeds, once the placement groups are dissolved. The groups
 come from halving the gate's registers at the median of their longer side,
-and each copy stands at its group's centre. Each copy drives one buffer
-beside it (clkbuf_16 for more than 8 registers, clkbuf_8 for 5 to 8 and
-clkbuf_4 for fewer), and the buffer drives the group, so that the slew at
-the registers stays under the 150 ps that sign-off allows at the typical
-corner. Registers without a gate are grouped the same way (up to 16 within
-100 um) and get two buffers, so that every register sits two cells below
-a leaf of the tree.
+and each copy stands at its group's centre. Since release 1.3 each copy is
+sized by its load, its register clock pins and the wire to them at the
+placement estimate, with every clock propagated. Where that load is at
+most 18 fF (sdlclkp_2) or 30 fF (sdlclkp_4), the gate drives its registers
+itself; otherwise an sdlclkp_1 drives one clock buffer beside it,
+clkbuf_4, clkbuf_8 or clkbuf_16 up to 33, 58 and 99 fF, and clkbuf_16
+above. These loads keep each cell's output transition within 0.18 ns at
+ss_100C_1v60 with a 0.25 ns input in the kit's Liberty, about 0.12 ns at
+tt_025C_1v80, against the 150 ps that sign-off allows at the registers.
+The largest groups reach about 109 fF at the estimate (104 fF extracted,
+24 registers in 77 by 60 um), with 0.118 ns at the farthest register at
+tt_025C_1v80 on a development layout, so the group limit stays; larger
+groups would need a second buffer level. Splitting copies until every gate
+drove its registers itself was tried: it doubled the copies to 5,289, each
+with a clock pin that toggles every cycle, for 0.15 ns less insertion.
+Registers without a gate are grouped the same way (up to 16 within 100
+um) and get one buffer, sized by the same rule (two before release 1.3).
 
 The ``core_clk`` tree above those cells has a fixed shape, built by the
-flow's own script from buf_16 cells, with clkbuf_16 leaves:
+flow's own script, with every cell sized by its load:
 
 =====  ==========================  ===============================================
 Level  Cells                       Place and load
@@ -416,28 +426,62 @@ Level  Cells                       Place and load
 3      nine branches               beside the hub, each drives one long wire
 4      nine taps                   one per zone: south bands, spine and north
                                    bands of the three columns
-5      upper cells                 up to 6 middles within 500 um, where a tap
-                                   would drive more than 6
+5      upper cells                 up to 6 middles within 500 um, in every zone
 6      middle cells                up to 8 leaves within 300 um
-7      leaves                      up to 16 gates or register buffers within
-                                   150 um
+7      leaves                      up to 16 gates with a buffer, or up to 16
+                                   gates that drive their registers and
+                                   register buffers, within 150 um; a leaf of
+                                   the second kind has a clkbuf_1 in front
 =====  ==========================  ===============================================
 
-Every level below the taps is clustered by halving, and each cell stands at
-its cluster's centre. A register is therefore 8 or 9 cells from the pin,
-whatever the placement, or 7 in a zone whose tap drives its leaves
-directly. Taps whose latest register comes more than 0.15 ns
-before the latest of all get clkbuf_4 cells in front, and after the tree
-the leaf balance puts clkbuf_1 cells in front of every gate or register
-buffer that is more than 0.30 ns early, as long as its own latest register
-stays ahead of the latest of all. The tree builder's own tree is used for
-the lane and APB trees only. For ``core_clk`` its upper clusters joined
-registers that lay far apart, and on neighbouring placements it gave 3.8 to
-5.9 ns at the placement estimate, depending on its choice of clustering
-(Layout run: core_clk tree structure). On the 58% outline the fixed tree gave
-3.99 to 4.15 ns with 0.47 to 0.52 ns of skew at ss_100C_1v60, and 1.48 to
-1.53 ns with 0.17 to 0.19 ns at ff_n40C_1v95, on the extraction with the
-kit's RC rules at placement densities of 0.46 and 0.42.
+Every level below the taps is clustered by halving, each cell stands at
+its cluster's centre, and every level is built in every zone, so that each
+register is 9 cells from the pin: root, hub, branch, tap, upper, middle,
+then a leaf, a gate and its buffer, or a clkbuf_1, a leaf and a gate or
+register buffer. Each tree cell takes the smallest clock buffer (clkbuf_2
+to clkbuf_16) whose output transition at ss_100C_1v60 stays within 0.25 ns
+below the taps and 0.20 ns on the trunk (root, hub, branches, taps) for its
+load at the placement estimate; a trunk load over clkbuf_16's 113 fF takes
+buf_16. At the estimate these cells take 0.39 to 0.45 ns each, so the
+levels are near balanced. Extracted loads are larger than estimated on the
+trunk (a median of 1.19 times, up to 1.40), so 14 of the 20 trunk cells
+are over 0.20 ns there (the root 0.458 ns at 295 fF), and 16 cells below
+the taps over 0.25 ns (up to 0.354 ns), all within the 0.75 ns limit.
+
+Taps whose latest register comes before the latest of all get one clkbuf_4
+in front for each full 0.22 ns by which they are more than 0.15 ns early,
+so a tap less than 0.37 ns early gets none. After the tree, a clkbuf_1
+goes in front of each whole leaf whose registers all arrive more than 0.30
+ns before the latest register, one a round, as long as the leaf's own
+latest register stays ahead of the latest of all; entries (a gate, or a
+register buffer) that are still that early then get clkbuf_1 cells of
+their own. Release 1.2's balance padded 1,978 to 2,261 entries one by one;
+release 1.3's tree needs about 990 cells, 273 of them in front of whole
+leaves. The leaves of gates with a buffer arrive about 0.25 ns later than
+those of the sinks one cell short at the estimate; a delay cell matched to
+the gate in front of the latter (clkdlybuf4s18_1) made those 0.07 ns later
+than the former and the latest register 0.15 ns later, so a clkbuf_1
+stands there and the balance pads the early leaves.
+
+The root and branch wires (1,360 to 1,560 um) could take repeaters
+(``repeater_span`` in the tree script). At 800 um spans they cut the slew
+at the wires' far ends from about 0.5 ns to 0.2 ns, but each repeater adds
+a cell to every path: the latest register came 0.44 ns later at the
+placement estimate (4.43 against 3.99 ns), which the 4.5 ns insertion
+limit does not leave room for, since the extraction added 0.40 ns to the
+estimate on the same tree. The span is 0, so no wire gets one.
+
+On the development layouts of this tree, the kit's extraction gave
+core_clk 3.903 to 4.380 ns with 0.477 ns of skew at ss_100C_1v60 and
+1.415 to 1.630 ns with 0.215 ns at ff_n40C_1v95 at placement density 0.42,
+and 3.889 to 4.374 ns (0.485 ns) and 1.437 to 1.636 ns (0.199 ns) at
+0.46: 0.12 ns of insertion margin at ss, against 0.35 ns on release 1.2.
+
+The tree builder's own tree is used for the lane and APB trees only. For
+``core_clk`` its upper clusters joined registers that lay far apart, and on
+neighbouring placements it gave 3.8 to 5.9 ns at the placement estimate,
+depending on its choice of clustering (Layout run: core_clk tree
+structure).
 
 The design has full scan with mux-D flops in 21 chains: chains 0 to 15 on
 ``core_clk``, 16 to 19 on ``lane_clk0`` to ``lane_clk3`` and 20 on
@@ -585,3 +629,58 @@ patches into ``rtl/``, ``model/`` and ``tb/``, each file equal to release
 1.2's patched copy, and builds the counters from the RTL with the rest of
 the design.
 
+
+15 Power
+========
+
+The locked limits hold a goal of at most 140.0 mW on the workload at
+tt_025C_1v80, as the sign-off's power check measures it: the typical
+corner, its own extraction and the activity of a gate-level run of the
+workload. The SRAMs have typical views only, so their share (about 14.7 mW
+for the seven) and the total are estimates.
+
+Before any release 1.3 change, the rebuilt layout of release 1.2's function
+(the folded RTL with release 1.1's flow, run 27) drew 155.5 mW: 57.2 mW in
+the clock networks, 40.4 mW in the registers, 43.2 mW in combinational
+cells and 14.7 mW in the SRAMs. The fixes below are derived from that
+run's clock power table (``make clock-power``; Layout run: power recovery,
+section 2) and from the kit's Liberty: the internal energy of one clock
+cycle (rise and fall, at 30 fF and 0.1 ns) is 0.016, 0.027, 0.047, 0.089,
+0.174 and 0.214 pJ for clkbuf_1, clkbuf_2, clkbuf_4, clkbuf_8, clkbuf_16
+and buf_16, that is 1.6 to 21.9 uW at 102.3 MHz, and a net toggling every
+cycle costs 0.331 uW per fF. The cell counts after each fix are those of
+the tree step on the release placement.
+
+==========================================  ================================  ========
+Fix                                         Derivation                        Expected
+==========================================  ================================  ========
+tree balanced by construction               1,978 leaf-balance cells (6.32    3.2 mW
+                                            mW) down to about 990
+gates sized by load; a gate drives its      buffer internal power scaled by   1.4 mW
+registers where its slew allows             the buffers' cycle energy (2,397
+                                            to 1,591 buffers), less the
+                                            stronger gates' output stage
+one buffer per group of registers without   393 first cells (1.40 mW) gone,   2.6 mW
+a gate, sized by load                       buffer internal 5.11 mW scaled
+                                            by sizes, plus 219 small buffers
+                                            in front of leaves
+tree cells sized by load                    leaf and middle internal power    2.1 mW
+                                            scaled by sizes (281 clkbuf_16
+                                            and 59 buf_16 before), smaller
+                                            input pins
+repeaters on root and branch wires          not built: 0.44 ns more           0
+                                            insertion (section 10)
+data-path power recovery                    cells on paths with setup slack   0.5 mW
+                                            over 0.3 ns made smaller; about
+                                            1,000 of 90,000 cells, 0.1% of
+                                            area at the tree step
+==========================================  ================================  ========
+
+Together these give about 9.8 mW, which would leave about 145.7 mW, over the
+goal. The remaining registers that see every clock are the other lever:
+3,115 of the 24,886 core_clk registers have no gate, 1,348 of them enable
+registers whose data change in a few percent of cycles, at about 4.1 uW
+each for their clock pins (0.04 pJ a cycle). Clock-gating efficiency on
+the workload (``make gating-report``): 87.6% of all registers sit behind a
+gate, and a core_clk register sees the clock in 29.3% of cycles, weighted by
+registers (release 1.2's layout, run 26).
