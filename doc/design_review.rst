@@ -355,3 +355,71 @@ CR-10  low       The stage's own checks had no failing       ``make counters-fau
                  patched RTL, not the layout                 the database and a list of removed cells    the RTL, as for release 1.1
                                                              that lacks one must each fail
 =====  ========  ==========================================  ==========================================  ==========================================
+
+
+7 Release 1.3 clock and power review
+====================================
+
+The clock and power plan of release 1.3 was read before the release layout
+by a reviewer who had no part in it, with the requirements, specification
+sections 10 and 15, the flow's tree scripts and a development layout of
+the plan (its databases, logs and the sign-off power check of run 28). The
+reviewer extracted the layout with the project's extraction script and the
+kit's rules, and worked the cases in the layout tool: the longest branch
+(root, hub, ``clock_tap_0_2``, ``hold_a[0][7]``: 0.477 ns slew at the hub,
+4.312 ns insertion, latest register 4.380 ns at ss_100C_1v60), the skew
+between zones before and after balance, the largest gate group (24
+registers, 109 fF, 0.118 ns at tt_025C_1v80), and scan shift on the new
+tree (hold met at both corners in both modes, worst +0.112 ns; 2,529 gates
+open with ``scan_en``; 21 chains each on one clock). No full sign-off,
+IR drop, DRC or gate-level scan simulation was run in the review.
+
+=====  ========  ==========================================  ==========================================  ==========================================
+ID     Severity  Finding                                     Fix                                         Covered by
+=====  ========  ==========================================  ==========================================  ==========================================
+PR-1   high      APB and lane gate buffers were sized with   Every clock is propagated before the gates  Sign-off clocks check at tt on the release
+                 only core_clk propagated, on pin load       are sized, and a clock net without          layout; the stage's own stop
+                 alone: the four APB buffers became          estimated wire stops the step (FLW-0306)
+                 clkbuf_8 at 39 to 41 fF (73 to 103 fF with
+                 wire), and 24 register pins behind
+                 ``u_apb_front.u_request_gate`` reached
+                 0.159 ns at tt_025C_1v80
+PR-2   high      The plan's savings do not reach the goal:   Specification section 15 gives each fix's   Power check of each candidate layout,
+                 147.08 mW on the first layout against       expected saving from run 27's table; the    ``make clock-power``
+                 140.0; no budget by class                   run record compares them with the measured
+                                                             ones; the goal stays in ``tb/pending``
+                                                             until a layout meets it
+PR-3   medium    Data-path power recovery did nothing: at a  Margin 0.3 ns; its effect is measured (run  Power check of run 30; sign-off setup
+                 0.5 ns margin, above the worst slack after  30: 0.25 mW)                                slack on the release layout
+                 repair (0.43 ns), the repair took itself
+                 back (RSZ-9930)
+PR-4   medium    Balanced by construction did not hold:      A matched delay cell was tried (trial s7)   Trials s5, s7, s8 in the run record;
+                 without the 990 balance cells the spread    and made the latest register 0.15 ns        balance count in the tree step's log
+                 was 0.93 ns; the short leaves' small front  later, so a clkbuf_1 stands there; the
+                 buffer is 0.2 to 0.3 ns faster than the     specification says that the balance evens
+                 gate it stands for                          out the rest and gives the cell count
+PR-5   medium    Margin claims rested on release 1.2: on     Specification section 10 gives the          Clock report on the sign-off extraction of
+                 this tree the extraction adds 0.40 ns to    extracted figures of this tree on both      the release layout
+                 the estimate, leaving 0.12 ns of insertion  placements and the margins
+                 and 0.12 ns of skew
+PR-6   medium    Repeaters could appear silently on one      The span is 0 and means none, on every      Reading; tree step log (0 repeaters)
+                 branch if a zone centre moved past the      wire alike; repeaters are sorted by number
+                 1,600 um span; a span of 0 divided by
+                 zero; ten or more repeaters sized out of
+                 order
+PR-7   low       The tap balance delays a tap only when it   Specification text corrected to the rule    Reading
+                 is at least 0.37 ns early (truncation),     as built
+                 not 0.15 ns as the specification said
+PR-8   low       Sizing claims did not hold after            Specification gives the extracted figures;  Sign-off electrical check
+                 extraction: 14 of 20 trunk cells over 0.20  all within the 0.75 ns net limit
+                 ns (root 0.458 ns), 16 cells below the
+                 taps over 0.25 ns
+PR-9   low       The largest group load is 109 fF at the     Specification gives the figure; the group   Sign-off clocks check at tt
+                 estimate, over the 99 fF of the table;      limit stays
+                 0.118 ns at tt at its farthest register
+PR-10  low       Dead code (split loop, unused procedure,    Removed and rewritten                       Reading
+                 group handling) and stale comments
+PR-11  low       The leaf balance read a pin's first clock   Guard added; front cells go in every zone   Reading; tree step log
+                 without checking the list; a zone without   once any gate has a buffer
+                 gates with a buffer built no front cells
+=====  ========  ==========================================  ==========================================  ==========================================
