@@ -44,6 +44,11 @@ No.  Record                    Engines   Stage       WNS             TNS        
 24   eco_saturating_counters   6         sign-off    +0.128 (s)      0 (s)      +0.084  n/a       0    1.40        89,812
 25   release_1_2               6         sign-off    +0.128 (s)      0 (s)      +0.084  68 / n/a  0    1.40        89,812
 26   release_1_2               6         sign-off    +0.128 (s)      0 (s)      +0.084  68 / n/a  0    1.40        89,812
+27   power_recovery            6         routed      +0.524          0          +0.096  80        0    1.40        89,819
+28   power_recovery            6         routed      +0.254          0          +0.112  114       0    1.37        89,819
+29   power_recovery            6         routed      +0.367          0          +0.088  57        0    1.38        89,819
+30   power_recovery            6         routed      +0.214          0          +0.104  92        0    1.37        89,819
+31   power_recovery            6         routed      +0.088          0          +0.102  89        0    1.38        89,819
 ===  ========================  ========  ==========  ==============  =========  ======  ========  ===  ==========  =======
 
 Run 6 is the whole sign-off on layout r8, run 7 the layout with the reset
@@ -72,6 +77,16 @@ sign-off in its release form, which ended SIGNOFF PASS; its overflow is
 that of the rebuilt release 1.1 layout. Run 26 is ``signoff run
 signoff/penobscot_sqm_eco.toml --release`` in the same folder after it,
 which also ended SIGNOFF PASS.
+
+Runs 27 to 31 are release 1.3's development layouts (Layout run: power
+recovery), with the flow's own figures at the end of the ECO stage in the
+functional mode on its own extraction; each has the sign-off's power check
+(``--only power``) or clock report on the kit's extraction as its record
+says. Run 27 is the folded RTL with release 1.2's flow (155.5 mW), run 28
+the new clock network (147.1 mW), run 29 the same at placement density
+0.46 for the tree's second placement, run 30 run 28 with the data-path
+power recovery (146.8 mW), and run 31 run 30 on the outline with ten rows
+fewer.
 
 Runs 10 to 14 are the freeze outline's trials fp7, c2, c3, c4 and c5 of
 ``floorplan_freeze``. Run 10 was judged with ``--only
@@ -122,4 +137,6 @@ eco_saturating_counters    release 1.2 as an ECO on release 1.1's layout: cone
 release_1_2                release 1.2 from a clean checkout in one run: the
                            change's sign-off in release form and every own
                            report with its failing case
+power_recovery             release 1.3's clock network and sizing for power,
+                           the outline ten rows lower
 =========================  ====================================================
