@@ -132,3 +132,84 @@ s7     s5, clkdlybuf4s18_1 in front of the leaves        4.14 ns     direct gate
        of direct gates and register buffers                          rejected
 s8     s5 with clkbuf_1 in front                         4.01 ns     as s5; kept (cheaper than clkbuf_2)
 =====  ================================================  ==========  ========================================
+
+4 Measured savings
+==================
+
+Run 28 is the first layout of the new clock network (commit a902c4f's
+scripts, release placement, release 1.2's outline), run 30 the same with
+the data-path power recovery at a 0.3 ns margin, and run 31 run 30 on the
+outline with ten rows fewer (commit ff48075). Each was judged by the
+sign-off's power check (``--only power``) and ``make clock-power``. The
+core_clk network by class, in mW:
+
+=====================  ========  ========  ========  ========
+Class                  Run 27    Run 28    Run 30    Run 31
+=====================  ========  ========  ========  ========
+root, hub, branches    0.88      0.80      0.81      0.83
+taps, tap delays       0.72      0.36      0.37      0.38
+upper                  0.77      1.11      1.10      1.20
+middle                 3.44      2.98      2.99      2.85
+leaves                 11.51     11.22     11.22     11.04
+leaf front cells       --        0.91      0.91      0.68
+gate copies            10.28     10.99     10.99     10.61
+gate buffers           11.87     9.64      9.64      9.75
+free-register cells    10.81     7.53      7.53      7.63
+leaf balance           6.32      2.93      2.93      3.21
+all core_clk           56.61     48.46     48.48     48.17
+=====================  ========  ========  ========  ========
+
+Run 28's leaf figure holds its front cells (clkbuf_2, 219), which the
+classification of that commit counted as leaves; 0.91 mW is their share
+on run 30's classification.
+
+==============================  ========  ========  =========================
+Fix                             Expected  Measured  Measured as
+==============================  ========  ========  =========================
+tree balanced by construction   3.2       3.39      leaf balance, run 27 to 28
+gates sized by load             1.4       1.52      gates and gate buffers
+one buffer per free group       2.6       2.37      free cells and front cells
+tree cells sized by load        2.1       0.85      trunk, taps, upper, middle,
+                                                    leaves (more leaves, more
+                                                    leaf wire: 13.2 pF against
+                                                    11.3)
+repeaters                       0         0         not built
+data-path power recovery        0.5       0.25      run 28 to 30, combinational
+==============================  ========  ========  =========================
+
+Totals on the workload at tt_025C_1v80:
+
+====================  ========  ========  ========  ========
+Figure (mW)           Run 27    Run 28    Run 30    Run 31
+====================  ========  ========  ========  ========
+power_mw              155.52    147.08    146.83    146.86
+clock_power_mw        57.19     49.19     49.21     48.82
+sequential_power_mw   40.38     40.35     40.33     40.33
+combinational_power   43.20     42.79     42.55     42.97
+macro_power_mw        14.75     14.75     14.75     14.75
+====================  ========  ========  ========  ========
+
+The two attempts so far (the clock network, runs 28 and 31; with the
+data-path recovery, run 30) miss the 140.0 mW goal by 6.8 to 7.1 mW.
+
+5 The tree on two placements
+============================
+
+The clock report (``make clock-report``) on the kit's extraction of each
+routed layout (``make view-spef``, the sign-off's extraction of the same
+DEF):
+
+=========================================  ==============  ==============  ==============
+Figure                                     Run 28 (0.42)   Run 29 (0.46)   Run 31 (0.42)
+=========================================  ==============  ==============  ==============
+core_clk at ss_100C_1v60 (ns)              3.903-4.380     3.889-4.374     3.895-4.384
+core_clk skew at ss (ns)                   0.477           0.485           0.489
+core_clk at ff_n40C_1v95 (ns)              1.415-1.630     1.437-1.636     1.440-1.641
+core_clk skew at ff (ns)                   0.215           0.199           0.200
+leaf balance cells                         990             1,300           1,103
+latest register at the placement estimate  3.986           4.053           n/a
+=========================================  ==============  ==============  ==============
+
+Both placements meet 4.5 ns and 0.6 ns at both corners, with 0.12 ns of
+insertion margin at ss (release 1.2: 0.35 ns). The extraction adds about
+0.40 ns to the placement estimate on this tree.
