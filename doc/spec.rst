@@ -603,10 +603,14 @@ recorded in ``runs/`` with that reason. The outline was first sized at freeze fr
 the 2.990 mm2 of cells, taps and SRAMs of the frozen design's first routed
 layout. Closure then took 0.12 mm2 of cells out, so release 1.1 keeps the
 RTL, function, ports and pin sides and derives a smaller outline from the
-routed area (section 9). The one RTL change after the freeze is release
-1.2's saturating counters (section 14), whose patch release 1.3 folds into
-the RTL. Any further change, such as a clock-gate enable, needs a figure
-from a report as its reason.
+routed area (section 9). RTL changes after the freeze are release 1.2's
+saturating counters (section 14), whose patch release 1.3 folds into the
+RTL, and release 1.3's clock gates in front of idle enable registers
+(section 15), whose reason is the clock-gating report's figure: 3,115
+core_clk registers saw every clock edge on the workload, 1,354 of them
+enable registers whose enables were true in 0 to 2.5% of cycles (up to 23%
+for the divider's iteration), at about 4.1 uW each. Any further change
+needs a figure from a report as its reason.
 
 14 Release 1.2 change
 =====================
@@ -684,3 +688,26 @@ each for their clock pins (0.04 pJ a cycle). Clock-gating efficiency on
 the workload (``make gating-report``): 87.6% of all registers sit behind a
 gate, and a core_clk register sees the clock in 29.3% of cycles, weighted by
 registers (release 1.2's layout, run 26).
+
+Release 1.3 puts an ``sqm_clock_gate`` (test enable ``scan_en``) in front
+of 24 groups of enable registers, 876 bits, whose enables the workload
+holds true in at most a few percent of cycles: in the shared unit the
+datapath's ``scaled``, ``in_phase``, ``sum_a``, ``sum_b``,
+``code_carrier`` and ``prompt_in_phase``, the multiplier's three stages,
+the divider's holding, operand, remainder, quotient, result and lower-ratio
+registers, the filter's ``running_sum`` and ``filter_1``, the sequencer's
+``word_data`` and ``word_index``, and the state SRAM's read and write data;
+in each engine ``mark_latch`` and the drain's bank and window addresses
+and job registers. Each gate's enable is the group's load condition, open
+during reset as in the contexts, and the registers load whenever their
+gate opens, so the hold multiplexers go. The enables were taken from the
+gate-level activity of the workload (the hold multiplexer's select, or the
+valid that loads the group); the expected saving was 3.2 mW, and the
+layout measured 5.0 mW (run 32: 146.9 to 141.9 mW), most of it in the
+registers' clock pins (sequential 40.3 to 36.2 mW). Left out are the lane
+aligner's counters and pointer, whose enables come from the lane state
+machine and read the counter itself, the result FIFO's stream registers,
+whose enable holds the late ``res_ready``, and the drain's ``job_word``,
+whose enable reads itself. 91.0% of the core_clk registers now sit behind
+a gate, and they see the clock in 25.8% of cycles, weighted by registers.
+

@@ -69,11 +69,15 @@ module sqm_engine #(
 
   // ---------------------------------------------------------------- time mark
   logic [15:0] mark_latch;
+  logic        clock_mark;
 
-  always_ff @(posedge clk or negedge rst_n) begin
+  sqm_clock_gate u_gate_mark (.clk(clk), .enable(mark_pulse | ~rst_n), .test_enable(scan_en),
+                              .gated_clk(clock_mark));
+
+  always_ff @(posedge clock_mark or negedge rst_n) begin
     if (!rst_n) begin
       mark_latch <= '0;
-    end else if (mark_pulse) begin
+    end else begin
       mark_latch <= mark_count;
     end
   end

@@ -121,13 +121,7 @@ module sqm_engine_drain (
       interval_bank     <= '0;
       snapshot_pending  <= '0;
       snapshot_bank     <= '0;
-      last_context      <= 1'b1;
       job_active        <= 1'b0;
-      job_context       <= 1'b0;
-      job_write_only    <= 1'b0;
-      job_snapshot      <= 1'b0;
-      job_interval_bank <= 1'b0;
-      job_snapshot_bank <= 1'b0;
       job_word          <= '0;
       spacing           <= 1'b0;
     end else begin
@@ -135,13 +129,7 @@ module sqm_engine_drain (
 
       if (start_job) begin
         job_active             <= 1'b1;
-        job_context            <= pick;
-        job_write_only         <= interval_plain[pick];
-        job_snapshot           <= snapshot_pending[pick];
-        job_interval_bank      <= interval_bank[pick];
-        job_snapshot_bank      <= snapshot_bank[pick];
         job_word               <= interval_pending[pick] ? 6'd0 : FIRST_EPOCH;
-        last_context           <= pick;
         interval_pending[pick] <= 1'b0;
         snapshot_pending[pick] <= 1'b0;
       end else if (issue) begin
@@ -163,6 +151,32 @@ module sqm_engine_drain (
           snapshot_bank[c]    <= request_bank[c];
         end
       end
+    end
+  end
+
+  // Gates of reset registers are open during reset, as in the contexts.
+  logic in_reset;
+  logic clock_job;
+
+  assign in_reset = ~rst_n;
+
+  sqm_clock_gate u_gate_job (.clk(clk), .enable(start_job | in_reset), .test_enable(scan_en), .gated_clk(clock_job));
+
+  always_ff @(posedge clock_job or negedge rst_n) begin
+    if (!rst_n) begin
+      last_context      <= 1'b1;
+      job_context       <= 1'b0;
+      job_write_only    <= 1'b0;
+      job_snapshot      <= 1'b0;
+      job_interval_bank <= 1'b0;
+      job_snapshot_bank <= 1'b0;
+    end else begin
+      last_context      <= pick;
+      job_context       <= pick;
+      job_write_only    <= interval_plain[pick];
+      job_snapshot      <= snapshot_pending[pick];
+      job_interval_bank <= interval_bank[pick];
+      job_snapshot_bank <= snapshot_bank[pick];
     end
   end
 
@@ -241,9 +255,7 @@ module sqm_engine_drain (
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       bank_pending   <= 1'b0;
-      bank_address   <= '0;
       window_pending <= 1'b0;
-      window_address <= '0;
       sram_enable    <= 1'b0;
       sram_write     <= 1'b0;
       sram_address   <= '0;
@@ -253,14 +265,12 @@ module sqm_engine_drain (
     end else begin
       if (bank_req) begin
         bank_pending <= 1'b1;
-        bank_address <= bank_addr;
       end else if (bank_issue) begin
         bank_pending <= 1'b0;
       end
 
       if (window_req) begin
         window_pending <= 1'b1;
-        window_address <= window_addr;
       end else if (window_issue) begin
         window_pending <= 1'b0;
       end
@@ -289,6 +299,24 @@ module sqm_engine_drain (
       read_kind2 <= read_kind1;
       read_kind3 <= read_kind2;
     end
+  end
+
+  logic clock_bank_address;
+  logic clock_window_address;
+
+  sqm_clock_gate u_gate_bank_address   (.clk(clk), .enable(bank_req | in_reset), .test_enable(scan_en),
+                                        .gated_clk(clock_bank_address));
+  sqm_clock_gate u_gate_window_address (.clk(clk), .enable(window_req | in_reset), .test_enable(scan_en),
+                                        .gated_clk(clock_window_address));
+
+  always_ff @(posedge clock_bank_address or negedge rst_n) begin
+    if (!rst_n) bank_address <= '0;
+    else        bank_address <= bank_addr;
+  end
+
+  always_ff @(posedge clock_window_address or negedge rst_n) begin
+    if (!rst_n) window_address <= '0;
+    else        window_address <= window_addr;
   end
 
   sqm_clock_gate u_gate_write_data (.clk(clk), .enable(port_write), .test_enable(scan_en),

@@ -75,6 +75,7 @@ module sqm_shared (
   sqm_shared_sequencer u_sequencer (
     .clk               (clk),
     .rst_n             (rst_n),
+    .scan_en           (scan_en),
     .head_valid        (head_valid),
     .head_context      (head_context),
     .head_bank         (head_bank),
@@ -145,6 +146,7 @@ module sqm_shared (
   sqm_shared_datapath u_datapath (
     .clk                  (clk),
     .rst_n                (rst_n),
+    .scan_en              (scan_en),
     .result_shift         (result_shift),
     .cmc_scale            (cmc_scale),
     .program_context      (program_context),
@@ -174,6 +176,7 @@ module sqm_shared (
   sqm_shared_divider u_divider (
     .clk                 (clk),
     .rst_n               (rst_n),
+    .scan_en             (scan_en),
     .request_valid       (division_valid),
     .request_numerator   (division_numerator),
     .request_denominator (division_denominator),
@@ -200,6 +203,7 @@ module sqm_shared (
   sqm_shared_filter u_filter (
     .clk                (clk),
     .rst_n              (rst_n),
+    .scan_en            (scan_en),
     .k1                 (k1),
     .k2                 (k2),
     .program_context    (program_context),
@@ -292,7 +296,6 @@ module sqm_shared (
       sram_enable     <= 1'b0;
       sram_write      <= 1'b0;
       sram_address    <= '0;
-      sram_write_data <= '0;
       window_access   <= 1'b0;
     end else begin
       window_access <= 1'b0;
@@ -300,7 +303,6 @@ module sqm_shared (
         sram_enable     <= 1'b1;
         sram_write      <= state_write;
         sram_address    <= state_address;
-        sram_write_data <= state_write_data;
       end else if (window_pending && !filter_busy) begin
         sram_enable     <= 1'b1;
         sram_write      <= 1'b0;
@@ -311,6 +313,21 @@ module sqm_shared (
         sram_write      <= 1'b0;
       end
     end
+  end
+
+  // Gates of reset registers are open during reset, as in the engine contexts.
+  logic in_reset;
+  logic clock_write_data;
+  logic clock_read_data;
+
+  assign in_reset = ~rst_n;
+
+  sqm_clock_gate u_gate_write_data (.clk(clk), .enable(state_request | in_reset), .test_enable(scan_en),
+                                    .gated_clk(clock_write_data));
+
+  always_ff @(posedge clock_write_data or negedge rst_n) begin
+    if (!rst_n) sram_write_data <= '0;
+    else        sram_write_data <= state_write_data;
   end
 
   logic [31:0] macro_read_data;
@@ -328,16 +345,20 @@ module sqm_shared (
     if (!rst_n) begin
       read_returning   <= 1'b0;
       window_returning <= 1'b0;
-      sram_read_data   <= '0;
       reg_ack          <= 1'b0;
     end else begin
       read_returning   <= sram_enable && !sram_write;
       window_returning <= window_access;
       reg_ack          <= window_returning;
-      if (read_returning) begin
-        sram_read_data <= macro_read_data;
-      end
     end
+  end
+
+  sqm_clock_gate u_gate_read_data (.clk(clk), .enable(read_returning | in_reset), .test_enable(scan_en),
+                                   .gated_clk(clock_read_data));
+
+  always_ff @(posedge clock_read_data or negedge rst_n) begin
+    if (!rst_n) sram_read_data <= '0;
+    else        sram_read_data <= macro_read_data;
   end
 
   assign state_read_data = sram_read_data;

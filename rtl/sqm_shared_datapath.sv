@@ -4,6 +4,7 @@
 module sqm_shared_datapath (
   input  logic        clk,
   input  logic        rst_n,
+  input  logic        scan_en,
   input  logic [4:0]  result_shift,
   input  logic [15:0] cmc_scale,
 
@@ -48,6 +49,11 @@ module sqm_shared_datapath (
   logic second_cycle;
   logic third_cycle;
 
+  // Gates of reset registers are open during reset, as in the engine contexts.
+  logic in_reset;
+
+  assign in_reset = ~rst_n;
+
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       second_cycle <= 1'b0;
@@ -63,15 +69,19 @@ module sqm_shared_datapath (
   logic               fits_16;
   logic [15:0]        saturated;
   logic [15:0]        scaled;
+  logic               clock_scaled;
 
   assign shifted   = $signed(word_data) >>> result_shift;
   assign fits_16   = (shifted[31:15] == {17{shifted[31]}});
   assign saturated = fits_16 ? shifted[15:0] : {shifted[31], {15{~shifted[31]}}};
 
-  always_ff @(posedge clk or negedge rst_n) begin
+  sqm_clock_gate u_gate_scaled (.clk(clk), .enable(word_valid | in_reset), .test_enable(scan_en),
+                                .gated_clk(clock_scaled));
+
+  always_ff @(posedge clock_scaled or negedge rst_n) begin
     if (!rst_n) begin
       scaled <= '0;
-    end else if (word_valid) begin
+    end else begin
       scaled <= saturated;
     end
   end
@@ -179,10 +189,18 @@ module sqm_shared_datapath (
     end
   end
 
-  always_ff @(posedge clk or negedge rst_n) begin
+  logic in_phase_write;
+  logic clock_in_phase;
+
+  assign in_phase_write = second_cycle && ((word_index == 6'd10) || (word_index == 6'd24));
+
+  sqm_clock_gate u_gate_in_phase (.clk(clk), .enable(in_phase_write | in_reset), .test_enable(scan_en),
+                                  .gated_clk(clock_in_phase));
+
+  always_ff @(posedge clock_in_phase or negedge rst_n) begin
     if (!rst_n) begin
       in_phase <= '0;
-    end else if (second_cycle && ((word_index == 6'd10) || (word_index == 6'd24))) begin
+    end else begin
       in_phase <= scaled;
     end
   end
@@ -194,6 +212,7 @@ module sqm_shared_datapath (
   sqm_shared_multiplier u_multiplier (
     .clk           (clk),
     .rst_n         (rst_n),
+    .scan_en       (scan_en),
     .request_valid (multiply_valid),
     .request_a     (multiply_a),
     .request_b     (multiply_b),
@@ -213,41 +232,59 @@ module sqm_shared_datapath (
   assign accumulated = ((product_tag == ADD_B) ? sum_b : sum_a) + product;
 
   always_ff @(posedge clk or negedge rst_n) begin
-    if (!rst_n) begin
-      sum_a            <= '0;
-      sum_b            <= '0;
-      early_late_ready <= 1'b0;
-    end else begin
-      early_late_ready <= product_valid && (product_tag == ADD_B);
-      if (product_valid) begin
-        case (product_tag)
-          LOAD_A:  sum_a <= product;
-          ADD_A:   sum_a <= accumulated;
-          LOAD_B:  sum_b <= product;
-          ADD_B:   sum_b <= accumulated;
-          default: begin
-          end
-        endcase
-      end
-    end
+    if (!rst_n) early_late_ready <= 1'b0;
+    else        early_late_ready <= product_valid && (product_tag == ADD_B);
+  end
+
+  logic sum_a_write;
+  logic sum_b_write;
+  logic clock_sum_a;
+  logic clock_sum_b;
+
+  assign sum_a_write = product_valid && ((product_tag == LOAD_A) || (product_tag == ADD_A));
+  assign sum_b_write = product_valid && ((product_tag == LOAD_B) || (product_tag == ADD_B));
+
+  sqm_clock_gate u_gate_sum_a (.clk(clk), .enable(sum_a_write | in_reset), .test_enable(scan_en),
+                               .gated_clk(clock_sum_a));
+  sqm_clock_gate u_gate_sum_b (.clk(clk), .enable(sum_b_write | in_reset), .test_enable(scan_en),
+                               .gated_clk(clock_sum_b));
+
+  always_ff @(posedge clock_sum_a or negedge rst_n) begin
+    if (!rst_n) sum_a <= '0;
+    else        sum_a <= (product_tag == LOAD_A) ? product : accumulated;
+  end
+
+  always_ff @(posedge clock_sum_b or negedge rst_n) begin
+    if (!rst_n) sum_b <= '0;
+    else        sum_b <= (product_tag == LOAD_B) ? product : accumulated;
   end
 
   // ---------------------------------------------------------------- code-carrier value
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) code_carrier_valid <= 1'b0;
+    else        code_carrier_valid <= product_valid && (product_tag == SCALE_HIGH);
+  end
+
+  logic carrier_write;
+  logic clock_carrier;
+
+  assign carrier_write = (word_valid && (word_index == 6'd30)) ||
+                         (product_valid && ((product_tag == SCALE_LOW) || (product_tag == SCALE_HIGH)));
+
+  sqm_clock_gate u_gate_carrier (.clk(clk), .enable(carrier_write | in_reset), .test_enable(scan_en),
+                                 .gated_clk(clock_carrier));
+
   // Word 30 arrives before word 29, so x starts from minus the carrier
   // phase and the two scaled halves of the code phase are added after it.
-  always_ff @(posedge clk or negedge rst_n) begin
+  always_ff @(posedge clock_carrier or negedge rst_n) begin
     if (!rst_n) begin
-      code_carrier       <= '0;
-      code_carrier_valid <= 1'b0;
+      code_carrier <= '0;
+    end else if (word_valid && (word_index == 6'd30)) begin
+      code_carrier <= -word_data;
+    end else if (product_tag == SCALE_LOW) begin
+      code_carrier <= code_carrier + product;
     end else begin
-      code_carrier_valid <= product_valid && (product_tag == SCALE_HIGH);
-      if (word_valid && (word_index == 6'd30)) begin
-        code_carrier <= -word_data;
-      end else if (product_valid && (product_tag == SCALE_LOW)) begin
-        code_carrier <= code_carrier + product;
-      end else if (product_valid && (product_tag == SCALE_HIGH)) begin
-        code_carrier <= code_carrier + {product[15:0], 16'd0};
-      end
+      code_carrier <= code_carrier + {product[15:0], 16'd0};
     end
   end
 
@@ -255,11 +292,15 @@ module sqm_shared_datapath (
   logic [31:0] prompt_in_phase;
   logic        ratio_word;
   logic [4:0]  ratio_tag;
+  logic        clock_prompt;
 
-  always_ff @(posedge clk or negedge rst_n) begin
+  sqm_clock_gate u_gate_prompt (.clk(clk), .enable((word_valid && (word_index == 6'd10)) | in_reset),
+                                .test_enable(scan_en), .gated_clk(clock_prompt));
+
+  always_ff @(posedge clock_prompt or negedge rst_n) begin
     if (!rst_n) begin
       prompt_in_phase <= '0;
-    end else if (word_valid && (word_index == 6'd10)) begin
+    end else begin
       prompt_in_phase <= word_data;
     end
   end

@@ -4,6 +4,7 @@
 module sqm_shared_filter (
   input  logic        clk,
   input  logic        rst_n,
+  input  logic        scan_en,
   input  logic [3:0]  k1,
   input  logic [3:0]  k2,
 
@@ -166,40 +167,56 @@ module sqm_shared_filter (
   end
 
   // ---------------------------------------------------------------- registers
+  // Gates of reset registers are open during reset, as in the engine contexts.
+  logic in_reset;
+  logic sum_write;
+  logic filter_write;
+  logic clock_sum;
+  logic clock_filter;
+
+  assign in_reset     = ~rst_n;
+  assign sum_write    = (step == DIFFERENCE) || (step == NEW_SUM) || (step == ERROR_F2) || (step == INIT_X) ||
+                        ((step == UPDATE_F2) && update_filters);
+  assign filter_write = (step == ERROR_F1) || (step == INIT_X) || (step == DIVERGENCE) ||
+                        ((step == UPDATE_F1) && update_filters);
+
+  sqm_clock_gate u_gate_sum    (.clk(clk), .enable(sum_write | in_reset), .test_enable(scan_en),
+                                .gated_clk(clock_sum));
+  sqm_clock_gate u_gate_filter (.clk(clk), .enable(filter_write | in_reset), .test_enable(scan_en),
+                                .gated_clk(clock_filter));
+
   // An incomplete epoch carries f1 and f2 through unchanged.
-  always_ff @(posedge clk or negedge rst_n) begin
+  always_ff @(posedge clock_sum or negedge rst_n) begin
     if (!rst_n) begin
       running_sum <= '0;
-      filter_1    <= '0;
     end else begin
       case (step)
-        DIFFERENCE, NEW_SUM: begin
-          running_sum <= alu_result;
-        end
-        ERROR_F1: begin
-          filter_1 <= update_filters ? alu_result : state_read_data;
-        end
-        UPDATE_F1: begin
-          if (update_filters) begin
-            filter_1 <= alu_result;
-          end
-        end
         ERROR_F2: begin
           running_sum <= update_filters ? alu_result : state_read_data;
         end
-        UPDATE_F2: begin
-          if (update_filters) begin
-            running_sum <= alu_result;
-          end
-        end
         INIT_X: begin
           running_sum <= '0;
-          filter_1    <= '0;
-        end
-        DIVERGENCE: begin
-          filter_1 <= alu_result;
         end
         default: begin
+          running_sum <= alu_result;
+        end
+      endcase
+    end
+  end
+
+  always_ff @(posedge clock_filter or negedge rst_n) begin
+    if (!rst_n) begin
+      filter_1 <= '0;
+    end else begin
+      case (step)
+        ERROR_F1: begin
+          filter_1 <= update_filters ? alu_result : state_read_data;
+        end
+        INIT_X: begin
+          filter_1 <= '0;
+        end
+        default: begin
+          filter_1 <= alu_result;
         end
       endcase
     end

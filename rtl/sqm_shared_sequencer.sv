@@ -4,6 +4,7 @@
 module sqm_shared_sequencer (
   input  logic                                clk,
   input  logic                                rst_n,
+  input  logic                                scan_en,
 
   // queue and output space
   input  logic                                head_valid,
@@ -206,16 +207,22 @@ module sqm_shared_sequencer (
   end
 
   always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) word_valid <= 1'b0;
+    else        word_valid <= returned;
+  end
+
+  // The gate is open during reset, so the reset registers behind it see a clock edge.
+  logic clock_word;
+
+  sqm_clock_gate u_gate_word (.clk(clk), .enable(returned | ~rst_n), .test_enable(scan_en), .gated_clk(clock_word));
+
+  always_ff @(posedge clock_word or negedge rst_n) begin
     if (!rst_n) begin
-      word_valid <= 1'b0;
       word_index <= '0;
       word_data  <= '0;
     end else begin
-      word_valid <= returned;
-      if (returned) begin
-        word_index <= pending_word;
-        word_data  <= returned_data;
-      end
+      word_index <= pending_word;
+      word_data  <= returned_data;
     end
   end
 
