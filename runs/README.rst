@@ -49,6 +49,7 @@ No.  Record                    Engines   Stage       WNS             TNS        
 29   power_recovery            6         routed      +0.367          0          +0.088  57        0    1.38        89,819
 30   power_recovery            6         routed      +0.214          0          +0.104  92        0    1.37        89,819
 31   power_recovery            6         routed      +0.088          0          +0.102  89        0    1.38        89,819
+32   power_recovery            6         routed      +0.373          0          +0.095  62        0    1.37        88,802
 ===  ========================  ========  ==========  ==============  =========  ======  ========  ===  ==========  =======
 
 Run 6 is the whole sign-off on layout r8, run 7 the layout with the reset
@@ -85,8 +86,9 @@ functional mode on its own extraction; each has the sign-off's power check
 says. Run 27 is the folded RTL with release 1.2's flow (155.5 mW), run 28
 the new clock network (147.1 mW), run 29 the same at placement density
 0.46 for the tree's second placement, run 30 run 28 with the data-path
-power recovery (146.8 mW), and run 31 run 30 on the outline with ten rows
-fewer.
+power recovery (146.8 mW), run 31 run 30 on the outline with ten rows
+fewer, and run 32 run 31 with the clock gates in front of idle enable
+registers (141.9 mW).
 
 Runs 10 to 14 are the freeze outline's trials fp7, c2, c3, c4 and c5 of
 ``floorplan_freeze``. Run 10 was judged with ``--only

@@ -213,3 +213,71 @@ latest register at the placement estimate  3.986           4.053           n/a
 Both placements meet 4.5 ns and 0.6 ns at both corners, with 0.12 ns of
 insertion margin at ss (release 1.2: 0.35 ns). The extraction adds about
 0.40 ns to the placement estimate on this tree.
+
+6 Third attempt: clock gates in front of idle enable registers
+===============================================================
+
+The clock-gating report (``make gating-report``) on run 31 gave 87.5% of
+the 24,886 core_clk registers behind a gate, 3,115 without one, and a
+register-weighted pass fraction of 0.293. Of the 3,115, 1,354 are enable
+registers, whose hold multiplexer feeds Q back while the clock pin still
+toggles every cycle. From the workload's gate-level activity of release
+1.2's layout, the select of each hold multiplexer (or the valid that loads
+the group) gave each group's enable duty. The 24 groups with the largest
+saving (876 bits, duties 0 to 2.5%, the divider's iteration 22 to 23%)
+were estimated at 3.2 mW: bits x 4.1 uW x (1 - duty), less about 4 uW for
+each gate copy. All 41 groups were worth about 4.0 mW; the others are
+small or have enables that read the register itself or a late input.
+
+The RTL change (specification, sections 13 and 15) was checked before the
+layout: the sign-off's bench (20 of 20), coverage (3 of 3) and mutants
+(28 of 30 caught, 93.3%, the same survivors as before: ``lost_epochs[20]``,
+the sequencer's ``step_divides`` match and the drain's ``tag1`` reset), a
+four-state run of the 12 bench runs and the reset check, and a sequential
+equivalence check of each changed module against the old one (proved for
+the engine, the drain and five shared-unit modules; the whole shared unit
+timed out, undecided, and rests on the bench). The layout's netlist (run
+32) is proved equal to the new RTL by the equivalence tool (EQUIVALENT,
+register by register, ``scan_en`` held at 0).
+
+Run 32 is run 31's flow on the changed RTL (440 clock gates at synthesis,
+from 396; 88,802 cells, from 89,819, since the hold multiplexers go):
+57.67% utilization, setup +0.373 ns and hold +0.095 ns on the flow's own
+extraction, 1,190 balance cells.
+
+====================  ========  ========
+Figure (mW)           Run 31    Run 32
+====================  ========  ========
+power_mw              146.86    141.88
+clock_power_mw        48.82     48.18
+sequential_power_mw   40.33     36.24
+combinational_power   42.97     42.71
+macro_power_mw        14.75     14.75
+====================  ========  ========
+
+The gates saved 5.0 mW against 3.2 expected, most of it in the registers'
+clock pins; 91.0% of the core_clk registers are now behind a gate, with a
+pass fraction of 0.258. The goal is still missed by 1.9 mW.
+
+7 Three attempts
+================
+
+=======  ===========================================  ==========  ============
+Attempt  What                                         Best run    power_mw
+=======  ===========================================  ==========  ============
+1        clock network sized and balanced for power   28          147.08
+2        with the data-path power recovery            30, 31      146.83
+3        with clock gates on idle enable registers    32          141.88
+=======  ===========================================  ==========  ============
+
+Each is recorded above with its figures. The goal of 140.0 mW stays open
+in ``tb/pending`` at 141.9 mW. What limits it: the clock networks take
+48.2 mW, of which 11.1 mW are the 2,511 gate copies and 11.4
+mW the leaves; the registers take 36.2 mW, most of it the clock pins of
+gated registers whose enables are open 48% of the time (the correlator
+partials and steps) and of the 2,239 core_clk registers that still see
+every clock; the repair buffers of the data paths take about 19 mW. The
+remaining enable groups (about 0.8 mW), the engines' ``reg_rdata`` (192
+plain registers that change in 0.01% of cycles, about 0.8 mW if given an
+enable and a gate) and the groups left out for their enables (about 0.4
+mW) are the known levers left.
