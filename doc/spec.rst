@@ -300,20 +300,25 @@ passes its reset pin through.
 9 Floorplan
 ===========
 
-The die is 1,857.94 um by 2,744.48 um (5.099 mm2, 1.48 to 1), and the core
-is inset to whole sites and rows, 1,837.70 um by 2,722.72 um (3,995 sites by
-1,001 rows, 5.004 mm2). The outline follows from the routed design area,
+The die is 1,857.94 um by 2,717.28 um (5.049 mm2, 1.46 to 1), and the core
+is inset to whole sites and rows, 1,837.70 um by 2,695.52 um (3,995 sites by
+991 rows, 4.954 mm2). The outline follows from the routed design area,
 counted as ``make utilization`` counts it (cells, taps and SRAMs over the
-core). The layout of release 1.0 held 2.871 mm2, and the clock tree of
-section 10 adds about 0.02 mm2. On the routed layouts of this outline the
-design holds 2.882 to 2.889 mm2, or 57.6 to 57.7%, inside the 57.5 to 58.0%
-that the target leaves. One column of sites moves the utilization by 0.015
-points, and the outline is the widest whose die stays within 5,100,000
-um2. The core keeps its 1,001 rows, because the north
-SRAM row needs the core's top edge 1.2 um above a 6.9 um grid line to
-route, and the SRAM rows and engine bands keep their heights. The width
-therefore gives all of the reduction. The 1.5 to 1 bound holds down to a
-die 1,830 um wide.
+core), which must lie within 57.5 to 58.0%. The layout of release 1.0 held
+2.871 mm2, and release 1.1's clock tree added about 0.02 mm2; on the
+routed layouts of release 1.1's outline (1,001 rows, 2,744.48 um high) the
+design held 2.882 to 2.889 mm2, or 57.6 to 57.7%. Release 1.3's clock
+network took about 0.023 mm2 of cells out, which left that outline 57.2%
+full, so the outline lost ten rows from its height; the width, the pin
+sides and the pin order stay, and its routed layouts hold 57.7 to 57.8%.
+One row moves the utilization by about 0.06 points and one column of
+sites by 0.015. Release 1.1's outline kept 1,001 rows because the north
+SRAM row routed with the core's top edge 0.8 or 1.2 um above a 6.9 um grid
+line and overflowed with 2.5 or 3.6 um; ten rows fewer put it 1.6 um above,
+and no height between that gives a whole row count and a met1-aligned
+bottom edge with 1.2 um. The SRAM rows and engine bands keep their heights,
+and the spine gives up the 27.2 um. The 1.5 to 1 bound holds down to a die
+1,812 um wide.
 
 The data flow runs from the lanes at the west edge through the lane
 receiver and the broadcast along the spine, into the six engines and back
@@ -354,7 +359,7 @@ the others and set the common height. The 52% keeps the bands about as
 tall as on the freeze outline (50% there), so that the spine keeps its
 height in the narrower die.
 
-The spine between the bands is about 595 um tall. The lane receiver takes
+The spine between the engine regions is 579 um tall (606 um on release 1.2's outline). The lane receiver takes
 its west end, in a region as wide as its cells need at the same density.
 The 512x32 SRAM (R0) closes the east end, centred in the spine with its
 port-0 corner on the global router's 6.9 um grid, 5.52 um west of the core
