@@ -5,12 +5,12 @@ penobscot_sqm,bench_lost_results,0
 penobscot_sqm,cell_area_um2,1.40126e+06
 penobscot_sqm,core_area_um2,5.00354e+06
 penobscot_sqm,die_area_um2,5.09908e+06
-penobscot_sqm,excepted_endpoints,838
+penobscot_sqm,excepted_endpoints,840
 penobscot_sqm,exceptions,23
 penobscot_sqm,hold_slack_ns,0.084142
 penobscot_sqm,max_delays_ns,8
 penobscot_sqm,period_ns,9.775
-penobscot_sqm,power_mw,157.617
+penobscot_sqm,power_mw,141.878
 penobscot_sqm,setup_slack_ns,0.18721
 penobscot_sqm,synth_cells,89622
 penobscot_sqm,timed_endpoints,120384
