@@ -44,15 +44,42 @@ the three corners within 0.050 ns. The release 1.2 views are built from
 its commit (1f2fed2) by ``make counters-views`` into
 ``build/penobscot_sqm_eco``.
 
-1.2 Release 1.3 (in work)
--------------------------
+1.2 Release 1.3 (not signed off)
+--------------------------------
 
-Release 1.3 builds release 1.2's function from its RTL in a full layout
-run, with a clock network and sizing designed for power. Its outline, pin
-sides and pin order are release 1.2's unless the recovered cell area takes
-utilization below 57.5% (design specification, section 9). Until it is
-released, the chip takes release 1.2's views; the insertion delays, views
-and power of release 1.3 will be given here when it is.
+Release 1.3 builds release 1.2's function from its RTL, with a clock
+network and sizing designed for power and clock gates in front of 24
+groups of idle enable registers (design specification, sections 10, 13
+and 15). It is not signed off: its power on the workload, 141.9 mW at
+tt_025C_1v80 (an estimate, with the SRAMs' typical-only views), is over
+the 140.0 mW goal. The figures below come from ``make signoff`` on a clean
+checkout of commit 8552d01 (run 34).
+
+The abstract changes. The die is ten rows lower, 1,857.94 by 2,717.28 um
+(5.049 mm2, was 2,744.48 um high), because the recovered cell area left
+release 1.2's outline under its utilization floor. The 211 pins keep their
+sides (88 north, 46 south, 37 east, 40 west) and their order on every
+side: the north pins and the two highest side pins move down by 27.2 um
+with the top edge, the south pins stay, and the other east and west pins
+move down by 9.52 or 13.6 um. The
+chip floorplan must take the new LEF and GDS.
+
+Insertion delays, from ``make clock-report`` on the sign-off extraction:
+
+==============  =========  ===================  ===================
+Clock           Registers  ss_100C_1v60 (ns)    ff_n40C_1v95 (ns)
+==============  =========  ===================  ===================
+``core_clk``    24,893     3.882 to 4.346       1.424 to 1.612
+``lane_clk0``   285        1.360 to 1.404       0.489 to 0.534
+``lane_clk1``   285        1.668 to 1.766       0.602 to 0.642
+``lane_clk2``   285        1.660 to 1.752       0.606 to 0.626
+``lane_clk3``   285        1.632 to 1.722       0.575 to 0.613
+``apb_clk``     91         1.039 to 1.093       0.376 to 0.394
+==============  =========  ===================  ===================
+
+The timing views, netlist, SPEF and GDS are renewed, and ``make
+check-views`` passes on them at the three corners within 0.050 ns. Until
+a release 1.3 is signed off, the chip takes release 1.2's views.
 
 2 Hand-off views
 ================

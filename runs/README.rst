@@ -50,6 +50,8 @@ No.  Record                    Engines   Stage       WNS             TNS        
 30   power_recovery            6         routed      +0.214          0          +0.104  92        0    1.37        89,819
 31   power_recovery            6         routed      +0.088          0          +0.102  89        0    1.38        89,819
 32   power_recovery            6         routed      +0.373          0          +0.095  62        0    1.37        88,802
+33   release_1_3               6         sign-off    +0.210 (s)      0 (s)      +0.103  89        0    1.38        89,812
+34   release_1_3               6         sign-off    +0.407 (s)      0 (s)      +0.108  62        0    1.37        88,795
 ===  ========================  ========  ==========  ==============  =========  ======  ========  ===  ==========  =======
 
 Run 6 is the whole sign-off on layout r8, run 7 the layout with the reset
@@ -88,7 +90,10 @@ the new clock network (147.1 mW), run 29 the same at placement density
 0.46 for the tree's second placement, run 30 run 28 with the data-path
 power recovery (146.8 mW), run 31 run 30 on the outline with ten rows
 fewer, and run 32 run 31 with the clock gates in front of idle enable
-registers (141.9 mW).
+registers (141.9 mW). Runs 33 and 34 are ``make signoff`` from clean
+checkouts of commits 0d69834 and 8552d01 (``runs/release_1_3.rst``); both
+passed every own report and left the power goal open, so neither is a
+release.
 
 Runs 10 to 14 are the freeze outline's trials fp7, c2, c3, c4 and c5 of
 ``floorplan_freeze``. Run 10 was judged with ``--only
@@ -141,4 +146,6 @@ release_1_2                release 1.2 from a clean checkout in one run: the
                            report with its failing case
 power_recovery             release 1.3's clock network and sizing for power,
                            the outline ten rows lower
+release_1_3                release 1.3 candidates from clean checkouts: every
+                           own report passed, the power goal open, no release
 =========================  ====================================================
