@@ -259,6 +259,7 @@ module penobscot_sqm (
   sqm_broadcast u_broadcast (
     .clk               (core_clk),
     .rst_n             (core_rst_branch_n[RB_FRONT]),
+    .scan_en           (scan_en),
     .read_sample       (read_sample),
     .mark_in_pulse     (mark_pulse),
     .mark_in_count     (mark_count),

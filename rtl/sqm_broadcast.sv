@@ -4,6 +4,7 @@
 module sqm_broadcast (
   input  logic                                      clk,
   input  logic                                      rst_n,
+  input  logic                                      scan_en,
   input  sqm_pkg::sample_t                          read_sample,
   input  logic                                      mark_in_pulse,
   input  logic [15:0]                               mark_in_count,
@@ -15,9 +16,11 @@ module sqm_broadcast (
   localparam int N_ENGINES    = sqm_pkg::N_ENGINES;
   localparam int N_COLUMNS    = (N_ENGINES + 1) / 2;
   localparam int TRUNK_STAGES = 4;
+  localparam int TRUNK_TAPS   = (N_COLUMNS < TRUNK_STAGES) ? N_COLUMNS : TRUNK_STAGES;
 
-  // Control bits are reset. Data bits fill with the zeros of the read
-  // register while the clock runs in reset, so they need none.
+  // Control bits are reset. Data bits have no reset: their clock gates are
+  // open in reset, so they fill with the zeros of the read register while
+  // the clock runs.
   typedef struct packed {
     logic tick;
     logic period_start;
@@ -27,20 +30,32 @@ module sqm_broadcast (
   } control_t;
 
   typedef struct packed {
-    logic [3:0]  l1_i;
-    logic [3:0]  l1_q;
-    logic [3:0]  l2_i;
-    logic [3:0]  l2_q;
-    logic [15:0] mark_count;
-  } data_t;
+    logic [3:0] l1_i;
+    logic [3:0] l1_q;
+    logic [3:0] l2_i;
+    logic [3:0] l2_q;
+  } samples_t;
+
+  // The samples and the mark count each have a clock gate at every stage.
+  // The source loads only when its input differs from what it holds, and a
+  // later stage only when the stage before it loaded in the previous cycle,
+  // which a loaded flag beside each field records. A stage that skips a
+  // load already holds its input, so every data register holds the value
+  // that an ungated copy would hold. The source's enable includes the reset
+  // and the flags are set in reset, so every gate is open in reset, and the
+  // flags carry the last loads of the reset down the stages after it.
 
   // --------------------------------------------------------------------------
   // Source and trunk
   // --------------------------------------------------------------------------
   // Index 0 is the source (stage 2) at the receiver, and 1 to 3 are stages 3
-  // to 5, placed eastward along the spine
-  control_t trunk_control [TRUNK_STAGES];
-  data_t    trunk_data [TRUNK_STAGES];
+  // to 5, placed eastward along the spine. Data stages that no column taps
+  // are left out.
+  control_t    trunk_control [TRUNK_STAGES];
+  samples_t    trunk_samples [TRUNK_TAPS];
+  logic [15:0] trunk_mark_count [TRUNK_TAPS];
+  logic        trunk_samples_loaded [TRUNK_TAPS];
+  logic        trunk_count_loaded [TRUNK_TAPS];
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -59,15 +74,64 @@ module sqm_broadcast (
     end
   end
 
-  always_ff @(posedge clk) begin
-    trunk_data[0].l1_i       <= read_sample.l1_i;
-    trunk_data[0].l1_q       <= read_sample.l1_q;
-    trunk_data[0].l2_i       <= read_sample.l2_i;
-    trunk_data[0].l2_q       <= read_sample.l2_q;
-    trunk_data[0].mark_count <= mark_in_count;
-    for (int s = 1; s < TRUNK_STAGES; s++) begin
-      trunk_data[s] <= trunk_data[s - 1];
+  samples_t source_samples;
+
+  assign source_samples.l1_i = read_sample.l1_i;
+  assign source_samples.l1_q = read_sample.l1_q;
+  assign source_samples.l2_i = read_sample.l2_i;
+  assign source_samples.l2_q = read_sample.l2_q;
+
+  for (genvar s = 0; s < TRUNK_TAPS; s++) begin : g_trunk
+    samples_t    samples_in;
+    logic [15:0] count_in;
+    logic        samples_load;
+    logic        count_load;
+    logic        clock_samples;
+    logic        clock_count;
+    samples_t    samples;
+    logic [15:0] mark_count;
+    logic        samples_loaded;
+    logic        count_loaded;
+
+    if (s == 0) begin : g_source
+      assign samples_in   = source_samples;
+      assign count_in     = mark_in_count;
+      assign samples_load = (samples_in != samples) | ~rst_n;
+      assign count_load   = (count_in != mark_count) | ~rst_n;
+    end else begin : g_stage
+      assign samples_in   = trunk_samples[s - 1];
+      assign count_in     = trunk_mark_count[s - 1];
+      assign samples_load = trunk_samples_loaded[s - 1];
+      assign count_load   = trunk_count_loaded[s - 1];
     end
+
+    sqm_clock_gate u_gate_samples (.clk(clk), .enable(samples_load), .test_enable(scan_en),
+                                   .gated_clk(clock_samples));
+    sqm_clock_gate u_gate_count (.clk(clk), .enable(count_load), .test_enable(scan_en),
+                                 .gated_clk(clock_count));
+
+    always_ff @(posedge clk or negedge rst_n) begin
+      if (!rst_n) begin
+        samples_loaded <= 1'b1;
+        count_loaded   <= 1'b1;
+      end else begin
+        samples_loaded <= samples_load;
+        count_loaded   <= count_load;
+      end
+    end
+
+    always_ff @(posedge clock_samples) begin
+      samples <= samples_in;
+    end
+
+    always_ff @(posedge clock_count) begin
+      mark_count <= count_in;
+    end
+
+    assign trunk_samples[s]        = samples;
+    assign trunk_mark_count[s]     = mark_count;
+    assign trunk_samples_loaded[s] = samples_loaded;
+    assign trunk_count_loaded[s]   = count_loaded;
   end
 
   // --------------------------------------------------------------------------
@@ -76,19 +140,28 @@ module sqm_broadcast (
   // Column c holds engines c (north row) and c + N_COLUMNS (south row). It
   // taps the trunk stage nearest to it, and padding registers in the spine,
   // shared by both rows, make up the stages that a nearer tap skips.
-  control_t column_control [N_COLUMNS];
-  data_t    column_data [N_COLUMNS];
+  control_t    column_control [N_COLUMNS];
+  samples_t    column_samples [N_COLUMNS];
+  logic [15:0] column_mark_count [N_COLUMNS];
+  logic        column_samples_loaded [N_COLUMNS];
+  logic        column_count_loaded [N_COLUMNS];
 
   for (genvar c = 0; c < N_COLUMNS; c++) begin : g_column
     localparam int TAP  = (c < TRUNK_STAGES - 1) ? c : TRUNK_STAGES - 1;
     localparam int PADS = TRUNK_STAGES - 1 - TAP;
 
     if (PADS == 0) begin : g_direct
-      assign column_control[c] = trunk_control[TAP];
-      assign column_data[c]    = trunk_data[TAP];
+      assign column_control[c]        = trunk_control[TAP];
+      assign column_samples[c]        = trunk_samples[TAP];
+      assign column_mark_count[c]     = trunk_mark_count[TAP];
+      assign column_samples_loaded[c] = trunk_samples_loaded[TAP];
+      assign column_count_loaded[c]   = trunk_count_loaded[TAP];
     end else begin : g_padded
-      control_t pad_control [PADS];
-      data_t    pad_data [PADS];
+      control_t    pad_control [PADS];
+      samples_t    pad_samples [PADS];
+      logic [15:0] pad_mark_count [PADS];
+      logic        pad_samples_loaded [PADS];
+      logic        pad_count_loaded [PADS];
 
       always_ff @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
@@ -103,15 +176,64 @@ module sqm_broadcast (
         end
       end
 
-      always_ff @(posedge clk) begin
-        pad_data[0] <= trunk_data[TAP];
-        for (int p = 1; p < PADS; p++) begin
-          pad_data[p] <= pad_data[p - 1];
+      for (genvar p = 0; p < PADS; p++) begin : g_pad
+        samples_t    samples_in;
+        logic [15:0] count_in;
+        logic        samples_load;
+        logic        count_load;
+        logic        clock_samples;
+        logic        clock_count;
+        samples_t    samples;
+        logic [15:0] mark_count;
+        logic        samples_loaded;
+        logic        count_loaded;
+
+        if (p == 0) begin : g_tap
+          assign samples_in   = trunk_samples[TAP];
+          assign count_in     = trunk_mark_count[TAP];
+          assign samples_load = trunk_samples_loaded[TAP];
+          assign count_load   = trunk_count_loaded[TAP];
+        end else begin : g_stage
+          assign samples_in   = pad_samples[p - 1];
+          assign count_in     = pad_mark_count[p - 1];
+          assign samples_load = pad_samples_loaded[p - 1];
+          assign count_load   = pad_count_loaded[p - 1];
         end
+
+        sqm_clock_gate u_gate_samples (.clk(clk), .enable(samples_load), .test_enable(scan_en),
+                                       .gated_clk(clock_samples));
+        sqm_clock_gate u_gate_count (.clk(clk), .enable(count_load), .test_enable(scan_en),
+                                     .gated_clk(clock_count));
+
+        always_ff @(posedge clk or negedge rst_n) begin
+          if (!rst_n) begin
+            samples_loaded <= 1'b1;
+            count_loaded   <= 1'b1;
+          end else begin
+            samples_loaded <= samples_load;
+            count_loaded   <= count_load;
+          end
+        end
+
+        always_ff @(posedge clock_samples) begin
+          samples <= samples_in;
+        end
+
+        always_ff @(posedge clock_count) begin
+          mark_count <= count_in;
+        end
+
+        assign pad_samples[p]        = samples;
+        assign pad_mark_count[p]     = mark_count;
+        assign pad_samples_loaded[p] = samples_loaded;
+        assign pad_count_loaded[p]   = count_loaded;
       end
 
-      assign column_control[c] = pad_control[PADS - 1];
-      assign column_data[c]    = pad_data[PADS - 1];
+      assign column_control[c]        = pad_control[PADS - 1];
+      assign column_samples[c]        = pad_samples[PADS - 1];
+      assign column_mark_count[c]     = pad_mark_count[PADS - 1];
+      assign column_samples_loaded[c] = pad_samples_loaded[PADS - 1];
+      assign column_count_loaded[c]   = pad_count_loaded[PADS - 1];
     end
   end
 
@@ -121,8 +243,11 @@ module sqm_broadcast (
   for (genvar e = 0; e < N_ENGINES; e++) begin : g_engine
     localparam int COLUMN = (e < N_COLUMNS) ? e : e - N_COLUMNS;
 
-    control_t engine_control;
-    data_t    engine_data;
+    control_t    engine_control;
+    samples_t    copy_samples;
+    logic [15:0] copy_mark_count;
+    logic        clock_samples;
+    logic        clock_count;
 
     always_ff @(posedge clk or negedge rst_n) begin
       if (!rst_n) begin
@@ -132,20 +257,29 @@ module sqm_broadcast (
       end
     end
 
-    always_ff @(posedge clk) begin
-      engine_data <= column_data[COLUMN];
+    sqm_clock_gate u_gate_samples (.clk(clk), .enable(column_samples_loaded[COLUMN]), .test_enable(scan_en),
+                                   .gated_clk(clock_samples));
+    sqm_clock_gate u_gate_count (.clk(clk), .enable(column_count_loaded[COLUMN]), .test_enable(scan_en),
+                                 .gated_clk(clock_count));
+
+    always_ff @(posedge clock_samples) begin
+      copy_samples <= column_samples[COLUMN];
+    end
+
+    always_ff @(posedge clock_count) begin
+      copy_mark_count <= column_mark_count[COLUMN];
     end
 
     assign engine_sample[e].tick         = engine_control.tick;
     assign engine_sample[e].period_start = engine_control.period_start;
     assign engine_sample[e].l1_valid     = engine_control.l1_valid;
     assign engine_sample[e].l2_valid     = engine_control.l2_valid;
-    assign engine_sample[e].l1_i         = engine_data.l1_i;
-    assign engine_sample[e].l1_q         = engine_data.l1_q;
-    assign engine_sample[e].l2_i         = engine_data.l2_i;
-    assign engine_sample[e].l2_q         = engine_data.l2_q;
+    assign engine_sample[e].l1_i         = copy_samples.l1_i;
+    assign engine_sample[e].l1_q         = copy_samples.l1_q;
+    assign engine_sample[e].l2_i         = copy_samples.l2_i;
+    assign engine_sample[e].l2_q         = copy_samples.l2_q;
     assign engine_mark_pulse[e]          = engine_control.mark_pulse;
-    assign engine_mark_count[16*e +: 16] = engine_data.mark_count;
+    assign engine_mark_count[16*e +: 16] = copy_mark_count;
   end
 
 endmodule

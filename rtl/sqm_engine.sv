@@ -139,13 +139,21 @@ module sqm_engine #(
   // Registered response, since the read select and the wire to the fabric
   // do not fit one cycle together
   always_ff @(posedge clk or negedge rst_n) begin
-    if (!rst_n) begin
-      reg_ack   <= 1'b0;
-      reg_rdata <= '0;
-    end else begin
-      reg_ack   <= response_ack;
-      reg_rdata <= response_data;
-    end
+    if (!rst_n) reg_ack <= 1'b0;
+    else        reg_ack <= response_ack;
+  end
+
+  // The read data loads in each response cycle and in the cycle after one,
+  // which takes it back to zero. In every other cycle the response data and
+  // the held word are both zero, so the gate changes no value.
+  logic clock_response;
+
+  sqm_clock_gate u_gate_response (.clk(clk), .enable(response_ack | reg_ack | ~rst_n), .test_enable(scan_en),
+                                  .gated_clk(clock_response));
+
+  always_ff @(posedge clock_response or negedge rst_n) begin
+    if (!rst_n) reg_rdata <= '0;
+    else        reg_rdata <= response_data;
   end
 
   // ---------------------------------------------------------------- contexts
