@@ -345,7 +345,8 @@ all: views
 # anything else that fails stops the run
 ci-function:
 	$(SIGNOFF) --only lock,design,bench,coverage,mutants --out build/signoff/ci-function -j $(CI_FUNCTION_CORES)
-	$(MAKE) --no-print-directory model-counters model-counters-fault counter-preload counter-preload-fault
+	$(MAKE) --no-print-directory model-counters model-counters-fault counter-preload counter-preload-fault \
+	  mark-preload mark-preload-fault
 
 # The layout goes to GDS at full size. Sign-off then judges its constraints,
 # macros, supplies, routing and slack, and the own reports run on it. An own
@@ -416,7 +417,7 @@ SIGNOFF_STEPS = signoff-run parasitics check-views check-views-fault phy-timing 
   final-clock-report clock-report-fault gray-report gray-report-fault \
   final-utilization final-utilization-fault xprop xprop-fault \
   final-equiv equiv-fault clock-power clock-power-fault gating-report gating-report-fault \
-  model-counters model-counters-fault counter-preload counter-preload-fault
+  model-counters model-counters-fault counter-preload counter-preload-fault mark-preload mark-preload-fault
 
 signoff: views
 	@failed=""; \
