@@ -12,8 +12,17 @@
 # a gate) that are still early then get delay buffers of their own in the
 # same way. Moving late leaves up the tree instead overloaded the upper nets
 # and made the latest arrival later.
+#
+# Each delay buffer sees every clock edge (about 2.9 uW on the workload:
+# 1,190 cells took 3.49 mW on run 34's layout), so the window is as wide as
+# the skew limit allows with a margin. The extraction widens the spread at
+# the placement estimate by 0.16 to 0.22 ns at ss_100C_1v60: at 0.30 ns the
+# extracted skew was 0.464 to 0.489 ns (runs 28 to 34), at 0.35 ns 0.514
+# and 0.550 ns (runs 35 and 36), at 0.33 ns 0.521 and 0.548 ns on two
+# placement densities (runs 37 and 38, with 854 and 867 delay cells), which
+# leaves 0.05 ns of the 0.6 ns limit, so the window is not widened further.
 set balance_clock   core_clk
-set balance_window  0.30
+set balance_window  0.33
 set balance_rounds  8
 set delay_master    sky130_fd_sc_hd__clkbuf_1
 set delay_step      0.30
