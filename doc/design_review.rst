@@ -423,3 +423,59 @@ PR-11  low       The leaf balance read a pin's first clock   Guard added; front 
                  without checking the list; a zone without   once any gate has a buffer
                  gates with a buffer built no front cells
 =====  ========  ==========================================  ==========================================  ==========================================
+
+8 Release 1.3 fourth power-recovery review
+==========================================
+
+The fourth power-recovery change (Layout run: power recovery, section 8:
+the balance window, the gates on the engines' ``reg_rdata`` and the
+broadcast data, the mark-count preload bench) was read before the release
+layout by a reviewer who had no part in it, with the requirements, the
+plan and its review. The reviewer proved the new broadcast equal at its
+outputs to the previous one (a model checker, each gate a load enable,
+``scan_en`` at 0, from the 6th cycle of a 6-cycle reset, at 6, 10 and 12
+engines; the same proof fails with the flags reset to 0, with a bit stuck
+and with a 4-cycle reset), ran the old and the new broadcast side by side
+in a four-state simulation through reset (every output known and equal at
+release; a gate enable unknown for at most one cycle when the clock stops
+in reset), traced the 18 flags and 36 gates in the scan chains of run 38's
+netlist and ran the scan shift simulation on it (21 chains, passed),
+timed the new gate enables on runs 37 and 38 (worst setup +2.44 ns at ss,
+worst hold +0.38 ns at ff), argued ``reg_rdata`` by case analysis, and
+ran the mark preload bench and its failing case. No sign-off run,
+equivalence check of the new netlists or gate-level four-state simulation
+was part of the review.
+
+======  ========  ==========================================  ==========================================  ==========================================
+ID      Severity  Finding                                     Fix                                         Covered by
+======  ========  ==========================================  ==========================================  ==========================================
+PR4-1   medium    The window's comment predicted about 0.53   The comment and specification section 10    Clock report on runs 37 and 38; make
+                  ns of extracted skew; run 38 (density       give the measured skews of both             signoff's clock report on the release
+                  0.46) has 0.548 ns, leaving 0.052 ns of     placements and corners with their runs,     layout
+                  the 0.6 ns limit; the 0.35 ns layouts and   and say that the margin rules out a wider
+                  the trials had no record                    window; runs 35 to 38 and trials s9 to s18
+                                                              are in the run record
+PR4-2   medium    Specification section 10 still described    Section 10 gives the 0.33 ns window, the    Reading
+                  the 0.30 ns window, about 990 cells and     cell counts and both placements' figures;
+                  that tree's skew                            PR-5's figures are superseded by them
+PR4-3   medium    Specification section 12 called the         Section 12 describes the mark preload       make mark-preload, make
+                  counter preload the only forced state;      bench and its failing case; the README      mark-preload-fault (CI and make signoff)
+                  the new bench was not described             lists it
+PR4-4   medium    The equivalence proof, the activity         The run record's section 8 gives the        Reading
+                  figures and the gate-open shares had no     reason's figures, the proofs' setup,
+                  record                                      failing cases and undecided cases, the
+                                                              shares and the layouts
+PR4-5   low       Section 15's table left out the window      The table has the window's row and the      Power check of run 37
+                  and said no layout existed                  measured savings
+PR4-6   low       The fault rule accepted any failure that    Every failed check other than the count     make mark-preload-fault, seen to fail on
+                  named engine 1 and ignored failures         must be a mark count of engine 1            a patch that sticks engine 2's bit
+                  naming no engine
+PR4-7   low       The sign-off still counts the mark-count    The run record gives the draw's score (27   Sign-off mutants check in make signoff
+                  mutant as a survivor; no score on the new   of 30, 90%, over the 85% bar; control 19
+                  RTL was recorded                            of 20)
+PR4-8   low       The 18 flags and two comparators repeat     Kept: each gate is exact on its own; the    Reading; equivalence proofs of the run
+                  what ``tick`` and ``mark_pulse`` carry      control bits would save about 0.07 mW;      record
+                                                              section 15 says so
+PR4-9   low       Section 15 left the reset term out of the   Added                                       Reading
+                  ``reg_rdata`` gate's enable
+======  ========  ==========================================  ==========================================  ==========================================

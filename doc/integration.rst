@@ -44,42 +44,44 @@ the three corners within 0.050 ns. The release 1.2 views are built from
 its commit (1f2fed2) by ``make counters-views`` into
 ``build/penobscot_sqm_eco``.
 
-1.2 Release 1.3 (not signed off)
---------------------------------
+1.2 Release 1.3
+---------------
 
 Release 1.3 builds release 1.2's function from its RTL, with a clock
-network and sizing designed for power and clock gates in front of 24
-groups of idle enable registers (design specification, sections 10, 13
-and 15). It is not signed off: its power on the workload, 141.9 mW at
-tt_025C_1v80 (an estimate, with the SRAMs' typical-only views), is over
-the 140.0 mW goal. The figures below come from ``make signoff`` on a clean
-checkout of commit 8552d01 (run 34).
+network and sizing designed for power and clock gates in front of idle
+enable registers, the engines' register read data and the broadcast's data
+stages (design specification, sections 10, 13 and 15). Its power on the
+workload is 137.5 mW at tt_025C_1v80 (an estimate, with the SRAMs'
+typical-only views), within the 140.0 mW goal. The figures below come from
+run 37, the layout that ``make signoff`` builds from the release commit
+(``runs/release_1_3.rst`` gives the clean run's verdict).
 
-The abstract changes. The die is ten rows lower, 1,857.94 by 2,717.28 um
-(5.049 mm2, was 2,744.48 um high), because the recovered cell area left
-release 1.2's outline under its utilization floor. The 211 pins keep their
-sides (88 north, 46 south, 37 east, 40 west) and their order on every
-side: the north pins and the two highest side pins move down by 27.2 um
-with the top edge, the south pins stay, and the other east and west pins
-move down by 9.52 or 13.6 um. The
-chip floorplan must take the new LEF and GDS.
+The abstract changes against release 1.2. The die is ten rows lower,
+1,857.94 by 2,717.28 um (5.049 mm2, was 2,744.48 um high), because the
+recovered cell area left release 1.2's outline under its utilization
+floor. The 211 pins keep their sides (88 north, 46 south, 37 east, 40
+west) and their order on every side: the north pins and the two highest
+side pins move down by 27.2 um with the top edge, the south pins stay, and
+the other east and west pins move down by 9.52 or 13.6 um. The chip
+floorplan must take the new LEF and GDS.
 
 Insertion delays, from ``make clock-report`` on the sign-off extraction:
 
 ==============  =========  ===================  ===================
 Clock           Registers  ss_100C_1v60 (ns)    ff_n40C_1v95 (ns)
 ==============  =========  ===================  ===================
-``core_clk``    24,893     3.882 to 4.346       1.424 to 1.612
-``lane_clk0``   285        1.360 to 1.404       0.489 to 0.534
-``lane_clk1``   285        1.668 to 1.766       0.602 to 0.642
-``lane_clk2``   285        1.660 to 1.752       0.606 to 0.626
-``lane_clk3``   285        1.632 to 1.722       0.575 to 0.613
-``apb_clk``     91         1.039 to 1.093       0.376 to 0.394
+``core_clk``    24,911     3.871 to 4.392       1.418 to 1.634
+``lane_clk0``   285        1.400 to 1.493       0.503 to 0.540
+``lane_clk1``   285        1.637 to 1.727       0.589 to 0.634
+``lane_clk2``   285        1.541 to 1.631       0.548 to 0.597
+``lane_clk3``   285        1.251 to 1.389       0.452 to 0.501
+``apb_clk``     91         1.104 to 1.149       0.389 to 0.422
 ==============  =========  ===================  ===================
 
 The timing views, netlist, SPEF and GDS are renewed, and ``make
-check-views`` passes on them at the three corners within 0.050 ns. Until
-a release 1.3 is signed off, the chip takes release 1.2's views.
+check-views`` checks them at the three corners in ``make signoff``. Each
+timing view is written in a flow run of its own corner, so the fast view
+carries the fast corner's clock-to-output.
 
 2 Hand-off views
 ================

@@ -456,13 +456,18 @@ the taps over 0.25 ns (up to 0.354 ns), all within the 0.75 ns limit.
 Taps whose latest register comes before the latest of all get one clkbuf_4
 in front for each full 0.22 ns by which they are more than 0.15 ns early,
 so a tap less than 0.37 ns early gets none. After the tree, a clkbuf_1
-goes in front of each whole leaf whose registers all arrive more than 0.30
+goes in front of each whole leaf whose registers all arrive more than 0.33
 ns before the latest register, one a round, as long as the leaf's own
 latest register stays ahead of the latest of all; entries (a gate, or a
 register buffer) that are still that early then get clkbuf_1 cells of
-their own. Release 1.2's balance padded 1,978 to 2,261 entries one by one;
-release 1.3's tree needs about 990 cells, 273 of them in front of whole
-leaves. The leaves of gates with a buffer arrive about 0.25 ns later than
+their own. Release 1.2's balance padded 1,978 to 2,261 entries one by one.
+Each of these cells sees every clock edge, about 2.9 uW on the workload,
+so the window is as wide as the skew limit allows with a margin: at 0.30
+ns release 1.3's tree needed 990 to 1,300 cells (1,190 on run 32), at
+0.33 ns 854 on the release placement and 867 at placement density 0.46
+(runs 37 and 38). The extraction widens the spread at the estimate by
+0.16 to 0.22 ns at ss_100C_1v60, so a wider window would leave too little
+of the 0.6 ns limit. The leaves of gates with a buffer arrive about 0.25 ns later than
 those of the sinks one cell short at the estimate; a delay cell matched to
 the gate in front of the latter (clkdlybuf4s18_1) made those 0.07 ns later
 than the former and the latest register 0.15 ns later, so a clkbuf_1
@@ -476,11 +481,23 @@ placement estimate (4.43 against 3.99 ns), which the 4.5 ns insertion
 limit does not leave room for, since the extraction added 0.40 ns to the
 estimate on the same tree. The span is 0, so no wire gets one.
 
-On the development layouts of this tree, the kit's extraction gave
-core_clk 3.903 to 4.380 ns with 0.477 ns of skew at ss_100C_1v60 and
-1.415 to 1.630 ns with 0.215 ns at ff_n40C_1v95 at placement density 0.42,
-and 3.889 to 4.374 ns (0.485 ns) and 1.437 to 1.636 ns (0.199 ns) at
-0.46: 0.12 ns of insertion margin at ss, against 0.35 ns on release 1.2.
+On the layouts of this tree with the 0.33 ns window and the RTL of
+section 13's last change, the kit's extraction gave:
+
+==========================  =====================  =====================
+Figure                      Run 37 (density 0.42)  Run 38 (density 0.46)
+==========================  =====================  =====================
+core_clk at ss_100C_1v60    3.871 to 4.392 ns      3.840 to 4.388 ns
+skew at ss_100C_1v60        0.521 ns               0.548 ns
+core_clk at ff_n40C_1v95    1.418 to 1.634 ns      1.400 to 1.639 ns
+skew at ff_n40C_1v95        0.216 ns               0.239 ns
+leaf-balance cells          854                    867
+==========================  =====================  =====================
+
+That leaves 0.108 ns of insertion margin and 0.052 ns of skew margin at ss
+on the less favourable placement (release 1.2: 0.35 ns of insertion
+margin). With the 0.30 ns window the same tree gave 0.464 to 0.489 ns of
+skew on four layouts (runs 28, 29, 31 and 34).
 
 The tree builder's own tree is used for the lane and APB trees only. For
 ``core_clk`` its upper clusters joined registers that lay far apart, and on
@@ -585,12 +602,27 @@ may not reach inside the design. A preload bench of the project's own
 11 to 0xFFFC before the channels start. It then drives discarded intervals
 and lost epochs by function past the top, checks that each count holds at
 all ones while a neighbouring context counts from zero, and checks that a
-core reset clears them. This preload is the only forced state in the
-project's tests. On a copy of the RTL whose counters wrap, as release 1.1's
+core reset clears them. On a copy of the RTL whose counters wrap, as release 1.1's
 did (``tests/cases/counters_wrap.patch``), the preload bench must fail on
 each wide counter, and the sign-off bench's slip run must fail; the model's
 own counter check must fail on a model whose counts wrap
 (``tests/cases/model_counts_wrap.patch``).
+
+The sign-off bench also never takes the time-mark count past bit 11, and
+once the broadcast's mark-count registers had gates of their own (section
+13), the sign-off's mutant draw picked one of them, engine 1's copy of
+bit 12 stuck at 0, which survived. A second preload bench
+(``tests/counters/mark_preload_tb.sv``, ``make mark-preload``) forces the
+time-mark count a few marks below 16'h1000, and after a core reset below
+16'hFFFF, before the channels start, runs a context in every engine and
+compares all 16 bits of the mark count in each epoch packet, the
+``MARK_COUNT`` register and the engine window's epoch word with the count
+of marks driven, across the carry into bit 12 and the wrap. On a copy of
+the RTL with that bit stuck (``tests/cases/mark_count_bit12.patch``) it
+must fail, and every failed check must be a mark count of engine 1 (``make
+mark-preload-fault``). The two preload benches are the only forced state in
+the project's tests. The sign-off's mutant check runs its own bench only,
+so it still counts that mutant as a survivor.
 
 The project's own scripts cover what the sign-off command does not measure:
 utilization and region density, skew and insertion delay per clock, the Gray
@@ -616,6 +648,19 @@ core_clk registers saw every clock edge on the workload, 1,354 of them
 enable registers whose enables were true in 0 to 2.5% of cycles (up to 23%
 for the divider's iteration), at about 4.1 uW each. Any further change
 needs a figure from a report as its reason.
+
+The clock gates in front of two groups of plain registers (section 15) are
+the next such change. Their reason is the gate-level activity of the
+workload on the layout of run 34: the 192 bits of the engines'
+``reg_rdata`` toggle at most 0.00013 times a cycle, and the 480 data bits
+of the broadcast at most 0.245, the 240 mark-count bits among them only at
+a time mark, while all of them see every clock edge. Every register keeps
+the value it had in every cycle. A sequential equivalence check, run once
+for this change and not part of the build, proved ``sqm_engine`` and
+``sqm_broadcast`` equal at their ports to their previous RTL, with
+``scan_en`` at 0, from a reset held for 6 clock cycles (Layout run: power
+recovery, section 8, which gives the setup, the failing cases and what
+stayed undecided).
 
 14 Release 1.2 change
 =====================
@@ -716,3 +761,45 @@ whose enable holds the late ``res_ready``, and the drain's ``job_word``,
 whose enable reads itself. 91.0% of the core_clk registers now sit behind
 a gate, and they see the clock in 25.8% of cycles, weighted by registers.
 
+A fourth step gates plain registers that load every cycle and widens the
+leaf balance's window (Layout run: power recovery, section 8). Each
+engine's ``reg_rdata`` takes its clock from ``u_gate_response``, enabled
+by ``response_ack`` or ``reg_ack``, and during reset: a response loads its
+word, and the next cycle loads the zero that the response data holds
+outside a response. In the broadcast, the samples and the mark count of
+each of the 15 data stages have a gate each. The source loads a field only
+when its input differs from what it holds, and a later stage only when the
+stage before it loaded in the previous cycle, which a loaded flag per field
+and stage records. The flags are set in reset and the source's enable
+includes the reset, so the data bits, which have no reset, still fill with
+the read register's zeros in reset. The flags make each gate exact on its
+own: a stage loads whenever its input may have changed, whatever the lane
+receiver's read register and the time-mark counter do, and the control
+pipeline's ``tick`` and ``mark_pulse`` would have saved only the 18 flags'
+clock pins (about 0.07 mW).
+
+The expected saving of each group is given below. It is the registers'
+clock pins at 4.1 uW each, scaled by the share of cycles in which the gate
+is shut, less 2.8 uW for each gate and 4.1 uW for each flag, and for the
+window the leaf-balance cells that a trial of the tree step left out, at
+2.9 uW each. The share is the one counted at every gate in the
+testbench's workload run on the RTL (90,307 core cycles).
+
+=========================  =========  =====  =====  ==========  ========  ========
+Group                      Registers  Gates  Flags  Gate open   Expected  Measured
+=========================  =========  =====  =====  ==========  ========  ========
+engine ``reg_rdata``       192        6      0      0.06%       0.77 mW
+broadcast mark count       240        15     9      0.04%       0.90 mW
+broadcast samples          240        15     9      48.8%       0.43 mW
+gates, total               672        36     18                 2.10 mW   3.68 mW
+balance window 0.33 ns     --         --     --     --          1.4 mW    1.06 mW
+=========================  =========  =====  =====  ==========  ========  ========
+
+The gates were measured between runs 35 and 36 (both at a 0.35 ns
+window), the window as the leaf-balance cells' power between runs 34 and
+37 (1,190 to 854 cells). The release candidate's layout (run 37) draws
+137.54 mW on the workload, 2.46 mW under the goal: 45.8 mW in the clock
+networks, 34.1 mW in the registers, 42.8 mW in combinational cells and
+14.7 mW in the SRAMs (an estimate). 93.6% of the core_clk registers now
+sit behind a gate, and they see the clock in 23.7% of cycles, weighted by
+registers.

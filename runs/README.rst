@@ -52,6 +52,10 @@ No.  Record                    Engines   Stage       WNS             TNS        
 32   power_recovery            6         routed      +0.373          0          +0.095  62        0    1.37        88,802
 33   release_1_3               6         sign-off    +0.210 (s)      0 (s)      +0.103  89        0    1.38        89,812
 34   release_1_3               6         sign-off    +0.407 (s)      0 (s)      +0.108  62        0    1.37        88,795
+35   power_recovery            6         routed      +0.133          0          +0.068  72        0    1.37        88,802
+36   power_recovery            6         routed      +0.117          0          +0.114  62        0    n/a         89,000
+37   power_recovery            6         routed      +0.184 (s)      0 (s)      +0.112  53        0    1.38        89,000
+38   power_recovery            6         routed      +0.416          0          +0.133  52        0    1.37        89,000
 ===  ========================  ========  ==========  ==============  =========  ======  ========  ===  ==========  =======
 
 Run 6 is the whole sign-off on layout r8, run 7 the layout with the reset
@@ -93,7 +97,15 @@ fewer, and run 32 run 31 with the clock gates in front of idle enable
 registers (141.9 mW). Runs 33 and 34 are ``make signoff`` from clean
 checkouts of commits 0d69834 and 8552d01 (``runs/release_1_3.rst``); both
 passed every own report and left the power goal open, so neither is a
-release.
+release. Runs 35 to 38 are the fourth attempt (Layout run: power recovery,
+section 8): run 35 run 32's build files with the leaf-balance window at
+0.35 ns (140.4 mW), run 36 the new RTL with that window (136.7 mW), run 37
+the new RTL with the 0.33 ns window on the release placement, built with 8
+threads as ``make signoff`` builds it and judged with ``--only
+bench,size,placement,routing,power,slack,constrained,exceptions`` (137.5
+mW; run again with ``--record``, which wrote ``runs/signoff.csv``), and
+run 38 the same at placement density 0.46 for the tree's second placement,
+judged by the flow's figures and the clock report.
 
 Runs 10 to 14 are the freeze outline's trials fp7, c2, c3, c4 and c5 of
 ``floorplan_freeze``. Run 10 was judged with ``--only

@@ -270,14 +270,195 @@ Attempt  What                                         Best run    power_mw
 3        with clock gates on idle enable registers    32          141.88
 =======  ===========================================  ==========  ============
 
-Each is recorded above with its figures. The goal of 140.0 mW stays open
-in ``tb/pending`` at 141.9 mW. What limits it: the clock networks take
-48.2 mW, of which 11.1 mW are the 2,511 gate copies and 11.4
-mW the leaves; the registers take 36.2 mW, most of it the clock pins of
-gated registers whose enables are open 48% of the time (the correlator
-partials and steps) and of the 2,239 core_clk registers that still see
-every clock; the repair buffers of the data paths take about 19 mW. The
-remaining enable groups (about 0.8 mW), the engines' ``reg_rdata`` (192
-plain registers that change in 0.01% of cycles, about 0.8 mW if given an
-enable and a gate) and the groups left out for their enables (about 0.4
-mW) are the known levers left.
+Each is recorded above with its figures. After the third attempt the goal
+of 140.0 mW stood open in ``tb/pending`` at 141.9 mW. What limited it: the
+clock networks took 48.2 mW, of which 11.1 mW were the 2,511 gate copies
+and 11.4 mW the leaves; the registers took 36.2 mW, most of it the clock
+pins of gated registers whose enables are open 48% of the time (the
+correlator partials and steps) and of the 2,239 core_clk registers that
+still saw every clock; the repair buffers of the data paths took about 19
+mW. The remaining enable groups (about 0.8 mW), the engines' ``reg_rdata``
+(192 plain registers that change in 0.01% of cycles, about 0.8 mW if given
+an enable and a gate) and the groups left out for their enables (about 0.4
+mW) were the known levers left. Section 8 is a fourth attempt, which meets
+the goal.
+
+8 Fourth attempt: balance window and gates on plain registers
+==============================================================
+
+The cause was read from run 34's sign-off power check
+(``power/instances.tsv``), its routed netlist and the gate-level activity
+of the workload (``activity/activity.tcl``):
+
+- The leaf balance took 1,190 clkbuf_1 cells and 3.49 mW (2.9 uW a cell),
+  each on an always-running clock, to hold the spread at the placement
+  estimate within 0.30 ns, while the extracted skew (0.464 ns) left 0.14
+  ns of the 0.6 ns limit.
+- Of the 2,239 core_clk registers without a gate, 192 are the engines'
+  ``reg_rdata`` (at most 0.00013 toggles a cycle, mean 0.00001) and 480
+  the broadcast's data stages (``trunk_data``, ``pad_data``,
+  ``engine_data``: at most 0.245, mean 0.11); 240 of these are the mark
+  count, which changes only at a time mark, and the samples change when
+  the lane receiver's read register loads, about every second cycle. A
+  register that sees every clock costs about 4.1 uW in its clock pin.
+- Of the data-path repair buffers (17,565 ``rebuffer`` cells, 19.4 mW),
+  558 in six trees carry each engine's ``product_context`` (5.6 mW, 4.6 mW
+  of it the switching of the context multiplexers' select pins and wire,
+  which a copy of the register would not remove), and the despread array
+  in front of the hold registers (464 cells an engine, 0.34 to 0.36 mW an
+  engine) toggles every cycle with the context multiplexer.
+
+Trials at the tree step, on the placed database of run 32 (the same
+harness as section 3; figures at the placement estimate at ss_100C_1v60):
+
+=====  =================================================  ========  ======  ======  ===================================
+Trial  Change                                             Latest    Gates   Delay   Result
+=====  =================================================  ========  ======  ======  ===================================
+s9     as run 32 (balance window 0.30)                    4.024 ns  2,644   1,224   reference
+s10    copies of gates whose enables are open in at most  4.199 ns  2,033   1,840   wide copies 0.17 ns late: the
+       3% of cycles for 48 registers within 150 um, one                                 balance pads every other leaf;
+       buffer for each normal part                                                      rejected (4.5 ns insertion limit)
+s11    s10 at 72 registers within 200 um                  4.364 ns  1,798   2,119   rejected, as s10
+s12    s10, copies halved while over 24 fF                4.209 ns  2,332   2,112   rejected, as s10
+s13    s12 at 72 within 200 um                            4.258 ns  2,321   2,141   rejected, as s10
+s14    s12 at 18 fF                                       4.189 ns  2,536   1,969   rejected, as s10
+s15    s9, balance window 0.32 ns                         4.024 ns  2,644   903     latest unchanged
+s16    s9, balance window 0.33 ns                         4.024 ns  2,644   743     latest unchanged; kept
+s17    s9, balance window 0.35 ns                         4.024 ns  2,644   565     latest unchanged
+s18    s9, balance window 0.40 ns                         4.024 ns  2,644   311     latest unchanged
+=====  =================================================  ========  ======  ======  ===================================
+
+The fix, put into one change:
+
+- Balance window 0.33 ns in place of 0.30 (``flow/clock_balance.tcl``),
+  chosen from the extracted skew of the 0.35 ns layouts (runs 35 and 36:
+  0.514 and 0.550 ns at ss_100C_1v60), which left too little of the 0.6 ns
+  limit for a second placement.
+- Clock gates in front of the engines' ``reg_rdata`` (enable: a response,
+  or the cycle after one, or reset) and of each broadcast data stage's
+  samples and mark count (the source loads a field when its input differs
+  from what it holds, a later stage when the stage before it loaded in the
+  previous cycle, which a flag per field and stage records; flags set in
+  reset). Reason: the activity figures above. Every existing register
+  holds the value it held before in every cycle. Expected saving, from the
+  share of cycles each gate is open, counted at every gate in the sign-off
+  bench's workload run on the new RTL (90,307 core cycles): 0.77 mW for
+  ``reg_rdata`` (open 0.06%), 0.90 mW for the mark count (0.04%) and 0.43
+  mW for the samples (48.8%), 2.10 mW in all after 36 gates at 2.8 uW and
+  18 flags at 4.1 uW.
+
+Checks of the RTL change, before the layout: the sign-off's bench (20 of
+20), coverage (3 of 3) and mutants (27 of 30 caught, 90%, over the 85%
+bar; control 19 of 20); sequential equivalence of ``sqm_engine`` and
+``sqm_broadcast`` against their previous RTL with the equivalence tool
+(each gate a latch cell, ``scan_en`` held at 0, reset held for 6 cycles:
+EQUIVALENT both ways; the same job fails when the flags reset to 0 or the
+``reg_rdata`` enable lacks ``reg_ack``; with reset held 1 or 2 cycles it is
+inconclusive, because the old unreset data registers hold their power-up
+values for up to 5 cycles, and the specification's shortest core reset is
+about 16 cycles); the four-state reset check (``make xprop``); and the
+simulator's lint (no new warning). These proofs ran once in scratch folders
+and are not part of the build; the layout's netlist is proved equal to the
+RTL by ``make final-equiv`` in ``make signoff``.
+
+The mutant draw on the new RTL picked one mutant in the changed code that
+survived: engine 1's broadcast copy of mark count bit 12 stuck at 0. The
+same fault applied to the previous RTL also passes all 20 bench runs,
+since no run takes the time-mark count past bit 11. The bench is locked,
+so an own preload bench (``tests/counters/mark_preload_tb.sv``, ``make
+mark-preload``; specification, section 12) checks the mark count's 16
+bits in every engine across the carry into bit 12 and the wrap; on a copy
+with that bit stuck (``tests/cases/mark_count_bit12.patch``) it fails, and
+every failed check is a mark count of engine 1 (``make
+mark-preload-fault``). A sweep that stuck each of the 16 bits of every
+engine's copy at 0 and at 1 (192 runs, not part of the build) failed the
+bench each time and named the faulted engine. The sign-off's mutant check
+runs its own bench only and still counts the mutant as a survivor.
+
+Runs (``--only power`` unless said; clock figures from ``make
+clock-report`` on the kit's extraction; setup and hold on the flow's own
+extraction unless marked (s)):
+
+===  =====================================  =========  ======  ========  ===========  ===========  =======
+Run  Layout                                 power_mw   Setup   Hold      ss skew      ff skew      Balance
+===  =====================================  =========  ======  ========  ===========  ===========  =======
+35   run 32's RTL, window 0.35, 4 threads   140.36     +0.133  +0.068    0.514        0.234        539
+36   new RTL, window 0.35, 6 threads        136.68     +0.117  +0.114    0.550        0.231        n/a
+37   new RTL, window 0.33, density 0.42     137.54     +0.184  +0.112    0.521        0.216        854
+     (release placement, 8 threads)                    (s)     (s)
+38   new RTL, window 0.33, density 0.46     not run    +0.416  +0.133    0.548        0.239        867
+===  =====================================  =========  ======  ========  ===========  ===========  =======
+
+Run 37 is the release candidate's layout: core_clk 3.871 to 4.392 ns at
+ss_100C_1v60 and 1.418 to 1.634 ns at ff_n40C_1v95; run 38, the second
+placement, 3.840 to 4.388 ns and 1.400 to 1.639 ns. Both meet 0.6 ns and
+4.5 ns at both corners, with 0.052 ns of skew margin and 0.108 ns of
+insertion margin at ss on the less favourable one. Run 37's sign-off
+figures (``--only bench,size,placement,routing,power,slack,constrained,
+exceptions``): setup +0.184 ns (func, ss_100C_1v60), hold +0.112 ns
+(shift, ff_n40C_1v95), 89,000 cells at synthesis, utilization 57.78%, 0
+router violations, global-route overflow 53 tracks. Its limiting setup
+path on the flow's extraction runs from ``l1_freq[0]`` to
+``l1_cycles[15]`` in engine 2's context 1 (+0.04 ns there).
+
+====================  ========  ========  ========  ========
+Figure (mW)           Run 32    Run 35    Run 36    Run 37
+====================  ========  ========  ========  ========
+power_mw              141.88    140.36    136.68    137.54
+clock_power_mw        48.18     46.33     n/a       45.83
+sequential_power_mw   36.24     36.28     n/a       34.13
+combinational_power   42.71     43.00     n/a       42.82
+macro_power_mw        14.75     14.75     14.75     14.75
+====================  ========  ========  ========  ========
+
+The core_clk network by class (``make clock-power``), run 34 (the sign-off
+layout of run 32's build files) against run 37, in mW:
+
+=====================  ================  ================
+Class                  Run 34            Run 37
+=====================  ================  ================
+root, hub, branches    0.80              0.80
+taps, tap delays       0.42              0.39
+upper, middle          4.11              4.02
+leaves, front cells    12.02             11.83
+free-register buffers  5.69 (383)        4.19 (289)
+leaf balance           3.49 (1,190)      2.43 (854)
+gate copies            11.14 (2,511)     11.45 (2,563)
+gate buffers           9.79 (1,658)      9.99 (1,729)
+all core_clk           47.47             45.09
+=====================  ================  ================
+
+==============================  ========  ========  ==============================
+Fix                             Expected  Measured  Measured as
+==============================  ========  ========  ==============================
+balance window 0.35 ns          1.9       1.52      run 32 to 35, total
+balance window 0.33 ns          1.4       1.06      leaf balance, run 34 to 37
+gates on ``reg_rdata`` and the  2.10      3.68      run 35 to 36, total (window
+broadcast data                                      0.35 on both)
+==============================  ========  ========  ==============================
+
+The gates saved more than expected, as the third attempt's did: beside the
+registers' clock pins (sequential 36.28 to 34.13 mW) the free-register
+buffers in front of them went (383 to 289, 5.69 to 4.19 mW). Run 37 draws
+137.54 mW, 2.46 mW under the goal, and the power row leaves
+``tb/pending``.
+
+Considered and not taken:
+
+- Moving the despread from the hold registers' inputs to their read port
+  (the hold registers take the partials as they are, and the drain read
+  inverts the word): a bench, coverage and mutant run (28 of 30) and a
+  bounded and inductive equivalence proof of the engine partials passed in
+  a scratch tree, and synthesis lost 32,057 um2 of cells; expected saving
+  about 2 mW. Not taken, because the requirements fix the architecture's
+  W-boundary negation in one cycle at the boundary, and the smaller area
+  would take the utilization to about 57.1%, under the 57.5% floor, which
+  would cost the outline more rows.
+- Copies of ``product_context`` to cut its buffer trees: about 1 mW after
+  the copies' own clock pins, since most of the 5.6 mW is the select pins'
+  and wire's switching.
+- Gating the broadcast stages on the control pipeline's ``tick`` and
+  ``mark_pulse`` in place of the flags (design review, section 8,
+  PR4-8): about 0.07 mW more; the flags keep each stage's gate exact
+  without relying on how the lane receiver's read register and the
+  time-mark counter load.

@@ -2,16 +2,16 @@ name,figure,value
 penobscot_sqm,bench_channel_msps,51.151
 penobscot_sqm,bench_cycles,89999
 penobscot_sqm,bench_lost_results,0
-penobscot_sqm,cell_area_um2,1.37024e+06
+penobscot_sqm,cell_area_um2,1.37541e+06
 penobscot_sqm,core_area_um2,4.95356e+06
 penobscot_sqm,die_area_um2,5.04854e+06
-penobscot_sqm,excepted_endpoints,840
+penobscot_sqm,excepted_endpoints,838
 penobscot_sqm,exceptions,23
-penobscot_sqm,hold_slack_ns,0.107546
+penobscot_sqm,hold_slack_ns,0.112079
 penobscot_sqm,max_delays_ns,8
 penobscot_sqm,period_ns,9.775
-penobscot_sqm,power_mw,141.878
-penobscot_sqm,setup_slack_ns,0.407236
-penobscot_sqm,synth_cells,88795
-penobscot_sqm,timed_endpoints,120384
-penobscot_sqm,wire_length_um,5.54942e+06
+penobscot_sqm,power_mw,137.536
+penobscot_sqm,setup_slack_ns,0.184214
+penobscot_sqm,synth_cells,89000
+penobscot_sqm,timed_endpoints,120758
+penobscot_sqm,wire_length_um,5.46413e+06
