@@ -351,9 +351,10 @@ ci-function:
 # The layout goes to GDS at full size. Sign-off then judges its constraints,
 # macros, supplies, routing and slack, and the own reports run on it. An own
 # report that fails passes CI only where tb/pending lists its miss. The
-# goals take the die area from the placement check and the throughput from
-# the bench, so both run here.
-CI_CHECKS = bench,placement,macros,grid,routing,sdc,constrained,exceptions,slack,electrical,goals
+# goals take the die area from the placement check, the throughput from the
+# bench and the power from the power check, so all three run here; without
+# the power check the goals fail for want of the figure.
+CI_CHECKS = bench,placement,macros,grid,routing,sdc,constrained,exceptions,slack,electrical,power,goals
 CI_OUT    = build/signoff/ci-layout
 
 # Sign-off's early run holds the constraints and taps of the placed layout
