@@ -53,8 +53,9 @@ enable registers, the engines' register read data and the broadcast's data
 stages (design specification, sections 10, 13 and 15). Its power on the
 workload is 137.5 mW at tt_025C_1v80 (an estimate, with the SRAMs'
 typical-only views), within the 140.0 mW goal. The figures below come from
-run 37, the layout that ``make signoff`` builds from the release commit
-(``runs/release_1_3.rst`` gives the clean run's verdict).
+run 37; run 39, ``make signoff`` from a clean checkout of the release
+commit d0e9bad, built the same DEF (the same SHA-256) and ended SIGNOFF
+PASS (``runs/release_1_3.rst``).
 
 The abstract changes against release 1.2. The die is ten rows lower,
 1,857.94 by 2,717.28 um (5.049 mm2, was 2,744.48 um high), because the

@@ -56,6 +56,7 @@ No.  Record                    Engines   Stage       WNS             TNS        
 36   power_recovery            6         routed      +0.117          0          +0.114  62        0    n/a         89,000
 37   power_recovery            6         routed      +0.184 (s)      0 (s)      +0.112  53        0    1.38        89,000
 38   power_recovery            6         routed      +0.416          0          +0.133  52        0    1.37        89,000
+39   release_1_3               6         sign-off    +0.184 (s)      0 (s)      +0.112  53        0    1.38        89,000
 ===  ========================  ========  ==========  ==============  =========  ======  ========  ===  ==========  =======
 
 Run 6 is the whole sign-off on layout r8, run 7 the layout with the reset
@@ -105,7 +106,10 @@ threads as ``make signoff`` builds it and judged with ``--only
 bench,size,placement,routing,power,slack,constrained,exceptions`` (137.5
 mW; run again with ``--record``, which wrote ``runs/signoff.csv``), and
 run 38 the same at placement density 0.46 for the tree's second placement,
-judged by the flow's figures and the clock report.
+judged by the flow's figures and the clock report. Run 39 is release 1.3,
+``make signoff`` with the sign-off in its release form from a clean
+checkout of commit d0e9bad, which ended SIGNOFF PASS with every own report
+passing; its layout is run 37's (the same DEF SHA-256).
 
 Runs 10 to 14 are the freeze outline's trials fp7, c2, c3, c4 and c5 of
 ``floorplan_freeze``. Run 10 was judged with ``--only
@@ -158,6 +162,7 @@ release_1_2                release 1.2 from a clean checkout in one run: the
                            report with its failing case
 power_recovery             release 1.3's clock network and sizing for power,
                            the outline ten rows lower
-release_1_3                release 1.3 candidates from clean checkouts: every
-                           own report passed, the power goal open, no release
+release_1_3                release 1.3 from a clean checkout: SIGNOFF PASS in
+                           release form, every own report passed (two earlier
+                           candidates missed the power goal)
 =========================  ====================================================

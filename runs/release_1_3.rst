@@ -1,122 +1,122 @@
-===================================================
-Release run: release 1.3 candidate (not signed off)
-===================================================
+=================================
+Release run: release 1.3
+=================================
 
 1 Runs
 ======
 
-Two ``make signoff`` runs were made from clean checkouts with empty build
-folders, on this machine, with ``PNR_THREADS=8`` and ``SIGNOFF_CORES=10``:
+Release 1.3 is commit d0e9bad. Its runs, on this machine, from clean
+checkouts with empty build folders, with ``PNR_THREADS=8``:
 
-- Run 33, commit 0d69834: the new clock network, the data-path power
-  recovery and the lower outline, before the clock-gating RTL change. Every
-  own report and failing case passed; the sign-off ended SIGNOFF FAIL with
-  29 passed, ``record`` failed (release 1.2's recorded power, 157.62 mW,
-  and excepted endpoints) and ``goals`` open (power 146.86 mW). 107
-  minutes.
-- Run 34, commit 8552d01 (build files of c3ab9fa): run 33 with the clock
-  gates in front of 24 groups of idle enable registers. Sign-off: SIGNOFF
-  FAIL, 29 passed; ``record`` failed against the record of release 1.1 and
-  1.2 (power, cell area, setup slack, excepted endpoints; it was renewed
-  afterwards from run 32, the same build files), and ``goals`` open, power
-  141.88 mW against at most 140.0. Its figures equal run 32's to the last
-  digit for power.
+- Run 39, ``make signoff SIGNOFF_FORM=--release SIGNOFF_CORES=10`` on
+  commit d0e9bad: the flow, the views, the sign-off in its release form and
+  every own report with its failing case. "make signoff: every step
+  passed"; the sign-off ended SIGNOFF PASS at ``penobscot_sqm`` with 31
+  checks passed and frozen, rebuilt and levels not applicable. 99 minutes,
+  beside a CI run of commit d0ce44d. The finished DEF has the SHA-256 of run
+  37's (0891f19b3903...), whose figures the sign-off record holds.
+- Run 40, ``signoff run signoff/penobscot_sqm.toml --release -j 14`` in the
+  same folder after run 39 (section 2 gives its verdict if it ended before
+  the landing).
 
-Neither is a release: the power goal is not met, so ``signoff run
-signoff/penobscot_sqm.toml --release`` was not run. The lines below are
-run 34's.
+Two earlier candidates did not meet the power goal: run 33 (commit
+0d69834, 146.86 mW) and run 34 (commit 8552d01, 141.88 mW). Both passed
+every own report; their sign-off ended SIGNOFF FAIL on the record and the
+open goal. Their lines are in this file at commit daf9bf6.
 
-2 Sign-off verdict lines (run 34)
-=================================
+2 Sign-off verdict lines (run 39, release form)
+===============================================
 
 ::
 
-    PASS  lock, design, size, structure, bench, antenna, placement, coverage,
-          equiv, crossings, grid, electrical, parasitics, slack, corners,
-          macros, exceptions, constrained, clocks, sdc, routing, rtl, power,
-          lvs, ir, mutants, gatesim, drc, faults
-    N/A   rebuilt, frozen, levels
-    OPEN  goals        3 of 4 items passed
-            fail power_mw: 141.88 (at most 140)
-    FAIL  record       14 of 18 items passed
-            fail cell_area_um2: 1.3702e+06, recorded as 1.4013e+06
-            fail excepted_endpoints: 840, recorded as 838
-            fail power_mw: 141.88, recorded as 157.62
-            fail setup_slack_ns: 0.40724, recorded as 0.18721
-    SIGNOFF FAIL penobscot_sqm (not signed off): 29 passed; failed: record;
-          open: goals; not applicable: frozen, rebuilt, levels
+    N/A   frozen       the configuration freezes nothing
+    N/A   rebuilt      no [[rebuilt]] view is listed
+    PASS  lock, design, size, structure, bench, placement, coverage, equiv,
+          crossings, grid, antenna, parasitics, electrical, slack, corners,
+          exceptions, constrained, clocks, sdc, macros, routing, power, lvs,
+          ir, rtl, gatesim, mutants, drc, goals, faults, record
+    N/A   levels       no macro is a hardened block with a gds and no netlist
+    PASS  record       18 of 18 items passed
+    SIGNOFF PASS penobscot_sqm: 31 passed; not applicable: frozen, rebuilt,
+          levels
 
-3 Figures (run 34, sign-off)
+3 Figures (run 39, sign-off)
 ============================
 
 =====================================  =====================================
 Figure                                 Value
 =====================================  =====================================
-setup slack, func ss / tt / ff         +0.407 / +2.454 / +3.214 ns
-hold slack, func ss / tt / ff          +0.431 / +0.222 / +0.108 ns
-setup slack, shift ss / tt / ff        +2.144 / +4.979 / +6.100 ns
-hold slack, shift ss / tt / ff         +0.431 / +0.217 / +0.108 ns
-register clock slew, tt                120.0 ps
-power on the workload, tt              141.88 mW (clock 48.18, sequential
-                                       36.24, combinational 42.71, SRAMs
+setup slack, func ss / tt / ff         +0.184 / +2.602 / +3.305 ns
+hold slack, func ss / tt / ff          +0.428 / +0.212 / +0.132 ns
+setup slack, shift ss / tt / ff        +1.674 / +4.874 / +6.197 ns
+hold slack, shift ss / tt / ff         +0.428 / +0.212 / +0.112 ns
+register clock slew, tt                132.3 ps
+power on the workload, tt              137.54 mW (clock 45.83, sequential
+                                       34.13, combinational 42.82, SRAMs
                                        14.75, an estimate)
 static IR drop                         0.109% (1.97 mV)
 die / core                             5,048,543 / 4,953,557 um2
-utilization (own report)               57.67%
-cells at synthesis                     88,795
+utilization (own report)               57.78%
+cells at synthesis                     89,000
 throughput                             51.151 Msps, 0 lost results
-global routing overflow                62 tracks (aim, not a sign-off item)
+coverage / mutants                     lines 99.41%, branches 98.74% /
+                                       90.0% (27 of 30), control 95.0%
+router violations / DRC / LVS          0 / 0 / match
+global routing overflow                53 tracks (aim, not a sign-off item)
 =====================================  =====================================
 
-4 Own reports (run 34)
+4 Own reports (run 39)
 ======================
 
 ==============================  ==============================================================
 Step                            Result
 ==============================  ==============================================================
-check-views                     PASS at slow, typ and fast, within 0.050 ns (209 ports)
+check-views                     PASS at slow, typ and fast, within 0.050 ns (209 ports);
+                                abstract 211 pins on 1857.94 x 2717.28 um
 check-views-fault               both bad views refused
 phy-timing                      PASS at ss_100C_1v60 and ff_n40C_1v95
 phy-timing-fault                FAIL at ss_100C_1v60, as it must
 check-floorplan                 all passed
 check-floorplan-fault           3 failed, as they must
-scan-chains, scan-shift         PASS; 21 chains
-final-clock-report              core_clk 3.882-4.346 ns (skew 0.464) at ss, 1.424-1.612 ns
-                                (0.188) at ff; lane clocks at most 1.766 ns, skew at most
-                                0.098 ns; all within limits
+scan-chains, scan-shift         PASS; 21 chains, 26,135 scan flops, 1,813 shift cycles
+scan-shift-fault                the swapped chain fails, as it must
+final-clock-report              core_clk 3.871-4.392 ns (skew 0.521) at ss, 1.418-1.634 ns
+                                (0.216) at ff; lane clocks at most 1.727 ns, skew at most
+                                0.138 ns; all within limits
 clock-report-fault              92 unclocked sinks and apb_clk without sinks found
-gray-report                     PASS at slow and fast; at most 0.975 ns delay and 0.156 ns
-                                spread (slow), 0.301 / 0.053 ns (fast)
-final-utilization               PASS, 57.67%, every region within 58.0%
+gray-report                     PASS at slow and fast; at most 1.303 ns delay and 0.597 ns
+                                spread (slow, lane 0 read), 0.398 / 0.181 ns (fast)
+final-utilization               PASS, 57.78%, every region within 58.0%
 final-utilization-fault         over-50% limit and 59% floor both fail, as they must
 xprop, xprop-fault              control outputs known in all 597 samples; the floating reset
                                 fails, as it must
 final-equiv                     EQUIVALENT: the layout's netlist equals the RTL, register by
                                 register, scan_en held at 0
 equiv-fault                     the changed gate was found
-clock-power, clock-power-fault  48.176 mW in 6,727 clock cells, 83.1 pF of wire; the table
+clock-power, clock-power-fault  45.831 mW in 6,436 clock cells, 81.6 pF of wire; the table
                                 without the root's row fails
-gating-report, its fault        90.9% of registers behind a gate (core_clk 91.0%, pass
-                                fraction 0.258); the activity without one enable fails
+gating-report, its fault        93.4% of registers behind a gate (core_clk 93.6%, pass
+                                fraction 0.237); the activity without one enable fails
 model-counters, its fault       PASS; the wrapping model fails, as it must
 counter-preload, its fault      PASS; the wrapping counters fail on all three wide counts
+mark-preload, its fault         PASS (204 checks); engine 1's stuck bit 12 fails, every failed
+                                check a mark count of engine 1
 ==============================  ==============================================================
 
-``make signoff`` ended "FAIL in signoff-run": every own report and failing
-case passed, and the sign-off failed on its record and left the power goal
-open. The record was then renewed (size, placement, routing, slack,
-exceptions and power) from run 32, whose build files are those of run 34
-and whose figures agree with run 34's (power, setup and hold slack to the
-last digit), so a run of the same commit now meets the record; the power
-goal stays open. Run time 113 minutes, beside CI.
+The abstract's outline and the 211 pins' shapes equal run 34's (the
+LEFs differ only in the pins' antenna areas, which follow the routing).
 
 5 Limiting paths and what is open
 =================================
 
-The worst setup slack, +0.407 ns, is in the functional mode at
-ss_100C_1v60, and the worst hold slack, +0.108 ns, at ff_n40C_1v95 in both
-modes. core_clk's insertion leaves 0.154 ns to its 4.5 ns limit at
-ss_100C_1v60, and its skew 0.136 ns to 0.6 ns. Open: the power goal
-(141.88 mW against 140.0; ``runs/power_recovery.rst``, section 7) and the
-global routing overflow of 62 tracks, an aim. No release-form run was
-made.
+The worst setup slack, +0.184 ns, is in the functional mode at
+ss_100C_1v60 (on the flow's extraction the path runs from ``l1_freq[0]`` to
+``l1_cycles[15]`` in engine 2's context 1), and the worst hold slack,
++0.112 ns, at ff_n40C_1v95 in the shift mode. core_clk's insertion leaves
+0.108 ns to its 4.5 ns limit at ss_100C_1v60, and its skew 0.079 ns to 0.6
+ns (0.052 ns on the second placement, run 38). The Gray pointers' largest
+spread grew from 0.156 ns (run 34) to 0.597 ns at the slow corner, within
+1.0 ns. Open: the global routing overflow of 53 tracks, an aim. The
+sign-off's mutant check counts one survivor more than release 1.2's draw
+(engine 1's mark count bit 12), which the project's own preload bench
+catches (``make mark-preload``).
