@@ -57,6 +57,7 @@ No.  Record                    Engines   Stage       WNS             TNS        
 37   power_recovery            6         routed      +0.184 (s)      0 (s)      +0.112  53        0    1.38        89,000
 38   power_recovery            6         routed      +0.416          0          +0.133  52        0    1.37        89,000
 39   release_1_3               6         sign-off    +0.184 (s)      0 (s)      +0.112  53        0    1.38        89,000
+40   release_1_3               6         sign-off    +0.184 (s)      0 (s)      +0.112  53        0    1.38        89,000
 ===  ========================  ========  ==========  ==============  =========  ======  ========  ===  ==========  =======
 
 Run 6 is the whole sign-off on layout r8, run 7 the layout with the reset
@@ -109,7 +110,9 @@ run 38 the same at placement density 0.46 for the tree's second placement,
 judged by the flow's figures and the clock report. Run 39 is release 1.3,
 ``make signoff`` with the sign-off in its release form from a clean
 checkout of commit d0e9bad, which ended SIGNOFF PASS with every own report
-passing; its layout is run 37's (the same DEF SHA-256).
+passing; its layout is run 37's (the same DEF SHA-256). Run 40 is
+``signoff run signoff/penobscot_sqm.toml --release`` in the same folder
+after it, which also ended SIGNOFF PASS.
 
 Runs 10 to 14 are the freeze outline's trials fp7, c2, c3, c4 and c5 of
 ``floorplan_freeze``. Run 10 was judged with ``--only

@@ -16,8 +16,9 @@ checkouts with empty build folders, with ``PNR_THREADS=8``:
   beside a CI run of commit d0ce44d. The finished DEF has the SHA-256 of run
   37's (0891f19b3903...), whose figures the sign-off record holds.
 - Run 40, ``signoff run signoff/penobscot_sqm.toml --release -j 14`` in the
-  same folder after run 39 (section 2 gives its verdict if it ended before
-  the landing).
+  same folder after run 39: SIGNOFF PASS penobscot_sqm, 31 passed; frozen,
+  rebuilt and levels not applicable; record 18 of 18; 64 minutes. Its
+  verdict lines equal run 39's (section 2).
 
 Two earlier candidates did not meet the power goal: run 33 (commit
 0d69834, 146.86 mW) and run 34 (commit 8552d01, 141.88 mW). Both passed
