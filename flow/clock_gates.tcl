@@ -76,8 +76,9 @@ proc group_sinks {sinks} {
 # Copy and place the gates
 # ----------------------------------------------------------------------------
 set gates {}
+# Spare gates stay where they are fixed, with their own two registers
 foreach inst [$block getInsts] {
-  if {[string match sky130_fd_sc_hd__sdlclkp_* [[$inst getMaster] getName]]} {
+  if {[string match sky130_fd_sc_hd__sdlclkp_* [[$inst getMaster] getName]] && ![string match spare_* [$inst getName]]} {
     lappend gates $inst
   }
 }
@@ -213,7 +214,7 @@ set direct 0
 set buffers 0
 set buffer_masters {}
 foreach inst [$block getInsts] {
-  if {![string match sky130_fd_sc_hd__sdlclkp_* [[$inst getMaster] getName]]} {
+  if {![string match sky130_fd_sc_hd__sdlclkp_* [[$inst getMaster] getName]] || [string match spare_* [$inst getName]]} {
     continue
   }
   set net [[$inst findITerm GCLK] getNet]

@@ -7,6 +7,12 @@ source $::env(CONSTRAINTS_SDC)
 set_propagated_clock [all_clocks]
 source $::env(FLOW_HOOKS)/clock_balance.tcl
 
+foreach inst [[ord::get_db_block] getInsts] {
+  if {[string match spare_*_gate [$inst getName]]} {
+    $inst setDoNotTouch 1
+  }
+}
+
 # The port budgets count from the mean clock arrival at the registers, which
 # the SDC reads from the tree, so it is read again once the tree is final.
 source $::env(CONSTRAINTS_SDC)

@@ -75,8 +75,9 @@ proc clock_source {net} {
 # ----------------------------------------------------------------------------
 set clock_of_net {}
 set flops        {}
+# Spare registers stay off the chains with their scan pins tied low
 foreach inst [$block getInsts] {
-  if {[$inst findITerm SCD] eq "NULL" || [$inst findITerm SCE] eq "NULL"} {
+  if {[$inst findITerm SCD] eq "NULL" || [$inst findITerm SCE] eq "NULL" || [string match spare_* [$inst getName]]} {
     continue
   }
   set clock_net [[$inst findITerm CLK] getNet]
