@@ -48,21 +48,21 @@ export TYP_LIB_FILES  = $(CELL_LIBS)/sky130_fd_sc_hd__tt_025C_1v80.lib $(SRAM_LI
 # ----------------------------------------------------------------------------
 # Floorplan
 # ----------------------------------------------------------------------------
-# A core of 3,995 sites by 991 rows (4.954 mm2), 1.46 to 1. Release 1.3's
-# clock network took about 0.014 mm2 of cells out, which left release 1.2's
-# 1,001 rows 57.2% full, under the 57.5 to 58.0% that the target allows, so
-# the outline lost ten rows from its height; the width, pin sides and pin
-# order stay. The top edge now lies 1.6 um above a 6.9 um grid line (1.2 um
-# on release 1.2, where the north SRAM row routed with 0.8 and 1.2 um and
-# overflowed with 2.5 and 3.6 um).
-export DIE_AREA  = 0 0 1857.94 2717.28
-export CORE_AREA = 10.12 10.88 1847.82 2706.40
+# A core of 3,995 sites by 1,001 rows (5.004 mm2), 1.48 to 1, release 1.2's
+# outline. Release 1.3 took ten rows out after its clock network gave up
+# cell area; release 1.4's spare cells take them back, since five rows
+# left the routed layouts at 57.95 and 58.04% and six to nine rows put the
+# top edge 4.1, 6.8, 2.7 and 5.4 um above a 6.9 um gcell line (the north
+# SRAM row routed at 0.8 to 1.6 um and overflowed at 2.5 and 3.6 um). The
+# width, pin sides and pin order stay.
+export DIE_AREA  = 0 0 1857.94 2744.48
+export CORE_AREA = 10.12 10.88 1847.82 2733.60
 
 export POST_FLOORPLAN_TCL  = $(FLOW_DIR)/scan_swap.tcl
 export MACRO_PLACEMENT_TCL = $(FLOW_DIR)/floorplan.tcl
 export TAPCELL_TCL         = $(FLOW_DIR)/tapcell.tcl
 export PDN_TCL             = $(FLOW_DIR)/pdn.tcl
-export POST_PDN_TCL        = $(FLOW_DIR)/supply_pins.tcl
+export POST_PDN_TCL        = $(FLOW_DIR)/post_pdn.tcl
 
 # ----------------------------------------------------------------------------
 # Placement
