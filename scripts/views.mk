@@ -33,6 +33,7 @@ view-files:
 	$(MAKE) --no-print-directory view-spef
 	$(MAKE) --no-print-directory view-sdc
 	$(MAKE) --no-print-directory view-timing
+	$(MAKE) --no-print-directory view-spares
 	cp $(ECO_RESULTS)/6_final.gds $(BUILD_DIR)/$(DESIGN).gds
 	cp $(ECO_RESULTS)/6_final.v   $(BUILD_DIR)/$(DESIGN).v
 	cp $(ECO_RESULTS)/$(DESIGN).lef $(BUILD_DIR)/$(DESIGN).lef
@@ -75,6 +76,34 @@ view-timing:
 	  $(PYTHON) flow/derate_outputs.py $(ECO_RESULTS)/6_views.sdc $(ECO_RESULTS)/$(DESIGN)_$(corner).lib \
 	    $(BUILD_DIR)/$(DESIGN)_$(corner).lib || exit 1;)
 	rm -f $(ECO_RESULTS)/6_views.spef
+
+# ============================================================================
+# Spare cells
+# ============================================================================
+
+.PHONY: view-spares spare-list-fault
+
+# The spare list comes from the finished DEF and is checked as it is written
+SPARE_LIST      = $(PYTHON) scripts/spare_list.py --lef $(PLATFORM_DIR)/lef/sky130_fd_sc_hd_merged.lef \
+  $(SRAMS:%=--lef $(MACRO_VIEWS)/%.lef)
+SPARE_FAULT_DIR = $(BUILD_DIR)/spare_fault
+
+view-spares:
+	$(SPARE_LIST) --def $(ECO_RESULTS)/6_final.def --out $(BUILD_DIR)/$(DESIGN)_spares.csv \
+	  > $(BUILD_DIR)/spare_list.txt 2>&1; status=$$?; cat $(BUILD_DIR)/spare_list.txt; exit $$status
+
+# A copy without one spare and with another one unfixed must fail, and the
+# layout itself must fail a reach of 100 um
+spare-list-fault:
+	mkdir -p $(SPARE_FAULT_DIR)
+	sed -e '/^ *- spare_engine_3_1_mux2 /d' -e 's/^\( *- spare_spine_2_gate .*\) + FIXED /\1 + PLACED /' \
+	  $(ECO_RESULTS)/6_final.def > $(SPARE_FAULT_DIR)/final.def
+	! $(SPARE_LIST) --def $(SPARE_FAULT_DIR)/final.def > $(SPARE_FAULT_DIR)/spare_list.txt 2>&1
+	grep -x "spare_list: FAIL group spare_engine_3_1 lacks mux2" $(SPARE_FAULT_DIR)/spare_list.txt
+	grep -x "spare_list: FAIL spare_spine_2_gate is PLACED, not FIXED" $(SPARE_FAULT_DIR)/spare_list.txt
+	! $(SPARE_LIST) --def $(ECO_RESULTS)/6_final.def --reach 100 > $(SPARE_FAULT_DIR)/reach.txt 2>&1
+	grep "^spare_list: FAIL site .* over 100.0$$" $(SPARE_FAULT_DIR)/reach.txt
+	@echo "spare-list-fault: the missing, unfixed and distant spares were refused"
 
 # ============================================================================
 # Hand-off view check
