@@ -63,9 +63,14 @@ proc unused_port {pin} {
   return [expr {[tie_level $pin] eq "0" && $select ne "" && [tie_level $select] eq "1"}]
 }
 
+# Spare registers sit behind their own gate on the core_clk tree and count
+# in its insertion delay and skew like any other register, because a
+# metal-only change can put them to use. Their arrivals are also listed
+# apart.
 set arrivals  {}
 set unclocked {}
 set unused    {}
+set spares    {}
 set sram_pins [get_pins -quiet -of_objects [get_cells -hierarchical -filter "ref_name =~ sky130_sram_*"] -filter "name =~ clk*"]
 foreach pin [concat [get_pins -hierarchical */CLK] $sram_pins] {
   set master [get_property [get_property $pin instance] ref_name]
@@ -84,6 +89,9 @@ foreach pin [concat [get_pins -hierarchical */CLK] $sram_pins] {
   }
   foreach clock $clocks {
     dict lappend arrivals [get_name $clock] $arrival
+  }
+  if {[string match spare_* [get_full_name [get_property $pin instance]]]} {
+    lappend spares [list [join [lsort [lmap clock $clocks {get_name $clock}]]] $arrival]
   }
 }
 
@@ -105,6 +113,15 @@ dict for {clock values} $arrivals {
   }
   puts [format "%-10s %8d %10.3f %10.3f %10.3f %7s %6s %s" $clock [llength $values] \
     $earliest $latest $skew $latency_limit $skew_limit $verdict]
+}
+
+if {[llength $spares] > 0} {
+  set spare_arrivals [lsort -real [lmap spare $spares {lindex $spare 1}]]
+  set spare_clocks   [lsort -unique [lmap spare $spares {lindex $spare 0}]]
+  puts [format "spare registers: %d sinks on %s, arrival %.3f to %.3f ns" [llength $spares] \
+    [join $spare_clocks {, }] [lindex $spare_arrivals 0] [lindex $spare_arrivals end]]
+} else {
+  puts "spare registers: 0 sinks"
 }
 
 set missing {}

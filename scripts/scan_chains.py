@@ -14,6 +14,7 @@ is driven, through buffers and inverters only, by a flop of another clock.
 """
 
 import argparse
+import fnmatch
 import re
 import sys
 import time
@@ -27,6 +28,7 @@ PLANNED_CLOCKS = ["core_clk"] * 16 + ["lane_clk0", "lane_clk1", "lane_clk2", "la
 OUTPUT_PINS = {"X", "Y", "Q", "Q_N", "GCLK", "COUT", "SUM", "HI", "LO", "Z", "dout0", "dout1"}
 SUPPLY_PINS = {"VPWR", "VGND", "VPB", "VNB", "vccd1", "vssd1"}
 FIRST_STAGE = re.compile(r"stage1")
+SPARE_CELLS = "spare_*"
 
 STATEMENT = re.compile(r"\s*(\\\S+|[A-Za-z_][\w$]*)\s+(\\\S+|[A-Za-z_][\w$]*)\s*\((.*)\)\s*$", re.S)
 CONNECTION = re.compile(r"\.(\w+)\s*\(([^()]*)\)")
@@ -184,6 +186,21 @@ class Netlist:
     def is_latch(self, name):
         pins = self.pins[name]
         return "D" in pins and ("GATE" in pins or "GATE_N" in pins) and "GCLK" not in pins
+
+    def input_through_repeaters(self, net):
+        """Input port that drives a net through buffers and inverters, or None."""
+        seen = set()
+        while net is not None and net not in seen:
+            seen.add(net)
+            ports = sorted(port for port in self.port_of.get(net, ()) if port in self.inputs)
+            if ports:
+                return ports[0]
+            driver = self.drivers.get(net)
+            stage = self.repeater(driver[0]) if driver else None
+            if stage is None:
+                return None
+            net = stage[0]
+        return None
 
     def driver_through_repeaters(self, net):
         inverted = False
@@ -403,11 +420,27 @@ def main():
         elif chain["end"] and first_stage(netlist, clocks, chain["flops"][-1]):
             problems.append(f"chain {index}: ends on synchronizer first stage {chain['flops'][-1]}")
 
-    # Flops in no chain
+    # Spare registers have D, SCD and SCE tied low and stay out of the
+    # chains until a metal-only change puts one to use, so they are found by
+    # name and left out of the chain count. One in a chain, or with SCE on
+    # scan_en, has been wired in part and fails.
     scan_flops = [name for name in netlist.cells if netlist.is_scan_flop(name)]
-    unchained = [name for name in scan_flops if name not in used]
+    spares = [name for name in scan_flops if fnmatch.fnmatchcase(plain(name), SPARE_CELLS)]
+    stitched = [name for name in spares if name in used]
+    if stitched:
+        problems.append(f"{len(stitched)} spare registers in a chain: "
+                        + ", ".join(f"{plain(name)} (chain {used[name]})" for name in stitched[:5]))
+    enabled = [name for name in spares
+               if netlist.input_through_repeaters(netlist.pins[name].get("SCE")) == "scan_en"]
+    if enabled:
+        problems.append(f"{len(enabled)} spare registers with SCE on scan_en: "
+                        + ", ".join(plain(name) for name in enabled[:5]))
+
+    # Flops in no chain
+    spare_set = set(spares)
+    unchained = [name for name in scan_flops if name not in used and name not in spare_set]
     if unchained:
-        problems.append(f"{len(unchained)} of {len(scan_flops)} scan flops in no chain: "
+        problems.append(f"{len(unchained)} of {len(scan_flops) - len(spares)} scan flops in no chain: "
                         + ", ".join(unchained[:5]))
 
     # Stitching record
@@ -432,8 +465,9 @@ def main():
         print(f"{chain['index']:>5}  {clock:<10} {edge:<8} {len(chain['flops']):>6} {chain['latches']:>6}  "
               f"{polarity:<9} {last}")
     chained = sum(len(chain["flops"]) for chain in chains)
-    print(f"\n{len(netlist.cells)} instances, {len(scan_flops)} scan flops, {chained} in chains, "
+    print(f"\n{len(netlist.cells)} instances, {len(scan_flops) - len(spares)} scan flops, {chained} in chains, "
           f"{len(unchained)} in no chain ({time.time() - started:.1f} s)")
+    print(f"spare registers outside the chains: {len(spares) - len(stitched)}")
 
     if arguments.header:
         write_header(arguments.header, chains)

@@ -48,9 +48,19 @@ set tap_area   0.0
 set fill_area  0.0
 set cells      {}
 set cell_count 0
+set spare_area  0.0
+set spare_count 0
 foreach inst [$block getInsts] {
   set master [$inst getMaster]
   set area [expr {double([$master getWidth]) * [$master getHeight]}]
+
+  # Spare cells take sites like any other cell, so they stay in the cell
+  # area and the limits. They are also summed apart to show their share.
+  if {[string match spare_* [$inst getName]]} {
+    set spare_area [expr {$spare_area + $area}]
+    incr spare_count
+  }
+
   if {[$master isBlock]} {
     set macro_area [expr {$macro_area + $area}]
   } elseif {[$master getType] eq "CORE_WELLTAP"} {
@@ -77,6 +87,8 @@ puts [format "Core        %8.0f x %-8.0f um   %10.0f um2" \
   [expr {[$core dx] / double($dbu)}] [expr {[$core dy] / double($dbu)}] [um2 $core_area]]
 puts [format "Macros      %10.0f um2" [um2 $macro_area]]
 puts [format "Cells       %10.0f um2   %d instances" [um2 $cell_area] $cell_count]
+puts [format "Spares      %10.0f um2   %d instances, %.2f %% of the cell area" [um2 $spare_area] $spare_count \
+  [expr {$cell_area > 0 ? 100.0 * $spare_area / $cell_area : 0}]]
 puts [format "Taps        %10.0f um2" [um2 $tap_area]]
 puts [format "Utilization %10.2f %%   (cells, taps and macros over the core, %.1f to %.1f %%)" $utilization $floor $limit]
 if {$utilization > $limit} {
