@@ -29,7 +29,7 @@ SCAN_DEFINES    = -DFUNCTIONAL -DUNIT_DELAY=\#1
 SCAN_RUN        = $(POPPY) sim $(SCAN_DEFINES) -nospecify +incdir+$(SCAN_DIR) $(SCAN_FILES) \
                   --top $(SCAN_TOP) --seed $(SCAN_SEED) --threads $(SCAN_THREADS)
 
-.PHONY: scan-chains scan-shift scan-shift-fault
+.PHONY: scan-chains scan-shift scan-shift-fault scan-spare-fault
 
 # ============================================================================
 # Chain trace
@@ -74,3 +74,16 @@ scan-shift-fault:
 	  SCAN_REFERENCE=$(SCAN_NETLIST) SCAN_DIR=$(SCAN_FAULT_DIR) SCAN_SEED=$(SCAN_SEED) \
 	  SCAN_THREADS=$(SCAN_THREADS); then echo "scan-shift-fault: the shift passed the broken netlist"; exit 1; fi
 	@echo "scan-shift-fault: trace and shift both fail on the broken netlist, as they must"
+	@$(MAKE) --no-print-directory -f tools/scan.mk scan-spare-fault SCAN_NETLIST=$(SCAN_NETLIST) SCAN_DIR=$(SCAN_DIR)
+
+# Two copies must each fail the trace: one with a spare register put into
+# chain 3, one with a spare register's SCE on a chain flop's scan enable
+scan-spare-fault:
+	@mkdir -p $(SCAN_FAULT_DIR)
+	@$(PYTHON) scripts/scan_fault.py $(SCAN_NETLIST) $(SCAN_FAULT_DIR)/spare_chain.v --mode spare-chain --chain 3
+	@! $(PYTHON) scripts/scan_chains.py $(SCAN_FAULT_DIR)/spare_chain.v > $(SCAN_FAULT_DIR)/spare_chain.txt
+	@grep "^ERROR 1 spare registers in a chain" $(SCAN_FAULT_DIR)/spare_chain.txt
+	@$(PYTHON) scripts/scan_fault.py $(SCAN_NETLIST) $(SCAN_FAULT_DIR)/spare_sce.v --mode spare-sce --chain 3
+	@! $(PYTHON) scripts/scan_chains.py $(SCAN_FAULT_DIR)/spare_sce.v > $(SCAN_FAULT_DIR)/spare_sce.txt
+	@grep "^ERROR 1 spare registers with SCE on scan_en" $(SCAN_FAULT_DIR)/spare_sce.txt
+	@echo "scan-spare-fault: both spare faults fail the trace, as they must"

@@ -51,6 +51,13 @@ FAULT_DIR      = $(realpath $(BUILD_DIR))/equiv_fault
 # Fill, tap, decap and antenna cells carry no logic and are left out
 PHYSICAL_CELLS = sky130_*__fill_* sky130_*__tapvpwrvgnd_* sky130_*__decap_* sky130_*__diode_*
 
+# Spare cells are placed by the layout alone, and their registers and clock
+# gates would stay unpaired in the proof. They are left out with the nets
+# that only they use, and the copy fails if an output of one reaches another
+# cell or a port.
+SPARE_CELLS = spare_*
+SPARE_STRIP = --drop-unconnected '$(SPARE_CELLS)' --liberty $(CELL_LIB)
+
 # Reference, netlist copy, stages and job in folder $(1)
 define equiv_inputs
 	rm -rf $(1)
@@ -61,12 +68,12 @@ define equiv_inputs
 	$(if $(EQUIV_DEF),LAYOUT_DEF=$(EQUIV_DEF) LAYOUT_NETLIST=$(1)/layout.v $(OPEN_TOOL) tools/layout_netlist.tcl \
 	  > $(1)/layout_netlist.log 2>&1 || { tail -n 20 $(1)/layout_netlist.log; exit 1; },cp $(EQUIV_NETLIST) $(1)/source.v)
 	$(PYTHON) tools/strip_ports.py $(1)/$(if $(EQUIV_DEF),layout.v,source.v) $(DESIGN) $(1)/in/netlist.v \
-	  --port scan_out $(PHYSICAL_CELLS:%=--drop-cell '%')
+	  --port scan_out $(PHYSICAL_CELLS:%=--drop-cell '%') $(SPARE_STRIP)
 	cp -r $(BUILD_DIR)/synth_stages $(1)/in/stages
 	sed -e 's|@PDK_ROOT@|$(PDK_ROOT)|' -e 's|@THREADS@|$(EQUIV_THREADS)|' tools/equiv.yaml > $(1)/job.yaml
 endef
 
-.PHONY: equiv-fault
+.PHONY: equiv-fault equiv-spare-fault
 
 equiv: $(EQUIV_SOURCE) $(SYNTH_NETLIST)
 	$(call equiv_inputs,$(EQUIV_DIR))
@@ -89,3 +96,19 @@ equiv-fault: $(EQUIV_SOURCE) $(SYNTH_NETLIST)
 	       echo "equiv-fault: the changed gate was found" ;; \
 	    *) echo "equiv-fault: exit $$status, the changed gate was not found"; exit 1 ;; \
 	  esac
+
+# A copy of a layout netlist in which one gate reads a spare tie cell's net
+# must stop the netlist copy before the proof. It needs a layout with spare
+# cells, so EQUIV_DEF or EQUIV_NETLIST must name one.
+EQUIV_SPARE_DIR = $(realpath $(BUILD_DIR))/equiv_spare_fault
+
+equiv-spare-fault: $(EQUIV_SOURCE)
+	rm -rf $(EQUIV_SPARE_DIR)
+	mkdir -p $(EQUIV_SPARE_DIR)
+	$(if $(EQUIV_DEF),LAYOUT_DEF=$(EQUIV_DEF) LAYOUT_NETLIST=$(EQUIV_SPARE_DIR)/layout.v $(OPEN_TOOL) tools/layout_netlist.tcl \
+	  > $(EQUIV_SPARE_DIR)/layout_netlist.log 2>&1 || { tail -n 20 $(EQUIV_SPARE_DIR)/layout_netlist.log; exit 1; },cp $(EQUIV_NETLIST) $(EQUIV_SPARE_DIR)/layout.v)
+	$(PYTHON) tools/equiv_fault.py $(EQUIV_SPARE_DIR)/layout.v $(EQUIV_SPARE_DIR)/faulty.v --spare-tie
+	! $(PYTHON) tools/strip_ports.py $(EQUIV_SPARE_DIR)/faulty.v $(DESIGN) $(EQUIV_SPARE_DIR)/netlist.v \
+	  --port scan_out $(SPARE_STRIP) > $(EQUIV_SPARE_DIR)/strip_ports.log 2>&1
+	grep "^strip_ports: FAIL .* reaches" $(EQUIV_SPARE_DIR)/strip_ports.log
+	@echo "equiv-spare-fault: the spare tie that reaches a gate stops the copy, as it must"

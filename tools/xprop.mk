@@ -22,6 +22,10 @@ XPROP_RUN      = $(POPPY) sim $(XPROP_FILES) --top $(XPROP_TOP) --seed $(XPROP_S
 # Control outputs known after reset
 # ============================================================================
 
+# The run is on the RTL, which holds no spare cells. Their registers stay
+# unknown in the layout, but no spare output is connected, so they cannot
+# reach the outputs checked here.
+
 xprop:
 	@mkdir -p $(XPROP_DIR)
 	@$(XPROP_RUN) > $(XPROP_DIR)/xprop.log 2>&1; status=$$?; \
