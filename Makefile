@@ -417,7 +417,7 @@ SIGNOFF_STEPS = signoff-run parasitics check-views check-views-fault phy-timing 
   check-floorplan check-floorplan-fault scan-chains scan-shift scan-shift-fault \
   final-clock-report clock-report-fault gray-report gray-report-fault \
   final-utilization final-utilization-fault xprop xprop-fault \
-  final-equiv equiv-fault clock-power clock-power-fault gating-report gating-report-fault \
+  final-equiv equiv-fault equiv-spare-fault spare-list-fault clock-power clock-power-fault gating-report gating-report-fault \
   model-counters model-counters-fault counter-preload counter-preload-fault mark-preload mark-preload-fault
 
 signoff: views
@@ -454,6 +454,8 @@ final-utilization-fault:
 
 final-equiv:
 	$(MAKE) --no-print-directory equiv EQUIV_DEF=$(BUILD_DIR)/final.def
+
+equiv-spare-fault: EQUIV_DEF = $(BUILD_DIR)/final.def
 
 # ============================================================================
 # Gray pointer report
