@@ -479,3 +479,79 @@ PR4-8   low       The 18 flags and two comparators repeat     Kept: each gate is
 PR4-9   low       Section 15 left the reset term out of the   Added                                       Reading
                   ``reg_rdata`` gate's enable
 ======  ========  ==========================================  ==========================================  ==========================================
+
+
+9 Release 1.4 spare cell review
+===============================
+
+The spare cells of release 1.4 (specification, section 16, and the flow's
+spare script) were read before the release layout by a reviewer who had no
+part in their plan, with the requirements and the release request. The
+reviewer worked cases on the first development layout with spares (118
+groups, the enables tied low, 996 rows): the clock path of a spare
+register at ss_100C_1v60 with the gates opened in a timing session, a
+change of one register and two gates at the far corner of engine 3's
+region wired in a timing session, the scan chain trace, the clock report
+and the spare list on that layout, the sign-off's structure, electrical,
+constrained and clock checks on it, and the outline arithmetic. The
+equivalence tool, the sign-off's equiv and rtl checks, the shift
+simulation, the workload power run and DRC and LVS were not part of the
+review. The table below gives the findings and what was done.
+
+======  ========  ==========================================  ==========================================  ==========================================
+ID      Severity  Finding                                     Fix                                         Covered by
+======  ========  ==========================================  ==========================================  ==========================================
+SP-1    high      With GATE and SCE tied low, timing takes    The gate's enable comes from the group's    ``make clock-report`` on every later
+                  each spare gate's clock as a constant: the  reset register, D tied low, so the gate     layout: 0 unclocked, 390 spare registers
+                  354 spare registers had no clock in any     shuts at the first clock after power-up     listed apart with their arrivals
+                  view and the clock report failed            and timing sees a clock (specification
+                                                              16.1)
+SP-2    high      Group ``spine_24`` was split across the     A row piece counts only within a group's    ``view-spares`` (a spread check of 40 um
+                  state SRAM (590 um of gated clock), which   width of the group's point; the flow        per group), sign-off electrical check
+                  failed the sign-off's electrical check      stops if a group does not fit
+                  (4 pins at 1.677 ns) and left a site
+                  170.8 um from any group
+SP-3    high      The keep-out was tested at the grid point   A group's point keeps a group's width and   ``view-spares`` (keep-out test on every
+                  only, and seven groups had cells inside it  half of it clear of the keep-out, and the   cell)
+                                                              keep-out is 60 um, the extent of the
+                                                              overflowing gcells
+SP-4    medium    Spare registers, ignored by the balance,    Clocked through their enable, the spare     ``make clock-report``: spare registers
+                  arrived up to 0.38 ns before the earliest   registers enter the leaf balance like any   3.820 to 4.024 ns against 3.814 to 4.144
+                  design register, which a fix would have     other register                              ns on the first 1,001-row layout (the
+                  taken into the skew                                                                     estimate); release layout in the run
+                                                                                                          record
+SP-5    medium    The spares cost about 0.91 mW of clock      Section 16 gives the figure measured by     Sign-off power check on the release
+                  power (gate clock pins and the leaves that  the power check on the release layout      layout
+                  serve them), not one gate's
+SP-6    medium    The pin channel rows are 300 to 550 um      Kept out, as the release asks; section      ``view-spares`` prints the channel rows'
+                  from a group                                16.3 states the figure and that fixes       distance
+                                                              there are not covered
+SP-7    medium    A proof rule that fails when a spare        The layout netlist's copy leaves out the    ``make equiv`` on the layout, ``make
+                  drives a design cell would also fail a      spares whose outputs reach only their own   equiv-spare-fault``
+                  later functional change; the sign-off's     group and fails on any other; the
+                  equiv and rtl checks were untested with     sign-off's equiv, rtl and structure
+                  the spares                                  checks passed on a spare layout
+SP-8    medium    The scan trace failed with 354 spare flops  Spare registers are left out by name only   ``make scan-chains``, ``make
+                  in no chain; the stitching text left out    while in no chain and with SCE off          scan-spare-fault``
+                  the gate                                    ``scan_en``; section 16.1 gives the gate's
+                                                              part of a stitch
+SP-9    low       The four-state check runs on the RTL,       Section 16.5 says so; the check's make      Reading
+                  which holds no spares                       include says why it needs no exclusion
+SP-10   low       The reach counts the register's pin load    Section 16.2 states it and the way round    Reading
+                  only
+SP-11   low       Section 9 and the flow settings still gave  Both give the 1,001-row outline and its     ``make utilization``
+                  991 rows; the row count was not derived     derivation
+SP-12   low       The flow's reach figure came from sampled   The flow measures the reach again from the  ``view-spares`` on every site of every
+                  grid points, not the placed groups          placed groups' centres and stops beyond     row
+                                                              150 um
+SP-13   low       A fix script must clear the do-not-touch    Section 16.1 says so                        Reading
+                  mark before editing a spare
+SP-14   low       A spare gate moved onto a lane tree adds    Section 16.1 says so                        Reading
+                  0.35 to 0.41 ns against the 0.5 ns lane
+                  skew limit
+======  ========  ==========================================  ==========================================  ==========================================
+
+The reviewer's change of engine 3 (launch register, two spare gates, spare
+register, at 136 to 148 um) timed at +7.63 ns of setup slack at
+ss_100C_1v60 on the placement estimate, and the way back from the spare
+register at +8.04 ns.

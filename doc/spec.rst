@@ -300,25 +300,29 @@ passes its reset pin through.
 9 Floorplan
 ===========
 
-The die is 1,857.94 um by 2,717.28 um (5.049 mm2, 1.46 to 1), and the core
-is inset to whole sites and rows, 1,837.70 um by 2,695.52 um (3,995 sites by
-991 rows, 4.954 mm2). The outline follows from the routed design area,
+The die is 1,857.94 um by 2,744.48 um (5.099 mm2, 1.48 to 1), and the core
+is inset to whole sites and rows, 1,837.70 um by 2,722.72 um (3,995 sites by
+1,001 rows, 5.004 mm2). The outline follows from the routed design area,
 counted as ``make utilization`` counts it (cells, taps and SRAMs over the
 core), which must lie within 57.5 to 58.0%. The layout of release 1.0 held
 2.871 mm2, and release 1.1's clock tree added about 0.02 mm2; on the
-routed layouts of release 1.1's outline (1,001 rows, 2,744.48 um high) the
-design held 2.882 to 2.889 mm2, or 57.6 to 57.7%. Release 1.3's clock
-network took about 0.023 mm2 of cells out, which left that outline 57.2%
-full, so the outline lost ten rows from its height; the width, the pin
-sides and the pin order stay, and its routed layouts hold 57.7 to 57.8%.
-One row moves the utilization by about 0.06 points and one column of
-sites by 0.015. Release 1.1's outline kept 1,001 rows because the north
-SRAM row routed with the core's top edge 0.8 or 1.2 um above a 6.9 um grid
-line and overflowed with 2.5 or 3.6 um; ten rows fewer put it 1.6 um above,
-and no height between that gives a whole row count and a met1-aligned
-bottom edge with 1.2 um. The SRAM rows and engine bands keep their heights,
-and the spine gives up the 27.2 um. The 1.5 to 1 bound holds down to a die
-1,812 um wide.
+routed layouts of release 1.1's outline (1,001 rows) the design held 2.882
+to 2.889 mm2, or 57.6 to 57.7%. Release 1.3's clock network took about
+0.023 mm2 of cells out, which left that outline 57.2% full, so release 1.3
+lost ten rows (991 rows, 2,717.28 um high, 57.7 to 57.8%). Release 1.4's
+spare cells (section 16) add 0.024 mm2 and take release 1.3's outline to
+about 58.2%, so the outline regains rows, with the width, the pin sides and
+the pin order kept. One row moves the utilization by about 0.06 points and
+one column of sites by 0.015. The north SRAM row routed with the core's top
+edge 0.8, 1.2 or 1.6 um above a 6.9 um gcell grid line and overflowed with
+2.5 or 3.6 um. Five rows more put the edge 1.4 um above a line, and the two
+layouts of that outline held 57.95 and 58.04% (first spare layouts), at and
+over the limit. Six to nine rows put the edge 4.1, 6.84, 2.7 and 5.4 um
+above a line, each untried or in the range that overflowed, so the outline
+takes back all ten rows, release 1.2's 1,001 rows with the edge 1.2 um
+above a line. The SRAM rows and engine bands keep their heights, and the
+spine takes the 27.2 um. The 1.5 to 1 bound holds down to a die 1,830 um
+wide.
 
 The data flow runs from the lanes at the west edge through the lane
 receiver and the broadcast along the spine, into the six engines and back
@@ -359,7 +363,7 @@ the others and set the common height. The 52% keeps the bands about as
 tall as on the freeze outline (50% there), so that the spine keeps its
 height in the narrower die.
 
-The spine between the engine regions is 579 um tall (606 um on release 1.2's outline). The lane receiver takes
+The spine between the engine regions is 606 um tall (579 um on release 1.3's outline). The lane receiver takes
 its west end, in a region as wide as its cells need at the same density.
 The 512x32 SRAM (R0) closes the east end, centred in the spine with its
 port-0 corner on the global router's 6.9 um grid, 5.52 um west of the core
@@ -803,3 +807,188 @@ networks, 34.1 mW in the registers, 42.8 mW in combinational cells and
 14.7 mW in the SRAMs (an estimate). 93.6% of the core_clk registers now
 sit behind a gate, and they see the clock in 23.7% of cycles, weighted by
 registers.
+
+
+16 Spare cells
+==============
+
+Release 1.4 places spare cells in the base layers, so that a later fix of
+a few gates and a register or two in any unit can be made in the signal
+layers alone: mcon, met1 to met4 and the vias between them. Every cell,
+every cell's place and every layer below mcon stay as they are. The
+spares are built by the flow (``flow/spare_cells.tcl``) right after the
+power grid, before global placement, and are fixed in place, so every
+later step places, sizes and routes around them.
+
+16.1 Groups
+-----------
+
+A group is a small cluster of cells in two or three neighbouring rows,
+about 30 um wide. Its mix is drawn from the cell types that the block's
+own synthesized netlist uses most (release 1.3's netlist, counted by
+synthesis), so that a fix maps onto the cells that the changed logic
+would have had. The table below gives one group.
+
+============  ===========  =====  ==========  ===========================================
+Type          Cell         Count  In netlist  Reason
+============  ===========  =====  ==========  ===========================================
+inv1, inv2    inv_1, inv_2 1 + 1  2,664, 627  polarity; inv_2 drives 490 um within the
+                                              transition limit
+buf2, buf4    buf_2, buf_4 1 + 1  57, 22      buf_4 drives the wire back from the group
+                                              (840 um within the transition limit)
+nand2a, b     nand2_1      2      7,198       enables and compares
+nor2a, b      nor2_1       2      7,585       enables and compares
+xor2, xnor2   xor2_1,      1 + 1  6,692,      compares and counter bits
+              xnor2_1             3,596
+mux2          mux2_1       1      18          a select or a hold multiplexer
+aoi22         a22oi_1      1      2,910       the most used AOI; also an a21oi
+oai22         o22ai_1      1      3,542       the most used OAI; also an o21ai
+dffa, dffb    sdfxtp_1     2      16,005      the register without reset (dfxtp_1 in
+                                              the netlist, its scan twin in the layout)
+dffr          sdfrtp_1     1      9,268       the register with asynchronous reset
+gate          sdlclkp_1    1      476         clocks the group's three registers
+tielogic,     conb_1       2      --          ties every input
+tieflop
+============  ===========  =====  ==========  ===========================================
+
+One group holds 19 cells and 187.7 um2. Each input is tied through one of
+the group's two tie cells: the logic cells' inputs to ``tielogic``'s low
+output (net ``spare_<region>_<n>_logic_low``), the registers' D, SCD and
+SCE and the gate's SCE to ``tieflop``'s low output (``_flop_low``), and
+the reset register's RESET_B to its high output (``_flop_high``). Every
+output is left open, except the gate's GCLK, which clocks the three
+registers (``_gated_clock``), and the reset register's Q, which is the
+gate's enable (``_enable``). A fix cuts a spare input from its tie net and
+joins it to the changed logic, in metal.
+
+The gate's clock pin hangs on the core_clk tree like any other gate. A
+gate whose enable is tied low gives a constant clock in static timing,
+and the registers behind it then count as unclocked (seen on the first
+layout with spares, 390 unclocked sinks in ``make clock-report``). The
+enable therefore comes from the group's reset register, whose D is tied
+low: whatever that register powers up to, the gate shuts at the first
+clock edge that it passes and stays shut. The spare registers are thus
+clocked in every timing view, through a gate, and the tree report, the
+skew and the insertion delay count them. Their clock pins stop toggling
+after power-up, and only the gate's own clock pin toggles, so a group
+costs the clock power of one gate. A fix that needs a register on a lane
+clock or on apb_clk moves the gate's clock pin onto that clock's tree,
+where the gate adds 0.35 to 0.41 ns at ss_100C_1v60 against lane skews of
+about 0.1 ns today, so such a fix is timed against the 0.5 ns lane skew
+limit. A fix that uses the reset register ties the gate's enable low or to
+the new logic, all in metal.
+
+The spare registers do not join the scan chains. Their D, SCD and SCE are
+tied low, so they hold no function, and a chain through every group would
+carry scan wires to each grid point and change the 21 chains' lengths. A
+fix that puts a spare register to use can stitch it into the nearest
+chain in metal: its SCD to the chain, its SCE to ``scan_en``, its new
+neighbour's SCD to its Q, and the group gate's enable to the new logic
+with the gate's SCE on ``scan_en``, so that the register is clocked in
+shift. The spares are fixed and marked do-not-touch in the database, so a
+fix script clears that mark on the cells and nets that it edits and sets
+it again.
+
+Every cell is named ``spare_<region>_<n>_<type>``, with the region of
+section 9 that holds the group (``engine_0`` to ``engine_5``,
+``lane_rx``, ``port_east``, or ``spine`` for the shared unit, the register
+fabric and the broadcast, which are placed freely in the spine) and the
+type of the table above. Every script finds the spares by the pattern
+``spare_*``.
+
+16.2 Reach
+----------
+
+A changed register-to-register path runs from a design register along a
+new wire to the nearest group, through a few spare cells, and from a
+spare buffer along a second wire to the capturing register. The first
+wire is the limit, because the design's most common register (sdfxtp_1)
+has the weakest drive that must cross it. At ss_100C_1v60, with 0.20 fF
+per um of wire and a 0.3 ns clock transition, its output transition
+reaches the constraints' 0.75 ns at 220 um of wire; at 150 um it is
+0.53 ns. The spare gates drive only their neighbours in the group
+(nor2_1 reaches 0.75 ns at 100 um, the AOI and OAI at 70 um), and buf_4
+drives the way back.
+
+The delay leaves room at that length. At ss_100C_1v60 the path spends
+1.06 ns in the register with 150 um of wire, about 2.0 ns in three spare
+cells (two gates and the multiplexer), 0.42 ns in buf_4 with 150 um of
+wire, 0.70 ns of setup (sdfrtp_1), 0.294 ns of uncertainty and up to
+0.6 ns of skew, which leaves about 4.7 ns of the 9.775 ns period for the
+logic that the path keeps.
+
+The bound counts the register's own pin load only. A register that
+already drives a loaded net (282 of the 15,718 sdfxtp_1 outputs of the
+first spare layout carry more than 20.7 fF) reaches the limit sooner, and
+such a fix takes its wire from a spare buffer beside the register's
+loads or from the register's existing load net.
+
+Every cell row site outside the pin channels therefore lies within
+150 um of a group's centre, measured as a Manhattan distance, which is a
+third below the 220 um bound to allow for routes that detour and for
+extraction above the estimate.
+
+16.3 Grid
+---------
+
+A group covers the diamond of sites within its reach, so the groups stand
+on a checkerboard: rows of groups 130 um apart, groups 260 um apart in a
+row, every other row shifted by 130 um. A grid point off the cell rows
+moves to the nearest usable site, and each site that the lattice still
+leaves farther than 140 um from a group (beside SRAMs and keep-outs) gets
+a group of its own at the usable site within 140 um that covers the most
+such sites. The 20 and 10 um under the reach cover those moves and the
+difference between a grid point and the centre of the group's placed
+cells, from which the flow measures the reach again and stops if any row
+site lies beyond it. The grid is laid over the engine
+bands and the spine, between the two SRAM rows, and each group takes the
+name of the floorplan region that holds its centre.
+
+No group stands in a pin channel, since the channels carry the port
+wires. Their cell rows (the APB front end at the top of the north
+channel, the port buffers and the clock's root at the bottom of the south
+channel) lie up to about 540 um from a group, beyond the reach. A fix
+there needs its wire repeated by spare buffers or the changed logic's own
+cells, and it is listed as a limit of this release. No group cell stands
+within 60 um of the state SRAM's west edge or of the first 550 um of its
+south edge from the port-0 corner, where global routing overflowed on
+release 1.3 (45 gcell edges, all but a few within 50 um of that edge and
+corner, and the rest in the spine's centre). A group's centre also stays
+20 um inside the engine bands' outer edges, whose first rows hold the
+SRAM read-data buffers, and 40 um from any other group's centre.
+
+16.4 Area and outline
+---------------------
+
+On release 1.3's netlist the grid gives 130 groups, 2,470 cells and
+24,398 um2, 2.1% of the synthesized cell area and 1.75% of the routed
+cell area with the trees and repair. The spares count in the utilization
+of section 9, which they raise by about 0.5 points, so the outline
+regains five of the ten rows that release 1.3 took out (section 9).
+
+16.5 Checks
+-----------
+
+The spare list (``penobscot_sqm_spares.csv``) is written from the routed
+database with the other hand-off views, and the integration notes
+describe it. Its check fails unless
+every group is whole, every spare is fixed, every input sits on its
+group's tie net or clock, every other output is open, no group lies in a
+pin channel or keep-out, and every row site outside the pin channels lies
+within the reach.
+
+The own checks find the spares by their name and treat them as follows.
+
+=======================  ==========================================================
+Check                    Spares
+=======================  ==========================================================
+scan chains              counted apart while their SCD and SCE sit on their
+                         group's tie net; any other register off the chains fails
+shift simulation         not on a chain, so not shifted
+clock tree report        counted as core_clk sinks, listed apart with their arrivals
+four-state reset         runs on the RTL, which holds no spares
+utilization              counted in the utilization, listed apart
+equivalence proof        taken out of the layout netlist where their outputs are
+                         open or reach only their own group; any other spare
+                         output fails the proof
+=======================  ==========================================================
