@@ -111,8 +111,12 @@ global_route -start_incremental
 if {$::env(ECO_EDITS) ne ""} {
   source $::env(ECO_EDITS)
 } else {
+  # The sign-off extraction gives long routed nets about 11% more slew than
+  # the flow's own (the state SRAM's din0[28]: 0.803 against 0.726 ns at
+  # ss_100C_1v60 on the first 1,001-row layout), so slew is repaired to 15%
+  # under its limit
   constrain func
-  repair_design
+  repair_design -slew_margin 15
   repair_timing -setup -setup_margin 0.02 {*}$::env(ECO_REPAIR_ARGS)
   repair_timing -hold -hold_margin 0.05 {*}$::env(ECO_REPAIR_ARGS) {*}$::env(ECO_HOLD_ARGS)
   constrain shift
