@@ -513,7 +513,13 @@ The design has full scan with mux-D flops in 21 chains: chains 0 to 15 on
 ``core_clk``, 16 to 19 on ``lane_clk0`` to ``lane_clk3`` and 20 on
 ``apb_clk``. No chain changes clock, and none ends on a synchronizer's first
 stage. Flops are swapped after the floorplan and stitched by location after
-the first global placement.
+the first global placement. Each register that launches a clock-domain
+crossing (84 of them, the Gray pointer bits among them) is stitched just
+ahead of the nearest flop of its chain, so that its scan output adds only a
+short branch to the crossing net. On run 37 a chain left the lane receiver
+from lane 0's read pointer bit 2, whose net then took 198 um of wire and a
+slew buffer in front of its synchronizer, and that pointer's bit spread was
+0.597 ns at ss_100C_1v60.
 
 11 Budgets
 ==========

@@ -118,6 +118,95 @@ proc first_stage {inst clock} {
 set ::scan_clock_of_inst $clock_of_inst
 
 # ----------------------------------------------------------------------------
+# Crossing launch registers
+# ----------------------------------------------------------------------------
+# A register that drives the D pin of a flop of another clock, directly or
+# through buffers and inverters, launches a clock-domain crossing
+proc driving_flop {net} {
+  while {$net ne "NULL"} {
+    set driver [output_iterm $net]
+    if {$driver eq "NULL"} {
+      return ""
+    }
+    set inst [$driver getInst]
+    if {[dict exists $::scan_clock_of_inst [$inst getName]]} {
+      return [$inst getName]
+    }
+    set inputs [input_iterms $inst]
+    if {[llength $inputs] != 1 || ![regexp {__(buf|inv|clkbuf|clkinv)_} [[$inst getMaster] getName]]} {
+      return ""
+    }
+    set net [[lindex $inputs 0] getNet]
+  }
+  return ""
+}
+
+set launch_registers {}
+dict for {clock entries} $flops {
+  foreach entry $entries {
+    set data [[lindex $entry 0] findITerm D]
+    if {$data eq "NULL"} {
+      continue
+    }
+    set source [driving_flop [$data getNet]]
+    if {$source ne "" && [dict get $clock_of_inst $source] ne $clock} {
+      dict set launch_registers $source 1
+    }
+  }
+}
+set ::launch_registers $launch_registers
+
+# Each launch register goes into its chain just ahead of the nearest flop of
+# the same edge that launches no crossing, so that its scan output adds only
+# a short branch to the crossing net. Where the chain left a cluster from a
+# launch register, the crossing net took the long wire to the next cluster,
+# and the slew repair then put a buffer in front of the synchronizer.
+proc beside_neighbours {entries} {
+  set launches {}
+  set others   {}
+  foreach entry $entries {
+    if {[dict exists $::launch_registers [[lindex $entry 0] getName]]} {
+      lappend launches $entry
+    } else {
+      lappend others $entry
+    }
+  }
+  if {[llength $launches] == 0 || [llength $others] == 0} {
+    return $entries
+  }
+
+  set ahead {}
+  foreach launch $launches {
+    lassign $launch inst x y
+    set nearest  ""
+    set shortest ""
+    foreach other $others {
+      lassign $other other_inst other_x other_y
+      set distance [expr {abs($other_x - $x) + abs($other_y - $y)}]
+      if {$shortest eq "" || $distance < $shortest} {
+        set nearest  $other_inst
+        set shortest $distance
+      }
+    }
+    dict lappend ahead $nearest $launch
+    set ::launch_moved   [expr {$::launch_moved + 1}]
+    set ::launch_longest [expr {max($::launch_longest, $shortest)}]
+  }
+
+  set ordered {}
+  foreach other $others {
+    set inst [lindex $other 0]
+    if {[dict exists $ahead $inst]} {
+      lappend ordered {*}[dict get $ahead $inst]
+    }
+    lappend ordered $other
+  }
+  return $ordered
+}
+set ::launch_moved   0
+set ::launch_longest 0
+
+# ----------------------------------------------------------------------------
 # Order by location
 # ----------------------------------------------------------------------------
 # Each chain runs north in bands of 20 um, alternating in x, and the core
@@ -277,7 +366,7 @@ for {set chain 0} {$chain <= 20} {incr chain} {
       lappend rising $entry
     }
   }
-  set entries [concat $falling $rising]
+  set entries [concat [beside_neighbours $falling] [beside_neighbours $rising]]
 
   # Move a first synchronizer stage off the end
   set last [expr {[llength $entries] - 1}]
@@ -318,3 +407,5 @@ for {set chain 0} {$chain <= 20} {incr chain} {
 close $report
 close $order
 utl::info FLW 304 "Stitched 21 scan chains."
+utl::info FLW 305 [format "%d crossing launch registers stitched ahead of a neighbour, at most %.1f um away." \
+  $::launch_moved [expr {$::launch_longest / double($dbu)}]]
