@@ -17,8 +17,8 @@
 # small buffer in front, so that these sinks, one cell short, are as deep.
 #
 # Every tree cell is sized by its load, its pins and its wire at the
-# placement estimate, to the smallest clock buffer whose output transition
-# stays within a bound at ss_100C_1v60 (Tree sizing, below). In the kit's
+# placement estimate, to the smallest buffer whose output transition stays
+# within a bound at ss_100C_1v60 (Tree sizing, below). In the kit's
 # Liberty, cells sized to one output transition take about the same delay
 # whatever their load (0.39 to 0.45 ns at 0.25 ns with a 0.25 ns input),
 # so that the levels stay near balanced; the leaf balance of
@@ -313,17 +313,27 @@ detailed_placement
 # ----------------------------------------------------------------------------
 # Tree sizing
 # ----------------------------------------------------------------------------
-# From the registers up, each cell takes the smallest clock buffer that
-# drives its load, pins and wire at the placement estimate, within an output
-# transition at ss_100C_1v60 with a 0.25 ns input transition: 0.25 ns below
-# the taps, 0.20 ns on the trunk (root, repeaters, hub, branches, taps),
-# whose few cells set much of the insertion delay, and 0.18 ns (about 0.12
-# ns at tt_025C_1v80) where a cell drives registers. The loads in fF come
-# from the kit's Liberty tables. A load over the largest keeps clkbuf_16.
+# From the registers up, each cell takes the smallest buffer of its list
+# that drives its load, pins and wire at the placement estimate, within an
+# output transition at ss_100C_1v60 with a 0.25 ns input transition: 0.25
+# ns below the uppers, 0.20 ns on the trunk (root, repeaters, hub,
+# branches, taps) and the uppers, whose few cells set much of the insertion
+# delay, and 0.18 ns (about 0.12 ns at tt_025C_1v80) where a cell drives
+# registers. The loads in fF come from the kit's Liberty tables. A load over
+# the largest keeps the last buffer of the list.
+#
+# Above clkbuf_4's load the trunk and the uppers take buf_16 in place of
+# clkbuf_8 and clkbuf_16. At ss_100C_1v60 it is 0.04 to 0.08 ns faster than
+# clkbuf_16 at the same load, most of all behind the slow transitions at
+# the far ends of the long wires, with about the same output transition.
+# On release 1.3's placements (densities 0.42 and 0.46) 26 more buf_16 took
+# the latest register from 4.392 to 4.096 ns and from 4.388 to 4.191 ns at
+# ss_100C_1v60, and the leaf balance needed 113 and 224 fewer delay cells.
+# Below the uppers buf_16 does not pay, because its input pin (13.9 against
+# 7.9 fF) slows the level above about as much as it gains.
 set tree_masters     {{sky130_fd_sc_hd__clkbuf_2 28.0} {sky130_fd_sc_hd__clkbuf_4 49.0}
                       {sky130_fd_sc_hd__clkbuf_8 87.0} {sky130_fd_sc_hd__clkbuf_16 149.0}}
 set trunk_masters    {{sky130_fd_sc_hd__clkbuf_2 22.0} {sky130_fd_sc_hd__clkbuf_4 37.0}
-                      {sky130_fd_sc_hd__clkbuf_8 66.0} {sky130_fd_sc_hd__clkbuf_16 113.0}
                       {sky130_fd_sc_hd__buf_16 1000.0}}
 set register_masters {{sky130_fd_sc_hd__clkbuf_4 33.0} {sky130_fd_sc_hd__clkbuf_8 58.0}
                       {sky130_fd_sc_hd__clkbuf_16 99.0}}
@@ -354,7 +364,7 @@ proc size_cell {inst masters} {
 set order {}
 foreach {pattern masters} {
   {clock_leaf_[0-9]*} tree_masters clock_middle_* tree_masters
-  clock_upper_* tree_masters {clock_tap_[0-9]*} trunk_masters clock_repeater_branch_* trunk_masters
+  clock_upper_* trunk_masters {clock_tap_[0-9]*} trunk_masters clock_repeater_branch_* trunk_masters
   clock_branch_* trunk_masters clock_hub trunk_masters clock_repeater_root_* trunk_masters clock_root trunk_masters} {
   set level {}
   foreach inst [$block getInsts] {
