@@ -185,9 +185,12 @@ dict for {zone sinks} $zones {
   set shallow {}
   set deep {}
   set flops {}
+  set spare_gates {}
   foreach sink $sinks {
     set inst [[lindex $sink 2] getInst]
-    if {[string match sky130_fd_sc_hd__sdlclkp_* [[$inst getMaster] getName]]} {
+    if {[string match spare_* [$inst getName]]} {
+      lappend spare_gates $sink
+    } elseif {[string match sky130_fd_sc_hd__sdlclkp_* [[$inst getMaster] getName]]} {
       if {[gate_has_buffer $inst]} {
         lappend deep $sink
         incr deep_gates
@@ -219,6 +222,15 @@ dict for {zone sinks} $zones {
   # the zone sits the same number of cells below its middle. (Leaves of one
   # kind each, gates apart from register buffers, made 76 more leaves and
   # the latest register 0.17 ns later at the placement estimate.)
+  # A spare gate hangs on the nearest leaf of gates that drive their
+  # registers, as deep as they are. As members of the clustering, the 130
+  # spare gates made 27 more leaves and cost 0.9 mW of clock power (first
+  # 1,001-row layout).
+  if {[llength $shallow] == 0} {
+    set shallow $spare_gates
+    set spare_gates {}
+  }
+  set shallow_leaves {}
   set points {}
   lassign $leaf_level count span
   foreach {kind members_of_kind} [list deep $deep shallow $shallow] {
@@ -230,11 +242,27 @@ dict for {zone sinks} $zones {
       dict incr cells leaf
       set index [dict get $cells leaf]
       set cell [tree_cell "clock_leaf_$index" $db_tree_first $x $y [lmap member $members {lindex $member 2}]]
+      if {$kind eq "shallow"} {
+        lappend shallow_leaves [list $x $y $cell]
+      }
       if {$kind eq "shallow" && $any_deep} {
         set cell [tree_cell "clock_leaf_first_$index" $db_front $x $y [list [$cell findITerm A]]]
       }
       lappend points [list $x $y [$cell findITerm A]]
     }
+  }
+  foreach spare $spare_gates {
+    lassign $spare x y iterm
+    set nearest ""
+    foreach leaf $shallow_leaves {
+      set distance [expr {abs([lindex $leaf 0] - $x) + abs([lindex $leaf 1] - $y)}]
+      if {$nearest eq "" || $distance < $shortest} {
+        set nearest [lindex $leaf 2]
+        set shortest $distance
+      }
+    }
+    $iterm disconnect
+    $iterm connect [[$nearest findITerm X] getNet]
   }
   foreach level $upper_levels {
     lassign $level count span kind
