@@ -335,8 +335,9 @@ SIGNOFF_CORES ?= 8
 # well before the layout branch, so they take only 3.
 CI_FUNCTION_CORES ?= 3
 CI_EARLY_CORES    ?= 4
+CI_POWER_CORES    ?= 4
 
-.PHONY: all ci ci-function ci-layout ci-place ci-early ci-final ci-routed ci-final-checks \
+.PHONY: all ci ci-function ci-layout ci-place ci-early ci-final ci-routed ci-power ci-final-checks \
   ci-clock-reports ci-gray-report signoff signoff-run parasitics
 
 all: views
@@ -350,12 +351,18 @@ ci-function:
 
 # The layout goes to GDS at full size. Sign-off then judges its constraints,
 # macros, supplies, routing and slack, and the own reports run on it. An own
-# report that fails passes CI only where tb/pending lists its miss. The
-# goals take the die area from the placement check, the throughput from the
-# bench and the power from the power check, so all three run here; without
-# the power check the goals fail for want of the figure.
-CI_CHECKS = bench,placement,macros,grid,routing,sdc,constrained,exceptions,slack,electrical,power,goals
+# report that fails passes CI only where tb/pending lists its miss.
+CI_CHECKS = macros,grid,routing,sdc,constrained,exceptions,slack,electrical
 CI_OUT    = build/signoff/ci-layout
+
+# The power check builds a model of the final netlist and simulates the
+# workload on it in one thread, for about 15 minutes. In the routed run it
+# waited for cores behind the routing and timing sessions and ended last,
+# so it has a run and cores of its own beside that one. The goals read only
+# figures of their own run (die area from the placement check, throughput
+# from the bench, power from the power check), so all four run here.
+CI_POWER_CHECKS = bench,placement,power,goals
+CI_POWER_OUT    = build/signoff/ci-power
 
 # Sign-off's early run holds the constraints and taps of the placed layout
 # to their limits, and its failure stops CI.
@@ -377,6 +384,9 @@ ci-final: ci-place
 ci-routed: ci-final ci-early
 	$(SIGNOFF) --only $(CI_CHECKS) --out $(CI_OUT) -j $(SIGNOFF_CORES)
 
+ci-power: ci-final ci-early
+	$(SIGNOFF) --only $(CI_POWER_CHECKS) --out $(CI_POWER_OUT) -j $(CI_POWER_CORES)
+
 # Proof and reports on final.def, in turn beside the sign-off
 ci-final-checks: ci-final
 	$(MAKE) --no-print-directory -j1 equiv EQUIV_DEF=$(BUILD_DIR)/final.def
@@ -395,7 +405,7 @@ ci-clock-reports: ci-routed
 ci-gray-report: ci-routed
 	$(MAKE) --no-print-directory -j1 gray-report PARASITICS=$(CI_OUT)/parasitics
 
-ci-layout: ci-early ci-routed ci-final-checks ci-clock-reports ci-gray-report
+ci-layout: ci-early ci-routed ci-power ci-final-checks ci-clock-reports ci-gray-report
 
 # A miss passes only under its own row of tb/pending
 listed = { grep -q "^$(1) " tb/pending && echo "ci: $(1) is over its limit, as tb/pending lists"; }
