@@ -394,6 +394,8 @@ ci-final-checks: ci-final
 	$(MAKE) --no-print-directory -j1 scan-chains scan-shift
 	$(MAKE) --no-print-directory -j1 utilization LAYOUT_DEF=$(BUILD_DIR)/final.def || $(call listed,utilization)
 	$(MAKE) --no-print-directory -j1 xprop
+	$(MAKE) --no-print-directory -j1 view-spares spare-list-fault
+	$(MAKE) --no-print-directory -j1 equiv-spare-fault
 
 # Reports on the sign-off extraction. Without its SPEF files they would fall
 # back to estimates from placement, so they wait for that run.
