@@ -84,6 +84,28 @@ check-views`` checks them at the three corners in ``make signoff``. Each
 timing view is written in a flow run of its own corner, so the fast view
 carries the fast corner's clock-to-output.
 
+1.3 Release 1.4
+---------------
+
+Release 1.4 is release 1.3's function with spare cells in the base layers
+for a later change in the signal layers alone (design specification,
+section 16). The spares are 130 groups of 19 cells, named
+``spare_<region>_<n>_<type>``, fixed in place, with every input tied and
+every output open. They hold no function, so the ports, the modes and the
+timing at the ports are those of release 1.3.
+
+The abstract changes against release 1.3. The die takes back release 1.2's
+height, 1,857.94 by 2,744.48 um (5.099 mm2), because the spares would have
+left release 1.3's outline over its utilization limit. The 211 pins keep
+their sides and their order on every side. Against release 1.3 the 88
+north pins move up by 27.2 um with the top edge, the 40 west pins by 13.6
+um and 35 east pins by 6.8 um, and the 46 south pins and the two lowest
+side pins stay (compared on the first layouts of both outlines). The chip
+floorplan must take the new LEF and GDS.
+
+A later metal-only change draws its cells from the spare list (section
+2.6) and leaves every base layer as it is.
+
 2 Hand-off views
 ================
 
@@ -106,6 +128,7 @@ File                               Content
 ``penobscot_sqm_func.sdc``         functional mode as timed on the routed block
 ``penobscot_sqm_shift.sdc``        scan shift mode as timed on the routed block
 ``final.def``                      finished layout as DEF
+``penobscot_sqm_spares.csv``       spare cells, one row each (section 2.6)
 =================================  ================================================
 
 The corners are named as in the table below.
@@ -231,6 +254,40 @@ outputs at the slow corner (``runs/handoff_views.rst``).
   path through an SRAM, which carries 10%, would be under-derated.
 * The views are checked at eight ports. The other ports rest on the same
   writer without a comparison of their own.
+
+2.6 Spare list
+--------------
+
+``make views`` writes ``penobscot_sqm_spares.csv`` from the finished DEF
+(``scripts/spare_list.py``) and checks the spares as it writes it. Each
+row gives one spare cell with the columns below.
+
+===============  ==========================================================
+Column           Content
+===============  ==========================================================
+``instance``     instance name, ``spare_<region>_<n>_<type>``
+``cell``         kit cell without the library prefix (``nand2_1``)
+``x_um``         lower-left corner in the die, um
+``y_um``         lower-left corner in the die, um
+``orientation``  DEF orientation (``N``, ``FS``)
+``region``       floorplan region of the group (``engine_0`` to
+                 ``engine_5``, ``lane_rx``, ``port_east``, ``spine``)
+``group``        the group's prefix, ``spare_<region>_<n>``
+``tie_nets``     the tie net or nets on the cell's inputs; empty for a tie
+                 cell
+===============  ==========================================================
+
+A group's three registers take their clock from the group's gate
+(``_gated_clock``), whose enable is the reset register's Q (``_enable``).
+A change that uses a spare cuts its input from the tie net and joins it to
+the changed logic in mcon and met1 to met4, and clears the database's
+do-not-touch mark on the cells and nets that it edits. The check fails
+unless every group is whole and fixed, every input sits on its own group's
+tie net or clock, every other output is open, no group lies in a pin
+channel or the state SRAM's keep-out, and every row site outside the pin
+channels lies within 150 um of a group's centre. The cell rows in the pin
+channels (the APB front end and the port buffers) lie farther, up to about
+540 um.
 
 3 Lane PHY timing view
 ======================

@@ -310,19 +310,18 @@ routed layouts of release 1.1's outline (1,001 rows) the design held 2.882
 to 2.889 mm2, or 57.6 to 57.7%. Release 1.3's clock network took about
 0.023 mm2 of cells out, which left that outline 57.2% full, so release 1.3
 lost ten rows (991 rows, 2,717.28 um high, 57.7 to 57.8%). Release 1.4's
-spare cells (section 16) add 0.024 mm2 and take release 1.3's outline to
-about 58.2%, so the outline regains rows, with the width, the pin sides and
-the pin order kept. One row moves the utilization by about 0.06 points and
-one column of sites by 0.015. The north SRAM row routed with the core's top
-edge 0.8, 1.2 or 1.6 um above a 6.9 um gcell grid line and overflowed with
-2.5 or 3.6 um. Five rows more put the edge 1.4 um above a line, and the two
-layouts of that outline held 57.95 and 58.04% (first spare layouts), at and
-over the limit. Six to nine rows put the edge 4.1, 6.84, 2.7 and 5.4 um
-above a line, each untried or in the range that overflowed, so the outline
-takes back all ten rows, release 1.2's 1,001 rows with the edge 1.2 um
-above a line. The SRAM rows and engine bands keep their heights, and the
-spine takes the 27.2 um. The 1.5 to 1 bound holds down to a die 1,830 um
-wide.
+spare cells (section 16) add 0.024 mm2, about 0.5 points. One row moves
+the utilization by about 0.06 points and one column of sites by 0.015,
+but the repair and tree cells of one placement against another moved it
+by up to 0.3 points on release 1.4's layouts. The north SRAM row routed
+with the core's top edge 0.8, 1.2 or 1.6 um above a 6.9 um gcell grid line
+and overflowed with 2.5 or 3.6 um, so only five or ten rows more keep the
+edge in that range (1.4 and 1.2 um above a line). Five rows held the routed
+layouts at 57.95 to 58.10%, at and over the limit, and ten rows hold the
+release layout at 57.54%, so the outline takes back all ten rows, release
+1.2's outline. The width, the pin sides and the pin order stay. The SRAM
+rows and engine bands keep their heights, and the spine takes the 27.2
+um. The 1.5 to 1 bound holds down to a die 1,830 um wide.
 
 The data flow runs from the lanes at the west edge through the lane
 receiver and the broadcast along the spine, into the six engines and back
@@ -969,7 +968,7 @@ SRAM read-data buffers, and 40 um from any other group's centre.
 On release 1.3's netlist the grid gives 130 groups, 2,470 cells and
 24,398 um2, 2.1% of the synthesized cell area and 1.75% of the routed
 cell area with the trees and repair. The spares count in the utilization
-of section 9, which they raise by about 0.5 points, so the outline
+of section 9, which they raise by about 0.5 points, and the outline
 regains five of the ten rows that release 1.3 took out (section 9).
 
 16.5 Checks

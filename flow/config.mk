@@ -50,11 +50,11 @@ export TYP_LIB_FILES  = $(CELL_LIBS)/sky130_fd_sc_hd__tt_025C_1v80.lib $(SRAM_LI
 # ----------------------------------------------------------------------------
 # A core of 3,995 sites by 1,001 rows (5.004 mm2), 1.48 to 1, release 1.2's
 # outline. Release 1.3 took ten rows out after its clock network gave up
-# cell area; release 1.4's spare cells take them back, since five rows
-# left the routed layouts at 57.95 and 58.04% and six to nine rows put the
-# top edge 4.1, 6.8, 2.7 and 5.4 um above a 6.9 um gcell line (the north
-# SRAM row routed at 0.8 to 1.6 um and overflowed at 2.5 and 3.6 um). The
-# width, pin sides and pin order stay.
+# cell area, and release 1.4's spare cells take them back: on 996 rows, the
+# only smaller count that keeps the top edge within 0.8 to 1.6 um above a
+# 6.9 um gcell line (the north SRAM row overflowed at 2.5 and 3.6 um), the
+# routed layouts held 57.95 to 58.10%, and on 1,001 rows 57.54%. The width,
+# pin sides and pin order stay.
 export DIE_AREA  = 0 0 1857.94 2744.48
 export CORE_AREA = 10.12 10.88 1847.82 2733.60
 
