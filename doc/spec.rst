@@ -448,10 +448,16 @@ register is 9 cells from the pin: root, hub, branch, tap, upper, middle,
 then a leaf, a gate and its buffer, or a clkbuf_1, a leaf and a gate or
 register buffer. Each tree cell takes the smallest clock buffer (clkbuf_2
 to clkbuf_16) whose output transition at ss_100C_1v60 stays within 0.25 ns
-below the taps and 0.20 ns on the trunk (root, hub, branches, taps) for its
-load at the placement estimate; a trunk load over clkbuf_16's 113 fF takes
-buf_16. At the estimate these cells take 0.39 to 0.45 ns each, so the
-levels are near balanced. Extracted loads are larger than estimated on the
+below the uppers and 0.20 ns on the trunk (root, hub, branches, taps) and
+the uppers for its load at the placement estimate. Release 1.4 gives the
+trunk and the uppers buf_16 above clkbuf_4's load (37 fF): behind the slow
+transitions at the far ends of the trunk wires (0.33 to 0.46 ns on run 39)
+buf_16 is 0.04 to 0.08 ns faster than clkbuf_16 at ss_100C_1v60, and on
+release 1.3's two placements it took the latest register from 4.392 and
+4.388 ns to 4.096 and 4.191 ns with 113 and 224 fewer leaf-balance cells
+(Layout run: spare cells, section 3.2). Below the uppers buf_16's larger
+input pin slows the level above about as much as it gains. At the estimate
+these cells take 0.39 to 0.45 ns each, so the levels are near balanced. Extracted loads are larger than estimated on the
 trunk (a median of 1.19 times, up to 1.40), so 14 of the 20 trunk cells
 are over 0.20 ns there (the root 0.458 ns at 295 fF), and 16 cells below
 the taps over 0.25 ns (up to 0.354 ns), all within the 0.75 ns limit.
@@ -475,6 +481,10 @@ those of the sinks one cell short at the estimate; a delay cell matched to
 the gate in front of the latter (clkdlybuf4s18_1) made those 0.07 ns later
 than the former and the latest register 0.15 ns later, so a clkbuf_1
 stands there and the balance pads the early leaves.
+
+A spare gate (section 16) hangs on the nearest leaf of gates that drive
+their registers, as deep as those gates, rather than joining the
+clustering, where the 130 spare gates made 27 more leaves (run 44).
 
 The root and branch wires (1,360 to 1,560 um) could take repeaters
 (``repeater_span`` in the tree script). At 800 um spans they cut the slew
@@ -813,6 +823,14 @@ networks, 34.1 mW in the registers, 42.8 mW in combinational cells and
 sit behind a gate, and they see the clock in 23.7% of cycles, weighted by
 registers.
 
+Release 1.4's spare cells (section 16) and its tree changes (section 10)
+move the release layout to 138.52 mW (run 46), 1.48 mW under the goal:
+47.30 mW in the clock networks, 34.0 mW in the registers, 42.5 mW in
+combinational cells and 14.7 mW in the SRAMs (an estimate). The spare
+gates' clock pins and the wire to them cost about 1.5 mW. The release
+layout has 652 leaf-balance cells (release 1.3: 854) and 409 leaves (run
+45, with the spare gates clustered into leaves of their own: 438).
+
 
 16 Spare cells
 ==============
@@ -875,8 +893,11 @@ low: whatever that register powers up to, the gate shuts at the first
 clock edge that it passes and stays shut. The spare registers are thus
 clocked in every timing view, through a gate, and the tree report, the
 skew and the insertion delay count them. Their clock pins stop toggling
-after power-up, and only the gate's own clock pin toggles, so a group
-costs the clock power of one gate. A fix that needs a register on a lane
+after power-up, and only the gate's own clock pin and the wire to it
+toggle. The gate hangs on the nearest existing leaf (section 10), and the
+130 groups cost about 1.5 mW of clock power on the release layout (run 46:
+47.30 mW in the clock networks against release 1.3's 45.83 mW; with a leaf
+of their own the spare gates had cost 1.9 mW, run 44). A fix that needs a register on a lane
 clock or on apb_clk moves the gate's clock pin onto that clock's tree,
 where the gate adds 0.35 to 0.41 ns at ss_100C_1v60 against lane skews of
 about 0.1 ns today, so such a fix is timed against the 0.5 ns lane skew

@@ -58,6 +58,13 @@ No.  Record                    Engines   Stage       WNS             TNS        
 38   power_recovery            6         routed      +0.416          0          +0.133  52        0    1.37        89,000
 39   release_1_3               6         sign-off    +0.184 (s)      0 (s)      +0.112  53        0    1.38        89,000
 40   release_1_3               6         sign-off    +0.184 (s)      0 (s)      +0.112  53        0    1.38        89,000
+41   spare_cells               6         routed      +0.245          0          +0.100  24        0    1.39        89,000
+42   spare_cells               6         routed      +0.282          0          +0.110  39        0    1.40        89,000
+43   spare_cells               6         routed      +0.052          0          +0.113  27        0    1.40        89,000
+44   spare_cells               6         routed      +0.370 (s)      0 (s)      +0.107  63        0    1.40        89,000
+45   spare_cells               6         routed      +0.287 (s)      0 (s)      +0.092  66        0    1.40        89,000
+46   spare_cells               6         routed      +0.372          0          +0.116  79        0    1.40        89,000
+47   spare_cells               6         routed      +0.338          0          +0.084  121       0    1.40        89,000
 ===  ========================  ========  ==========  ==============  =========  ======  ========  ===  ==========  =======
 
 Run 6 is the whole sign-off on layout r8, run 7 the layout with the reset
@@ -114,6 +121,21 @@ passing; its layout is run 37's (the same DEF SHA-256). Run 40 is
 ``signoff run signoff/penobscot_sqm.toml --release`` in the same folder
 after it, which also ended SIGNOFF PASS.
 
+Runs 41 to 47 are release 1.4's development layouts (Layout run: spare
+cells): run 41 the first spare groups with their gate enables tied low on
+996 rows, run 42 the groups kept compact and clear of the keep-out (judged
+with ``--only structure,equiv,rtl,size,placement,clocks,slack,electrical,
+crossings,constrained``, all passed; the power check was stopped), run 43
+the gate enable from each group's reset register, run 44 the same on 1,001
+rows (judged with ``--only structure,equiv,rtl,placement,clocks,slack,
+electrical,power,goals,constrained``: electrical failed on two state SRAM
+data pins, power 139.70 mW), run 45 with the ECO's slew margin, the Gray
+pointer stitch and the trunk sizing (``--only bench,placement,slack,
+electrical,power,goals,clocks``, all passed, power 139.46 mW), run 46 with
+the spare gates on existing leaves, the release candidate (power 138.52
+mW, ``--only power``), and run 47 run 46's flow at placement density 0.46.
+Run 46's flow on 996 rows held 58.10% and, at density 0.46, 57.96%.
+
 Runs 10 to 14 are the freeze outline's trials fp7, c2, c3, c4 and c5 of
 ``floorplan_freeze``. Run 10 was judged with ``--only
 slack,electrical,clocks`` (its setup and hold figures are the worst over
@@ -168,4 +190,7 @@ power_recovery             release 1.3's clock network and sizing for power,
 release_1_3                release 1.3 from a clean checkout: SIGNOFF PASS in
                            release form, every own report passed (two earlier
                            candidates missed the power goal)
+spare_cells                release 1.4's spare cell groups, the Gray pointer
+                           stitch, the trunk sizing and the outline back to
+                           1,001 rows
 =========================  ====================================================
