@@ -485,10 +485,11 @@ foreach bterm [$block getBTerms] {
   }
 }
 
-# The APB front end is the unit of the first registers behind apb_psel
+# The APB front end is the unit of the first registers behind apb_psel.
+# Spare registers sit at the top level, in no unit.
 set apb_unit [unit_of [lindex [nearest_flops apb_psel] 0]]
 foreach inst [$block getInsts] {
-  if {[is_flop $inst] && [unit_of $inst] eq $apb_unit} {
+  if {[is_flop $inst] && ![string match spare_* [$inst getName]] && [unit_of $inst] eq $apb_unit} {
     dict lappend port_registers port_north $inst
   }
 }
@@ -631,9 +632,11 @@ proc first_stage {inst clock} {
   return 0
 }
 
+# Spare registers stay off the chains, with SCD and SCE tied low, until a
+# metal-only change uses one; the spare list checks their ties
 set scan_flops {}
 foreach inst [$block getInsts] {
-  if {[$inst findITerm SCD] ne "NULL"} {
+  if {[$inst findITerm SCD] ne "NULL" && ![string match spare_* [$inst getName]]} {
     dict set scan_flops [$inst getName] 0
   }
 }
@@ -747,7 +750,8 @@ proc enable_sinks {net} {
 set enable_net [[$block findBTerm scan_en] getNet]
 set sce_pins 0
 foreach inst [$block getInsts] {
-  if {[$inst findITerm SCE] ne "NULL" && [[$inst findITerm SCE] getNet] ne "NULL"} {
+  if {[$inst findITerm SCE] ne "NULL" && [[$inst findITerm SCE] getNet] ne "NULL" \
+      && ![string match spare_* [$inst getName]]} {
     incr sce_pins
   }
 }
