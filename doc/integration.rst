@@ -106,6 +106,26 @@ floorplan must take the new LEF and GDS.
 A later metal-only change draws its cells from the spare list (section
 2.6) and leaves every base layer as it is.
 
+Insertion delays of release 1.4's layout, from ``make clock-report`` on the
+sign-off extraction of run 48 (the spare registers included in
+``core_clk``):
+
+==============  =========  ===================  ===================
+Clock           Registers  ss_100C_1v60 (ns)    ff_n40C_1v95 (ns)
+==============  =========  ===================  ===================
+``core_clk``    25,301     3.645 to 4.127       1.326 to 1.532
+``lane_clk0``   285        1.677 to 1.738       0.604 to 0.643
+``lane_clk1``   285        1.322 to 1.445       0.473 to 0.514
+``lane_clk2``   285        1.460 to 1.523       0.526 to 0.563
+``lane_clk3``   285        1.468 to 1.538       0.528 to 0.576
+``apb_clk``     91         1.299 to 1.318       0.468 to 0.487
+==============  =========  ===================  ===================
+
+The power on the workload is 138.52 mW at tt_025C_1v80 (run 48, an
+estimate with the SRAMs' typical-only views), within the 140.0 mW goal.
+The timing views, netlist, SPEF and GDS are renewed, and ``make
+check-views`` checks them at the three corners in ``make signoff``.
+
 2 Hand-off views
 ================
 

@@ -988,7 +988,7 @@ SRAM read-data buffers, and 40 um from any other group's centre.
 
 On release 1.3's netlist the grid gives 130 groups, 2,470 cells and
 24,398 um2, 2.1% of the synthesized cell area and 1.75% of the routed
-cell area with the trees and repair. The spares count in the utilization
+cell area with the trees and repair (run 46). The spares count in the utilization
 of section 9, which they raise by about 0.5 points, and the outline
 regains five of the ten rows that release 1.3 took out (section 9).
 
