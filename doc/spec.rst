@@ -509,7 +509,22 @@ leaf-balance cells          854                    867
 
 That leaves 0.108 ns of insertion margin and 0.052 ns of skew margin at ss
 on the less favourable placement (release 1.2: 0.35 ns of insertion
-margin). With the 0.30 ns window the same tree gave 0.464 to 0.489 ns of
+margin). Release 1.4's tree (buf_16 trunk and uppers, spare gates on
+existing leaves, the 390 spare registers counted) gave on the kit's
+extraction:
+
+==========================  =====================  =====================
+Figure                      Run 48 (density 0.42)  Run 47 (density 0.46)
+==========================  =====================  =====================
+core_clk at ss_100C_1v60    3.645 to 4.127 ns      3.644 to 4.149 ns
+skew at ss_100C_1v60        0.483 ns               0.506 ns
+core_clk at ff_n40C_1v95    1.326 to 1.532 ns      1.338 to 1.532 ns
+skew at ff_n40C_1v95        0.205 ns               0.194 ns
+leaf-balance cells          652                    805
+==========================  =====================  =====================
+
+That leaves 0.351 ns of insertion margin and 0.094 ns of skew margin at ss
+on the less favourable placement. With the 0.30 ns window the same tree gave 0.464 to 0.489 ns of
 skew on four layouts (runs 28, 29, 31 and 34).
 
 The tree builder's own tree is used for the lane and APB trees only. For

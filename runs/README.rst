@@ -65,6 +65,8 @@ No.  Record                    Engines   Stage       WNS             TNS        
 45   spare_cells               6         routed      +0.287 (s)      0 (s)      +0.092  66        0    1.40        89,000
 46   spare_cells               6         routed      +0.372          0          +0.116  79        0    1.40        89,000
 47   spare_cells               6         routed      +0.338          0          +0.084  121       0    1.40        89,000
+48   spare_cells               6         sign-off    +0.485 (s)      0 (s)      +0.109  79        0    1.39        89,000
+49   release_1_4               6         sign-off    +0.485 (s)      0 (s)      +0.109  79        0    1.39        89,000
 ===  ========================  ========  ==========  ==============  =========  ======  ========  ===  ==========  =======
 
 Run 6 is the whole sign-off on layout r8, run 7 the layout with the reset
@@ -134,7 +136,13 @@ pointer stitch and the trunk sizing (``--only bench,placement,slack,
 electrical,power,goals,clocks``, all passed, power 139.46 mW), run 46 with
 the spare gates on existing leaves, the release candidate (power 138.52
 mW, ``--only power``), and run 47 run 46's flow at placement density 0.46.
-Run 46's flow on 996 rows held 58.10% and, at density 0.46, 57.96%.
+Run 46's flow on 996 rows held 58.10% and, at density 0.46, 57.96%. Run
+48 is run 46's layout judged with ``--only bench,size,placement,routing,
+power,slack,exceptions,constrained,electrical,clocks,goals --record``
+(all passed, power 138.52 mW), which wrote ``runs/signoff.csv``. Run 49 is
+release 1.4, ``make signoff`` with the sign-off in its release form from a
+clean checkout of commit fef060d (``runs/release_1_4.rst``); its layout is
+run 46's (the same DEF SHA-256).
 
 Runs 10 to 14 are the freeze outline's trials fp7, c2, c3, c4 and c5 of
 ``floorplan_freeze``. Run 10 was judged with ``--only
@@ -193,4 +201,6 @@ release_1_3                release 1.3 from a clean checkout: SIGNOFF PASS in
 spare_cells                release 1.4's spare cell groups, the Gray pointer
                            stitch, the trunk sizing and the outline back to
                            1,001 rows
+release_1_4                release 1.4 from a clean checkout: SIGNOFF PASS in
+                           release form
 =========================  ====================================================
