@@ -521,7 +521,7 @@ SP-4    medium    Spare registers, ignored by the balance,    Clocked through th
                   taken into the skew                                                                     estimate); release layout in the run
                                                                                                           record
 SP-5    medium    The spares cost about 0.91 mW of clock      Section 16 gives the figure measured by     Sign-off power check on the release
-                  power (gate clock pins and the leaves that  the power check on the release layout      layout
+                  power (gate clock pins and the leaves that  the power check on the release layout       layout
                   serve them), not one gate's
 SP-6    medium    The pin channel rows are 300 to 550 um      Kept out, as the release asks; section      ``view-spares`` prints the channel rows'
                   from a group                                16.3 states the figure and that fixes       distance

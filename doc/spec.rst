@@ -867,27 +867,27 @@ own synthesized netlist uses most (release 1.3's netlist, counted by
 synthesis), so that a fix maps onto the cells that the changed logic
 would have had. The table below gives one group.
 
-============  ===========  =====  ==========  ===========================================
-Type          Cell         Count  In netlist  Reason
-============  ===========  =====  ==========  ===========================================
-inv1, inv2    inv_1, inv_2 1 + 1  2,664, 627  polarity; inv_2 drives 490 um within the
-                                              transition limit
-buf2, buf4    buf_2, buf_4 1 + 1  57, 22      buf_4 drives the wire back from the group
-                                              (840 um within the transition limit)
-nand2a, b     nand2_1      2      7,198       enables and compares
-nor2a, b      nor2_1       2      7,585       enables and compares
-xor2, xnor2   xor2_1,      1 + 1  6,692,      compares and counter bits
-              xnor2_1             3,596
-mux2          mux2_1       1      18          a select or a hold multiplexer
-aoi22         a22oi_1      1      2,910       the most used AOI; also an a21oi
-oai22         o22ai_1      1      3,542       the most used OAI; also an o21ai
-dffa, dffb    sdfxtp_1     2      16,005      the register without reset (dfxtp_1 in
-                                              the netlist, its scan twin in the layout)
-dffr          sdfrtp_1     1      9,268       the register with asynchronous reset
-gate          sdlclkp_1    1      476         clocks the group's three registers
-tielogic,     conb_1       2      --          ties every input
+============  ============  =====  ==========  ===========================================
+Type          Cell          Count  In netlist  Reason
+============  ============  =====  ==========  ===========================================
+inv1, inv2    inv_1, inv_2  1 + 1  2,664, 627  polarity; inv_2 drives 490 um within the
+                                               transition limit
+buf2, buf4    buf_2, buf_4  1 + 1  57, 22      buf_4 drives the wire back from the group
+                                               (840 um within the transition limit)
+nand2a, b     nand2_1       2      7,198       enables and compares
+nor2a, b      nor2_1        2      7,585       enables and compares
+xor2, xnor2   xor2_1,       1 + 1  6,692,      compares and counter bits
+              xnor2_1              3,596
+mux2          mux2_1        1      18          a select or a hold multiplexer
+aoi22         a22oi_1       1      2,910       the most used AOI; also an a21oi
+oai22         o22ai_1       1      3,542       the most used OAI; also an o21ai
+dffa, dffb    sdfxtp_1      2      16,005      the register without reset (dfxtp_1 in
+                                               the netlist, its scan twin in the layout)
+dffr          sdfrtp_1      1      9,268       the register with asynchronous reset
+gate          sdlclkp_1     1      476         clocks the group's three registers
+tielogic,     conb_1        2      --          ties every input
 tieflop
-============  ===========  =====  ==========  ===========================================
+============  ============  =====  ==========  ===========================================
 
 One group holds 19 cells and 187.7 um2. Each input is tied through one of
 the group's two tie cells: the logic cells' inputs to ``tielogic``'s low
