@@ -100,7 +100,9 @@ the alignment word ``ALIGN_WORD``. Both are registers of the global page
 (reset values 0xB5 and 256). Data words take every 8-bit value, so a match
 is accepted only when the same value recurs exactly ``ALIGN_PERIOD`` words
 later on the same lane. The block tracks up to four candidate matches per
-lane at a time.
+lane at a time. A match that finds four candidates open is dropped.
+Alignment can therefore take longer than the bound of section 3.3 when more
+than three data words of a period match ``ALIGN_WORD`` on a lane.
 
 The alignment word is passed to the engines as two zero samples that are
 marked valid, so the sample count never changes.
@@ -127,9 +129,14 @@ misaligned. Its samples are then passed on as zeros, marked invalid. It
 searches again and rejoins at word 0 of a later period, when its confirmed
 alignment word is held at the head of its buffer at that time. If its
 alignment word is confirmed at a position that word 0 cannot reach within the
-deskew window (the lane has moved by more than the start margin), the common
-alignment of all four lanes is restarted. During that restart every sample
-of both bands is marked invalid.
+deskew window (the latest lane moving five or more words later; a move of
+four words can go either way with the phase of the lane clocks, and an
+earlier lane may move further and still rejoin), the common alignment of
+all four lanes is restarted. During that restart every sample of both bands
+is marked invalid.
+
+A lane whose buffer runs empty or full while it is aligned, as when its
+clock stops, is marked misaligned at the next word and searches again.
 
 Alignment after reset takes at most three periods plus the skew, 3,168
 core cycles at the reset period (792 words), and the pointer synchronizers
@@ -154,7 +161,7 @@ about 12 APB cycles for a register and up to 80 for an SRAM window read.
 Writes to a full 32-bit word only are supported; ``apb_paddr[1:0]`` are
 ignored.
 
-A transfer ends at once with ``apb_pslverr`` = 1, and has no effect, when:
+A transfer ends with ``apb_pslverr`` = 1, and has no effect, when:
 
 - ``core_rst_n`` or ``apb_rst_n`` is asserted, or was released less than
   the synchronizer lag ago;
@@ -162,7 +169,10 @@ A transfer ends at once with ``apb_pslverr`` = 1, and has no effect, when:
   reset of the APB side interrupted;
 - the address is outside the map, or a write is made to a read-only address.
 
-Reads of an error transfer return 0.
+The first two end in the first access cycle, or after one wait cycle when
+the setup phase fell in the reset. The address and the access are decoded
+in the core, so the last refusal takes as long as a register access (6 to
+7 access cycles). Reads of an error transfer return 0.
 
 4.2 Order of requests
 ---------------------
@@ -175,8 +185,12 @@ running logic is given below.
 Requests that meet                          Outcome
 ==========================================  ============================================================
 APB write to a carrier or code frequency    applies from the next sample of that context
+APB write to ``L2_TAP``                     applies from the next sample of that context
+APB write to ``PRN``                        applies from the next channel start
 APB write to ``CODE_PHASE``                 the next sample of that context restarts the W interval; its
-                                            partials are discarded and counted as a discarded interval
+                                            partials are discarded and counted as a discarded interval;
+                                            a write whose next sample is a W boundary discards the
+                                            interval that ends there
 APB write to ``W_CHIPS``                    applies from the next W boundary of that context
 APB write of ``CTRL.start``                 the channel starts at the next period start (master word 0)
 Engine SRAM window read against drain and   drain first, then bank reads, then the window read; the
@@ -204,7 +218,8 @@ Address            Page                                 Access
 =================  ===================================  ======
 
 Context c (0 to 11) is served by engine c/2, as context A when c is even and
-context B when c is odd. Any other address ends with ``apb_pslverr``.
+context B when c is odd. Any other address, an unused offset inside a page
+included, ends with ``apb_pslverr``.
 
 5.2 Global registers
 --------------------
@@ -227,7 +242,12 @@ Offset  Name              Access  Reset       Fields
 ======  ================  ======  ==========  =================================================
 
 A write to ``ALIGN_WORD`` or ``ALIGN_PERIOD`` restarts the common alignment.
-``ALIGN_PERIOD`` values below 64 are taken as 64.
+``ALIGN_PERIOD`` reads back as written; values below 64 act as 64.
+
+A lane reset is not counted as a misalignment, and each misalignment counts
+once, however long the lane takes to rejoin. Restarts count writes of
+``ALIGN_WORD`` and ``ALIGN_PERIOD`` and lanes found beyond the start margin.
+A release of the holds during the search is not counted.
 
 The fields marked as counts start at 0 after the core reset and are cleared
 only by it. Up to four lanes can add to the misalignment count, and up to
@@ -258,7 +278,10 @@ Offset  Name              Access  Reset       Fields
 0x04    ``PRN``           RW      1           [5:0] satellite PRN, 1 to 37
 0x08    ``L1_CARR_FREQ``  RW      0           [31:0] L1 carrier phase step per sample
 0x0C    ``L2_CARR_FREQ``  RW      0           [31:0] L2 carrier phase step per sample
-0x10    ``CODE_FREQ``     RW      0x33333333  [31:0] code phase step per sample, unsigned
+0x10    ``CODE_FREQ``     RW      0x33333333  [31:0] code phase step per sample, unsigned,
+                                              0x08000000 or more (at most 32 samples per
+                                              chip); below that the interval sums are
+                                              undefined
 0x14    ``CODE_PHASE``    WO      0           [31:0] code NCO phase, see section 6.3
 0x18    ``W_CHIPS``       RW      20          [4:0] P chips per W interval, 16 to 31
 0x1C    ``L2_TAP``        RW      0x00000105  [4:0] L2 prompt tap, [10:8] early-late spacing
@@ -266,10 +289,12 @@ Offset  Name              Access  Reset       Fields
                                               [31:16] lost epochs (counts)
 ======  ================  ======  ==========  ================================================
 
-``W_CHIPS`` values below 16 are taken as 16. A read of ``CODE_PHASE`` returns
-0. Writing ``CTRL`` with start = 1 and enable = 1 starts the channel at the
-next period start; writing enable = 0 stops it at once, discards its
-partials and lets a draining interval finish. The ``STATUS`` counts behave
+``W_CHIPS`` reads back as written; values below 16 act as 16. A read of
+``CODE_PHASE`` returns 0. Writing ``CTRL`` with start = 1 and enable = 1
+starts the channel at the next period start; writing enable = 0 stops it at
+once, discards its partials and lets a draining interval finish. A start
+written while the channel runs restarts it at the next period start. The
+partials that a stop discards are not counted as a discarded interval. The ``STATUS`` counts behave
 as section 5.2 gives for each release.
 
 6 Channel processing
@@ -347,6 +372,9 @@ lost.
 A boundary that comes while the previous interval is still being added into
 the SRAM discards the new interval's partials and counts a discarded
 interval. A discarded interval adds no samples to the epoch's counts.
+While every interval of both contexts of an engine has 79 samples or more,
+the drain discards none. Otherwise which intervals of that engine are
+discarded is free, and each one is counted.
 
 7 Integrators and epochs
 ========================
@@ -384,7 +412,11 @@ writes them without adding.
 ``time_mark``, every running context closes its epoch at its next W
 boundary, so that no interval is split. Epochs must be at least 10,000 core
 cycles apart. The bank is the epoch's parity, so one bank accumulates while
-the other is read out.
+the other is read out. The first epoch of a run uses bank 0, and each close,
+a lost epoch's included, moves to the other bank. If the interval that ends
+at the closing boundary is discarded, the epoch closes at the next boundary
+whose interval is kept. A channel start clears the lost flag, so the first
+packet of a run never carries it.
 
 A closed bank is busy until its packet has been computed. If a new epoch
 finds its bank still busy, that epoch is lost: nothing is written, the
@@ -465,7 +497,9 @@ which core reset and a channel start clear.
 
 Word 15 is f1 - f2 after the update. All of these are 32-bit and wrap.
 Each program writes its slot's states before the next program of the same
-slot reads them.
+slot reads them. Slot c takes words 16c to 16c + 15 of the state SRAM
+(bytes from 0x8000 + 0x40 c). x_prev, c, f1 and f2 are its first four
+words, and the rest are unused.
 
 9 Resets
 ========
@@ -488,8 +522,11 @@ Reset              Minimum length   Effect when asserted alone
                                     rejoins; the other lanes and all channels
                                     run on
 ``apb_rst_n``      80 ns            the APB front end and the core side of the
-                                    bridge; a transfer in progress is dropped
-                                    and no register changes because of it
+                                    bridge; a transfer in progress is dropped:
+                                    the master gets no response, a write whose
+                                    setup phase has ended may still take effect
+                                    with its own address and data, and no other
+                                    register changes because of it
 =================  ===============  ===========================================
 
 The minimum lengths cover four cycles of the slowest clock that each reset
