@@ -47,7 +47,6 @@ module penobscot_sqm (
 );
 
   localparam int N_ENGINES  = sqm_pkg::N_ENGINES;
-  localparam int N_CONTEXTS = sqm_pkg::N_CONTEXTS;
 
   // ---------------------------------------------------------------- core reset
   logic core_rst_sync_n;
@@ -144,7 +143,6 @@ module penobscot_sqm (
   logic [8:0]              shared_offset;
   logic                    shared_ack;
   logic [31:0]             shared_rdata;
-  logic [N_CONTEXTS-1:0]   channel_start;
 
   sqm_reg_fabric u_reg_fabric (
     .clk           (core_clk),
@@ -174,8 +172,7 @@ module penobscot_sqm (
     .shared_req    (shared_req),
     .shared_offset (shared_offset),
     .shared_ack    (shared_ack),
-    .shared_rdata  (shared_rdata),
-    .channel_start (channel_start)
+    .shared_rdata  (shared_rdata)
   );
 
   // ---------------------------------------------------------------- global registers
@@ -355,7 +352,6 @@ module penobscot_sqm (
     .k1                (k1),
     .k2                (k2),
     .cmc_scale         (cmc_scale),
-    .channel_start     (channel_start),
     .close_valid       (close_valid),
     .close_ctx         (close_ctx),
     .close_bank        (close_bank),

@@ -182,6 +182,7 @@ module sqm_engine_context (
   logic [7:0]  discards;
   logic        epoch_first;
   logic        epoch_lost;
+  logic        run_first;
   logic        lost_before;
   logic [15:0] status_discards;
   logic [15:0] status_lost;
@@ -401,6 +402,7 @@ module sqm_engine_context (
       epoch_lost     <= 1'b0;
       epoch_bank     <= 1'b0;
       lost_before    <= 1'b0;
+      run_first      <= 1'b1;
     end else if (restart) begin
       w_chips_active <= w_chips_clamped;
       discards       <= '0;
@@ -408,6 +410,7 @@ module sqm_engine_context (
       epoch_lost     <= 1'b0;
       epoch_bank     <= 1'b0;
       lost_before    <= 1'b0;
+      run_first      <= 1'b1;
     end else begin
       w_chips_active <= w_chips_clamped;
 
@@ -433,6 +436,10 @@ module sqm_engine_context (
         lost_before <= 1'b1;
       end else if (close_now & ~lost_any) begin
         lost_before <= 1'b0;
+      end
+
+      if (close_now & ~lost_any) begin
+        run_first <= 1'b0;
       end
     end
   end
@@ -483,6 +490,7 @@ module sqm_engine_context (
   logic        snapshot_lost;
   logic        snapshot_incomplete_l1;
   logic        snapshot_incomplete_l2;
+  logic        snapshot_run_first;
   logic [15:0] snapshot_mark;
 
   assign snapshot_enable = snapshot_request;
@@ -497,13 +505,16 @@ module sqm_engine_context (
     snapshot_lost          <= lost_before;
     snapshot_incomplete_l1 <= incomplete_l1;
     snapshot_incomplete_l2 <= incomplete_l2;
+    snapshot_run_first     <= run_first;
     snapshot_mark          <= mark_count;
   end
 
   assign word_l1_count = epoch_l1;
   assign word_l2_count = epoch_l2;
-  assign word_epoch    = {5'd0, snapshot_incomplete_l2, snapshot_incomplete_l1, snapshot_lost,
-                          snapshot_discards, snapshot_mark};
+  // Bit 27 marks the first written epoch of a run, which starts the
+  // divergence filters again in the shared unit.
+  assign word_epoch    = {4'd0, snapshot_run_first, snapshot_incomplete_l2, snapshot_incomplete_l1,
+                          snapshot_lost, snapshot_discards, snapshot_mark};
 
   // ---------------------------------------------------------------- register read
   always_comb begin

@@ -39,8 +39,7 @@ module sqm_reg_fabric
   output logic                         shared_req,
   output logic [8:0]                   shared_offset,
   input  logic                         shared_ack,
-  input  logic [31:0]                  shared_rdata,
-  output logic [N_CONTEXTS-1:0]        channel_start
+  input  logic [31:0]                  shared_rdata
 );
 
   // ---------------------------------------------------------------- tree nodes
@@ -241,21 +240,6 @@ module sqm_reg_fabric
   assign global_write  = node_request[ROOT].write;
   assign global_offset = node_request[ROOT].offset[5:0];
   assign global_wdata  = node_request[ROOT].wdata;
-
-  // ---------------------------------------------------------------- channel start
-  logic start_write;
-
-  assign start_write = node_valid[SHARED_NODE]
-                    && !node_request[SHARED_NODE].shared
-                    && !node_request[SHARED_NODE].window
-                    && node_request[SHARED_NODE].write
-                    && (node_request[SHARED_NODE].offset == '0)
-                    && (node_request[SHARED_NODE].wdata[1:0] == 2'b11);
-
-  for (genvar c = 0; c < N_CONTEXTS; c++) begin : g_start
-    assign channel_start[c] = start_write
-                           && ({node_request[SHARED_NODE].engine, node_request[SHARED_NODE].ctx} == 5'(c));
-  end
 
   // ---------------------------------------------------------------- response tree
   // Each node registers the OR of its children's responses. Data is masked

@@ -12,9 +12,6 @@ module sqm_shared (
   input  logic [3:0]                          k2,
   input  logic [15:0]                         cmc_scale,
 
-  // channel starts
-  input  logic [sqm_pkg::N_CONTEXTS-1:0]      channel_start,
-
   // engines
   input  logic [sqm_pkg::N_ENGINES-1:0]       close_valid,
   input  logic [sqm_pkg::N_ENGINES-1:0]       close_ctx,
@@ -99,35 +96,47 @@ module sqm_shared (
     .packet_write      (packet_write)
   );
 
-  // ---------------------------------------------------------------- state-valid bits
-  // A program samples its slot's bit when it starts and sets it at once.
-  // A channel start in that cycle or later wins, so the next program of
-  // the slot starts its filters again.
-  logic [N_CONTEXTS-1:0] state_valid;
-  logic [N_CONTEXTS-1:0] head_select;
-  logic                  program_init;
+  // ---------------------------------------------------------------- program settings
+  // A program takes RESULT_CTRL once, when it starts, so that a write
+  // during a program changes no word of its packet.
+  logic        in_reset;
+  logic        clock_settings;
+  logic [4:0]  program_shift;
+  logic [3:0]  program_k1;
+  logic [3:0]  program_k2;
+  logic [15:0] program_scale;
 
-  always_comb begin
-    for (int c = 0; c < N_CONTEXTS; c++) begin
-      head_select[c] = (head_context == 5'(c));
+  assign in_reset = ~rst_n;
+
+  sqm_clock_gate u_gate_settings (.clk(clk), .enable(program_start | in_reset), .test_enable(scan_en),
+                                  .gated_clk(clock_settings));
+
+  always_ff @(posedge clock_settings or negedge rst_n) begin
+    if (!rst_n) begin
+      program_shift <= '0;
+      program_k1    <= '0;
+      program_k2    <= '0;
+      program_scale <= '0;
+    end else begin
+      program_shift <= result_shift;
+      program_k1    <= k1;
+      program_k2    <= k2;
+      program_scale <= cmc_scale;
     end
   end
 
+  // ---------------------------------------------------------------- state initialization
+  // The engine marks the first written epoch of each run in bit 27 of its
+  // epoch word, the first word that a program reads. A program of an
+  // earlier run that runs after a new start carries no mark, so it cannot
+  // make the new run's first epoch continue the old states.
+  logic program_init;
+
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      state_valid  <= '0;
       program_init <= 1'b0;
-    end else begin
-      for (int c = 0; c < N_CONTEXTS; c++) begin
-        if (channel_start[c]) begin
-          state_valid[c] <= 1'b0;
-        end else if (program_start && head_select[c]) begin
-          state_valid[c] <= 1'b1;
-        end
-      end
-      if (program_start) begin
-        program_init <= !(|(state_valid & head_select)) || |(channel_start & head_select);
-      end
+    end else if (word_valid && (word_index == 6'd34)) begin
+      program_init <= word_data[27];
     end
   end
 
@@ -147,10 +156,9 @@ module sqm_shared (
     .clk                  (clk),
     .rst_n                (rst_n),
     .scan_en              (scan_en),
-    .result_shift         (result_shift),
-    .cmc_scale            (cmc_scale),
+    .result_shift         (program_shift),
+    .cmc_scale            (program_scale),
     .program_context      (program_context),
-    .program_init         (program_init),
     .word_valid           (word_valid),
     .word_index           (word_index),
     .word_data            (word_data),
@@ -204,8 +212,8 @@ module sqm_shared (
     .clk                (clk),
     .rst_n              (rst_n),
     .scan_en            (scan_en),
-    .k1                 (k1),
-    .k2                 (k2),
+    .k1                 (program_k1),
+    .k2                 (program_k2),
     .program_context    (program_context),
     .program_init       (program_init),
     .epoch_complete     (epoch_complete),
@@ -316,11 +324,8 @@ module sqm_shared (
   end
 
   // Gates of reset registers are open during reset, as in the engine contexts.
-  logic in_reset;
   logic clock_write_data;
   logic clock_read_data;
-
-  assign in_reset = ~rst_n;
 
   sqm_clock_gate u_gate_write_data (.clk(clk), .enable(state_request | in_reset), .test_enable(scan_en),
                                     .gated_clk(clock_write_data));

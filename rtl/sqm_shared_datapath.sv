@@ -10,7 +10,6 @@ module sqm_shared_datapath (
 
   // program
   input  logic [4:0]  program_context,
-  input  logic        program_init,
 
   // word stream, each word held for at least three cycles
   input  logic        word_valid,
@@ -91,8 +90,9 @@ module sqm_shared_datapath (
   logic [31:0] status_word;
   logic        complete_now;
 
+  // Bit 27 marks the first written epoch of a run, which has no divergence.
   assign complete_now = !word_data[25] && !word_data[26];
-  assign status_word  = {16'd0, word_data[23:16], 4'd0, !program_init && complete_now, word_data[26:24]};
+  assign status_word  = {16'd0, word_data[23:16], 4'd0, !word_data[27] && complete_now, word_data[26:24]};
 
   always_comb begin
     raw_write_valid = 1'b0;
