@@ -241,6 +241,9 @@ Offset  Name              Access  Reset       Fields
 0x18    ``MARK_COUNT``    RO      0           [15:0] time marks received
 ======  ================  ======  ==========  =================================================
 
+A program takes ``RESULT_CTRL`` once, when it starts; a write applies from
+the next program.
+
 A write to ``ALIGN_WORD`` or ``ALIGN_PERIOD`` restarts the common alignment.
 ``ALIGN_PERIOD`` reads back as written; values below 64 act as 64.
 
@@ -399,7 +402,7 @@ Word     Content
 34       epoch word: [15:0] ``MARK_COUNT`` at the close,
          [23:16] discarded intervals in the epoch (saturating),
          [24] epochs were lost before this one, [25] L1 incomplete,
-         [26] L2 incomplete
+         [26] L2 incomplete, [27] first written epoch of the run
 =======  ==========================================================
 
 Words 0 to 28 are 32-bit sums that wrap. The first interval of an epoch
@@ -485,19 +488,22 @@ sum is at most 2^31.
 ---------------------------
 
 Let x = (word 29 times ``CMC_SCALE``) - word 30, modulo 2^32. Each context
-slot keeps x_prev, c, f1 and f2 in the state SRAM and a state-valid bit,
-which core reset and a channel start clear.
+slot keeps x_prev, c, f1 and f2 in the state SRAM.
 
-- With the state-valid bit clear, the epoch sets x_prev = x, c = 0, f1 = 0,
-  f2 = 0 and the state-valid bit. Divergence valid is 0.
-- Otherwise d = x - x_prev, x_prev = x and c = c + d. When the epoch is
-  complete in both bands, f1 = f1 + ((c - f1) >>> K1) and
+- The first epoch of a run that is written to a bank (epoch word bit 27,
+  section 7.1) sets x_prev = x, c = 0, f1 = 0 and f2 = 0. Divergence valid
+  is 0 and word 15 is 0. If the run's first epoch is lost, the next written
+  epoch initializes.
+- Every other epoch takes d = x - x_prev, x_prev = x and c = c + d. When
+  the epoch is complete in both bands, f1 = f1 + ((c - f1) >>> K1) and
   f2 = f2 + ((c - f2) >>> K2), and divergence valid is 1. An incomplete
   epoch leaves f1 and f2 unchanged, with divergence valid 0.
 
 Word 15 is f1 - f2 after the update. All of these are 32-bit and wrap.
 Each program writes its slot's states before the next program of the same
-slot reads them. Slot c takes words 16c to 16c + 15 of the state SRAM
+slot reads them. An epoch of an earlier run whose program runs after a new
+channel start continues that run's states, and the new run's first epoch
+initializes them again. Slot c takes words 16c to 16c + 15 of the state SRAM
 (bytes from 0x8000 + 0x40 c). x_prev, c, f1 and f2 are its first four
 words, and the rest are unused.
 
@@ -514,9 +520,9 @@ Reset              Minimum length   Effect when asserted alone
 =================  ===============  ===========================================
 ``core_rst_n``     160 ns           the whole block: channels stop, every
                                     register returns to reset, both lane buffer
-                                    sides and both APB bridge sides clear, the
-                                    state-valid bits clear. SRAM contents are
-                                    kept but are no longer used.
+                                    sides and both APB bridge sides clear.
+                                    SRAM contents are kept but are no longer
+                                    used.
 ``lane_rst_nN``    160 ns           lane N only: its buffer and aligner state
                                     clear, its samples are invalid until it
                                     rejoins; the other lanes and all channels

@@ -222,11 +222,19 @@ divider, and the divergence filters in an ALU, then writes the 16-word
 packet into a 32-word output FIFO and releases the bank. Programs do not
 overlap, so a program's state writes always come before the next program's
 state reads, also when both banks of one satellite are queued back to back.
+A program copies ``RESULT_SHIFT``, ``CMC_SCALE``, ``K1`` and ``K2`` when it
+starts and uses the copy for every word, so a register write during a
+program takes effect from the next one.
 
 The smoothing states live in the 512x32 state SRAM, 16 words per context
-slot. A state-valid bit per slot, cleared by core reset and by a channel
-start, makes the first epoch of a channel initialize the states from its
-own measurement instead of reading stale or random SRAM contents.
+slot. Each context keeps a run-first flag, set by the channel start and
+cleared by the first epoch of the run that is written to a bank. The epoch
+snapshot carries the flag in bit 27 of the epoch word, which is the first
+word that a program reads, and a program that finds it set initializes the
+states from its own measurement instead of reading stale or random SRAM
+contents. The mark travels with the bank, so an epoch of an earlier run
+that is still queued when the channel starts again continues that run's
+states and cannot make the new run's first epoch continue them.
 
 The unit starts a program only when the FIFO can take a whole packet. While
 ``res_ready`` is low it waits between satellites, and the busy banks keep
@@ -284,7 +292,7 @@ Reset            Clears                                 Slowest clock     Min.
 ===============  =====================================  ================  ======
 ``core_rst_n``   core domain, read sides and write      lane clock        160 ns
                  sides of all lane buffers, both APB    (39.1 ns)
-                 bridge sides, state-valid bits
+                 bridge sides
 ``lane_rst_nN``  lane N write side, its read and        lane clock        160 ns
                  aligner state in the core
 ``apb_rst_n``    APB front end, core side of the        APB clock         80 ns
