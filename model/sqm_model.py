@@ -162,6 +162,8 @@ class Channel:
         self.record_w = 1
         self.epoch_request = None
         self.epoch_lost = False
+        self.run_first = True
+        self.run_first_taken = False
         self._clear_epoch()
         self.bank = None
         self.closed_epoch = False
@@ -189,8 +191,12 @@ class Channel:
     def request_epoch(self, mark_count):
         self.epoch_request = mark_count & MASK16
 
+    # Called once a closed epoch turns out lost. The lost epoch was not
+    # written, so a run-first mark that it took goes to the next epoch.
     def note_lost_epoch(self):
         self.epoch_lost = True
+        if self.run_first_taken:
+            self.run_first = True
 
     def _clear_partials(self):
         self.partial = [0] * 28
@@ -242,6 +248,9 @@ class Channel:
             epoch_word |= int(self.epoch_lost) << 24
             epoch_word |= int(self.epoch_invalid1) << 25
             epoch_word |= int(self.epoch_invalid2) << 26
+            epoch_word |= int(self.run_first) << 27
+            self.run_first_taken = self.run_first
+            self.run_first = False
             self.bank = self.epoch_words + [code_word, carr1_word, carr2_word,
                                             self.epoch_count1 & MASK32, self.epoch_count2 & MASK32,
                                             epoch_word]
@@ -376,7 +385,8 @@ def result_packet(bank, ctx, result_shift, k1, k2, cmc_scale, state):
     # divergence filters
     x = (bank[29] * cmc_scale - bank[30]) & MASK32
     divergence_valid = 0
-    if not state.valid:
+    run_first = (epoch_word >> 27) & 1
+    if run_first or not state.valid:
         state.valid = True
         state.x_prev = x
         state.c = 0

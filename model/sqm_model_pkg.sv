@@ -235,7 +235,10 @@ package sqm_model_pkg;
   //     boundary, that sample included if it is one
   //   epoch_closed()             after step(): 1 if this boundary closed it
   //   last_bank(bank)            the closed epoch's 35 integrator words
-  //   note_lost_epoch()          the next closed epoch carries the lost flag
+  //   note_lost_epoch()          the closed epoch was lost: the next one
+  //     carries the lost flag, and the run-first mark if this one had it
+  // The first closed epoch of the object carries the run-first mark, bit 27
+  // of the epoch word.
   // An invalid sample of a band anywhere in the epoch, a discarded interval
   // included, flags that band incomplete. The bank has no drain timing, so
   // it never discards a boundary that meets the drain and never loses an
@@ -287,6 +290,8 @@ package sqm_model_pkg;
     bit        epoch_requested;
     bit [15:0] epoch_mark;
     bit        epoch_lost;
+    bit        run_first;
+    bit        run_first_taken;
     bit        epoch_first;
     bit [31:0] epoch_words [29];
     int        epoch_count1;
@@ -323,6 +328,8 @@ package sqm_model_pkg;
       epoch_requested = 1'b0;
       epoch_mark      = '0;
       epoch_lost      = 1'b0;
+      run_first       = 1'b1;
+      run_first_taken = 1'b0;
       closed_epoch    = 1'b0;
       clear_partials();
       clear_epoch();
@@ -369,6 +376,8 @@ package sqm_model_pkg;
 
     function void note_lost_epoch();
       epoch_lost = 1'b1;
+      if (run_first_taken)
+        run_first = 1'b1;
     endfunction
 
     // ------------------------------------------------------------------------
@@ -432,6 +441,9 @@ package sqm_model_pkg;
         epoch_word[24]    = epoch_lost;
         epoch_word[25]    = epoch_invalid1;
         epoch_word[26]    = epoch_invalid2;
+        epoch_word[27]    = run_first;
+        run_first_taken   = run_first;
+        run_first         = 1'b0;
         for (int k = 0; k < 29; k++)
           bank_words[k] = epoch_words[k];
         bank_words[29]  = record_code;
@@ -570,8 +582,8 @@ package sqm_model_pkg;
   // ==========================================================================
   // Result program
   // ==========================================================================
-  // Slot state of the divergence filters. A new object, or clear(), is the
-  // state after core reset or a channel start.
+  // Slot state of the divergence filters. A new object, or clear(), holds no
+  // values yet, so the next epoch initializes them as a run-first epoch does.
   class sqm_slot_state;
     bit        valid;
     bit [31:0] x_prev;
@@ -593,9 +605,13 @@ package sqm_model_pkg;
   endclass
 
   // One packet from one closed bank, updating the slot state in place. The
-  // state object must exist. It is passed as a plain handle, because a ref to
-  // an array element with a loop index gave the wrong handle in Verilator
-  // 5.046.
+  // four settings are those that the program took from RESULT_CTRL when it
+  // started, one value for the whole packet. An epoch with the run-first
+  // mark (bank[34][27]) initializes the states, and every other epoch
+  // continues them, also one of an earlier run whose program comes after a
+  // new start. The state object must exist. It is passed as a plain handle,
+  // because a ref to an array element with a loop index gave the wrong
+  // handle in Verilator 5.046.
   function automatic void result_packet(input bit [31:0] bank [35], input int ctx, input int result_shift,
                                         input int k1, input int k2, input int cmc_scale,
                                         input sqm_slot_state st, output bit [31:0] packet [16]);
@@ -637,7 +653,7 @@ package sqm_model_pkg;
     // divergence filters
     x                = bank[29] * 32'(cmc_scale & 16'hFFFF) - bank[30];
     divergence_valid = 1'b0;
-    if (!st.valid) begin
+    if (bank[34][27] || !st.valid) begin
       st.valid  = 1'b1;
       st.x_prev = x;
       st.c      = '0;
