@@ -435,6 +435,13 @@ module penobscot_sqm_tb;
     board.start(c, start_word, setup);
   endtask
 
+  task automatic write_result_ctrl(bit [31:0] value);
+    realtime setup;
+    setup = $realtime;
+    reg_write(REG_RESULT_CTRL, value);
+    board.result_ctrl(value, setup, apb.done_time);
+  endtask
+
   task automatic send_mark(int width);
     @(posedge core_clk);
     #2.0;
@@ -1094,6 +1101,58 @@ module penobscot_sqm_tb;
     if (board.lost_flags == 0 && total != 0)
       fail("stall: no packet carried the lost flag");
     note($sformatf("stall: %0d epochs lost over %0d contexts, %0d packets flagged", total, count, board.lost_flags));
+
+    settings_during_programs();
+  endtask
+
+  // ==========================================================================
+  // RESULT_CTRL written while packets are computed
+  // ==========================================================================
+  // RESULT_SHIFT 20, 4 and 3 after the first mark, as in the failing case,
+  // then three more values after the second, each with other gains and
+  // scale. The stream takes every word after the first mark. After the
+  // second it is held low for 1,500 cycles, so that some writes meet
+  // programs waiting for room in the FIFO.
+  localparam bit [31:0] SETTING_VALUES [6] = '{32'h83F2_2914, 32'h009A_8404, 32'h0123_6103,
+                                               32'h83F2_2915, 32'h009A_7303, 32'h009A_8408};
+
+  task automatic settings_during_programs();
+    int spanning;
+    int newer;
+    spanning = board.spanning_packets;
+    newer    = board.newer_settings;
+    ready_mode = 0;
+    for (int m = 0; m < 2; m++) begin
+      int at [3];
+      at[0] = rng.range(100, 600);
+      at[1] = rng.range(at[0] + 200, 1300);
+      at[2] = rng.range(at[1] + 200, 2000);
+      epochs(1, $realtime, 200);
+      if (m == 1)
+        ready_mode = 2;
+      fork
+        begin
+          core_cycles(1500);
+          ready_mode = 0;
+        end
+        begin
+          realtime marked;
+          marked = last_mark;
+          for (int k = 0; k < 3; k++) begin
+            core_cycles(at[k] - int'(($realtime - marked) / core_period));
+            write_result_ctrl(SETTING_VALUES[3 * m + k]);
+          end
+        end
+      join
+    end
+    expect_all_packets("settings");
+    reg_check(REG_RESULT_CTRL, SETTING_VALUES[5], 32'hFFFF_FF1F, "settings: RESULT_CTRL");
+    spanning = board.spanning_packets - spanning;
+    newer    = board.newer_settings - newer;
+    note($sformatf("settings: %0d packets had more than one RESULT_CTRL value in their program window, %0d of them took a later one",
+                   spanning, newer));
+    if (spanning < 6)
+      fail($sformatf("settings: only %0d packets had a RESULT_CTRL write in their program window", spanning));
   endtask
 
   // ==========================================================================
@@ -1773,10 +1832,7 @@ module penobscot_sqm_tb;
     wait_lock(released, "restart bring-up", lock_time);
 
     // A small RESULT_SHIFT leaves the L2 discriminators nonzero
-    reg_write(REG_RESULT_CTRL, 32'h009A_7303);
-    board.result_shift = 3;
-    board.k1           = 3;
-    board.k2           = 7;
+    write_result_ctrl(32'h009A_7303);
 
     // Context 9 runs 2.86 samples per chip, so that its P code passes the
     // X1B and X2B short cycle of 4,093 chips in the run.
@@ -2075,7 +2131,7 @@ module penobscot_sqm_tb;
         run_bridge();
       end
       "stall": begin
-        watchdog_ns = 0.6e6;
+        watchdog_ns = 0.9e6;
         run_stall();
       end
       "drain": begin

@@ -59,6 +59,17 @@ package sqm_tb_scoreboard;
   endclass
 
   // ==========================================================================
+  // RESULT_CTRL value and the time over which it may be in force
+  // ==========================================================================
+  // A write may apply from its setup phase on, and the value it replaces
+  // until the write has ended.
+  class sqm_tb_setting;
+    bit [31:0] value;
+    realtime   first;
+    realtime   last;
+  endclass
+
+  // ==========================================================================
   // Channel
   // ==========================================================================
   class sqm_tb_channel;
@@ -129,10 +140,12 @@ package sqm_tb_scoreboard;
     realtime       mark_time [$];
     sqm_tb_span    spans [$];
 
-    int            result_shift;
-    int            k1;
-    int            k2;
-    int            cmc_scale;
+    // RESULT_CTRL values in write order, and arrival times of the packets
+    // since the core reset
+    sqm_tb_setting settings [$];
+    realtime       arrivals [$];
+    int            spanning_packets;
+    int            newer_settings;
 
     // Engines process a word about this many words after the latest lane
     // captured it; the error is covered by the sample margins below.
@@ -150,10 +163,9 @@ package sqm_tb_scoreboard;
     function new();
       foreach (channel[c])
         channel[c] = new(c);
-      result_shift     = 8;
-      k1               = 4;
-      k2               = 8;
-      cmc_scale        = 16'h009A;
+      spanning_packets = 0;
+      newer_settings   = 0;
+      reset_settings(0.0);
       latency_words    = 6.0;
       margin           = 48;
       calibration      = 0;
@@ -181,6 +193,48 @@ package sqm_tb_scoreboard;
 
     function longint channel_sample_at(int c, realtime t);
       return global_sample_at(t) - 2 * channel[c].start_word;
+    endfunction
+
+    // ------------------------------------------------------------------------
+    // Result settings
+    // ------------------------------------------------------------------------
+    function void reset_settings(realtime t);
+      sqm_tb_setting setting;
+      setting       = new();
+      setting.value = 32'h009A8408;
+      setting.first = t;
+      setting.last  = 1.0e18;
+      settings.delete();
+      settings.push_back(setting);
+      arrivals.delete();
+    endfunction
+
+    function void result_ctrl(bit [31:0] value, realtime t_setup, realtime t_done);
+      sqm_tb_setting setting;
+      settings[settings.size() - 1].last = t_done + core_period;
+      setting       = new();
+      setting.value = value;
+      setting.first = t_setup;
+      setting.last  = 1.0e18;
+      settings.push_back(setting);
+    endfunction
+
+    // Values that may have been in force when a program started between lo
+    // and hi, oldest first
+    function void settings_between(realtime lo, realtime hi, ref bit [31:0] values [$]);
+      values.delete();
+      foreach (settings[i]) begin
+        if (settings[i].first > hi || settings[i].last < lo)
+          continue;
+        if (values.size() == 0 || values[values.size() - 1] != settings[i].value)
+          values.push_back(settings[i].value);
+      end
+    endfunction
+
+    function void packet_for(bit [31:0] bank [35], int c, bit [31:0] setting, sqm_slot_state state,
+                             output bit [31:0] packet [16]);
+      result_packet(bank, c, int'(setting[4:0]), int'(setting[11:8]), int'(setting[15:12]),
+                    int'(setting[31:16]), state, packet);
     endfunction
 
     // ------------------------------------------------------------------------
@@ -234,6 +288,7 @@ package sqm_tb_scoreboard;
       end
       mark_time.delete();
       spans.delete();
+      reset_settings($realtime);
     endfunction
 
     function void add_write(int c, write_kind_t kind, bit [31:0] value, realtime t_setup, realtime t_done,
@@ -668,12 +723,17 @@ package sqm_tb_scoreboard;
     endfunction
 
     function void report_mismatch(int c, int mark_count, bit [31:0] got [16], bit [31:0] expected [16],
-                                  bit [31:0] bank [35]);
+                                  bit [31:0] bank [35], bit [31:0] values [$]);
       string text;
       text = $sformatf("context %0d epoch of mark %0d: packet differs from the model in", c, mark_count);
       for (int k = 0; k < 16; k++)
         if (got[k] != expected[k])
           text = {text, $sformatf(" w%0d=%h(exp %h)", k, got[k], expected[k])};
+      if (values.size() > 1) begin
+        text = {text, " under each RESULT_CTRL value of its program window:"};
+        foreach (values[i])
+          text = {text, $sformatf(" %h", values[i])};
+      end
       fail(text);
       if (mismatch_reports < 3) begin
         mismatch_reports++;
@@ -716,7 +776,9 @@ package sqm_tb_scoreboard;
     function void check_packet(packet_t packet);
       bit [31:0]     got [16];
       bit [31:0]     expected [16];
+      bit [31:0]     closest [16];
       bit [31:0]     bank [35];
+      bit [31:0]     values [$];
       sqm_tb_channel ch;
       int            c;
       int            mark_count;
@@ -729,15 +791,29 @@ package sqm_tb_scoreboard;
       int            close_lo;
       int            close_hi;
       sqm_slot_state state;
+      sqm_slot_state chosen;
+      int            chosen_index;
       int            best;
       int            best_diff;
       longint        span;
       real           rate;
+      realtime       program_lo;
 
       got        = packet.words;
       c          = int'(got[0][28:24]);
       mark_count = int'(got[0][15:0]);
       packets_checked++;
+
+      // settings that a program may have taken: from the arrival of the
+      // packet two places ahead to this one's
+      program_lo = (arrivals.size() >= 2) ? arrivals[arrivals.size() - 2] - core_period : 0.0;
+      settings_between(program_lo, packet.arrival, values);
+      if (values.size() == 0)
+        values.push_back(settings[settings.size() - 1].value);
+      arrivals.push_back(packet.arrival);
+      if (arrivals.size() > 2)
+        void'(arrivals.pop_front());
+
       if (c >= N_CONTEXTS || got[0][31:29] != 0 || got[0][23:16] != 0) begin
         fail($sformatf("packet word 0 %h names no context", got[0]));
         packets_failed++;
@@ -834,16 +910,18 @@ package sqm_tb_scoreboard;
         if (hi_prev < 0 || hi_prev >= close)
           hi_prev = close - 1;
         for (int i = lo_prev; i <= hi_prev; i++) begin
-          int diff;
           if (ch.records[i].discarded)
             continue;
           bank_of(ch, i + 1, close, mark_count, lost, bank);
-          state = new ch.slot;
-          result_packet(bank, c, result_shift, k1, k2, cmc_scale, state, expected);
-          diff = differences(got, expected);
-          if (diff < best_diff) begin
-            best      = i + 1;
-            best_diff = diff;
+          foreach (values[v]) begin
+            int diff;
+            state = new ch.slot;
+            packet_for(bank, c, values[v], state, expected);
+            diff = differences(got, expected);
+            if (diff < best_diff) begin
+              best      = i + 1;
+              best_diff = diff;
+            end
           end
         end
         if (best < 0)
@@ -851,10 +929,32 @@ package sqm_tb_scoreboard;
       end
       from = best;
 
+      // One RESULT_CTRL value for the whole packet, any of those that the
+      // program may have taken when it started
       bank_of(ch, from, close, mark_count, lost, bank);
-      result_packet(bank, c, result_shift, k1, k2, cmc_scale, ch.slot, expected);
-      if (differences(got, expected) != 0) begin
-        report_mismatch(c, mark_count, got, expected, bank);
+      best_diff    = 99;
+      chosen       = null;
+      chosen_index = 0;
+      foreach (values[v]) begin
+        int diff;
+        state = new ch.slot;
+        packet_for(bank, c, values[v], state, expected);
+        diff = differences(got, expected);
+        if (diff < best_diff) begin
+          best_diff    = diff;
+          chosen       = state;
+          chosen_index = v;
+          closest      = expected;
+        end
+      end
+      ch.slot = chosen;
+      if (values.size() > 1) begin
+        spanning_packets++;
+        if (best_diff == 0 && chosen_index > 0)
+          newer_settings++;
+      end
+      if (best_diff != 0) begin
+        report_mismatch(c, mark_count, got, closest, bank, values);
         packets_failed++;
         ch.bank_known = 1'b0;
       end else begin
