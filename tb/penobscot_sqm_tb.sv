@@ -1792,6 +1792,218 @@ module penobscot_sqm_tb;
     end
   endtask
 
+  // ==========================================================================
+  // Restarts while the last epoch waits for the shared unit
+  // ==========================================================================
+  // A context stopped and started again with the same settings before the
+  // program of its closed epoch has run. That packet must continue the old
+  // run's divergence states, and the first packet of the new run must start
+  // them again: divergence valid 0 and word 15 zero.
+  task automatic restart_context(int c);
+    reg_write(ctx_reg(c, CTX_CTRL), 32'h0);
+    start_channel(c);
+  endtask
+
+  task automatic wait_first_packet(output int first);
+    first = -1;
+    for (int k = 0; k < 500 && first < 0; k++) begin
+      core_cycles(10);
+      foreach (board.channel[c])
+        if (first < 0 && board.channel[c].running && board.channel[c].previous_mark == marks_sent)
+          first = c;
+    end
+    if (first < 0)
+      fail($sformatf("requeue: no packet of mark %0d after 5,000 cycles", marks_sent));
+  endtask
+
+  // Packets of the old runs of the given contexts, and of the last mark from
+  // every channel that ran at the mark, the given ones aside
+  task automatic wait_old_packets(int contexts [$], string what);
+    bit waiting;
+    for (int k = 0; k < 150; k++) begin
+      waiting = 1'b0;
+      foreach (contexts[i]) begin
+        sqm_tb_channel ch;
+        ch = board.channel[contexts[i]];
+        if (ch.earlier != null && ch.earlier.previous_mark < ch.earlier_marks)
+          waiting = 1'b1;
+      end
+      foreach (board.channel[c])
+        if (board.channel[c].running && board.channel[c].start_time < last_mark &&
+            board.channel[c].previous_mark < marks_sent && !listed(contexts, c))
+          waiting = 1'b1;
+      if (!waiting)
+        break;
+      core_cycles(100);
+    end
+    if (waiting)
+      fail($sformatf("%s: packets still missing 15,000 cycles after mark %0d", what, marks_sent));
+    foreach (contexts[i]) begin
+      sqm_tb_channel ch;
+      ch = board.channel[contexts[i]];
+      if (ch.earlier == null)
+        note($sformatf("%s: context %0d had no epoch waiting when it started again", what, contexts[i]));
+      else if (ch.earlier.previous_mark < ch.earlier_marks)
+        fail($sformatf("%s: context %0d gave no packet for mark %0d of the run before its start",
+                       what, contexts[i], ch.earlier_marks));
+      else if (!ch.earlier.exact)
+        note($sformatf("%s: context %0d, packet of mark %0d from the run before its start checked by its flags only",
+                       what, contexts[i], ch.earlier_marks));
+    end
+  endtask
+
+  function automatic bit listed(int contexts [$], int c);
+    foreach (contexts[i])
+      if (contexts[i] == c)
+        return 1'b1;
+    return 1'b0;
+  endfunction
+
+  function automatic void check_first_packets(int contexts [$], string what);
+    foreach (contexts[i]) begin
+      sqm_tb_channel ch;
+      ch = board.channel[contexts[i]];
+      if (ch.run_packets == 0) begin
+        fail($sformatf("%s: no packet from the new run of context %0d", what, contexts[i]));
+        continue;
+      end
+      note($sformatf("%s: context %0d, first packet of the new run for mark %0d: word 1 %h, word 15 %h",
+                     what, contexts[i], ch.first_mark, ch.first_status, ch.first_divergence));
+      if (ch.first_status[3] || ch.first_divergence != 0)
+        fail($sformatf("%s: first packet of the new run of context %0d (mark %0d) has divergence valid %0d and word 15 %h, expected 0 and 0",
+                       what, contexts[i], ch.first_mark, ch.first_status[3], ch.first_divergence));
+    end
+  endfunction
+
+  function automatic int requeued_total();
+    int total;
+    total = 0;
+    foreach (board.channel[c])
+      total += board.channel[c].requeued;
+    return total;
+  endfunction
+
+  // Context whose W boundary comes first after the last mark
+  function automatic int first_to_close();
+    longint found [$];
+    longint earliest;
+    int     first;
+    first    = 0;
+    earliest = -1;
+    foreach (board.channel[c]) begin
+      longint mark_sample;
+      if (!board.channel[c].running)
+        continue;
+      mark_sample = board.channel_sample_at(c, last_mark);
+      board.predict_boundaries(c, mark_sample + 400, found);
+      foreach (found[i]) begin
+        if (found[i] > mark_sample) begin
+          if (earliest < 0 || found[i] + 2 * board.channel[c].start_word < earliest) begin
+            earliest = found[i] + 2 * board.channel[c].start_word;
+            first    = c;
+          end
+          break;
+        end
+      end
+    end
+    return first;
+  endfunction
+
+  // Three contexts with the stream taking every word, chosen 7, 9 and 11
+  // places after the first packet of the mark in the round-robin order, so
+  // that several programs still run before theirs. Then four others with
+  // res_ready held low from the mark until each new run has passed its
+  // first W boundary. Only the first two programs after that mark fit in
+  // the FIFO, so the four come two to eight places after the context that
+  // closes first. A new run whose old epoch is in bank 0 finds that bank
+  // still busy at its first boundary, loses its first epoch and passes the
+  // run-first mark to the next, which takes one more mark.
+  task automatic requeue_restarts();
+    int        first;
+    int        ready [$];
+    int        held [$];
+    int        hits;
+    int        lost_first;
+    bit [31:0] status [N_CONTEXTS];
+    bit [31:0] value;
+    longint    latest_start;
+
+    // res_ready high
+    hits = requeued_total();
+    epochs(1, $realtime, 200);
+    core_cycles(300);
+    wait_first_packet(first);
+    if (first < 0)
+      return;
+    ready = '{(first + 7) % N_CONTEXTS, (first + 9) % N_CONTEXTS, (first + 11) % N_CONTEXTS};
+    foreach (ready[i])
+      restart_context(ready[i]);
+    wait_old_packets(ready, "requeue");
+    hits = requeued_total() - hits;
+    note($sformatf("requeue: %0d of %0d old packets came from programs that began after the start", hits, ready.size()));
+    if (hits == 0)
+      fail("requeue: no program of an old run's epoch began after the start of its context");
+
+    // res_ready held low across the stop and the start
+    hits = requeued_total();
+    ready_mode = 2;
+    epochs(1, $realtime, 200);
+    first = first_to_close();
+    for (int k = 2; held.size() < 4; k += 2) begin
+      int c;
+      c = (first + k) % N_CONTEXTS;
+      if (listed(ready, c))
+        c = (c + 1) % N_CONTEXTS;
+      held.push_back(c);
+    end
+    foreach (held[i])
+      reg_read(ctx_reg(held[i], CTX_STATUS), status[held[i]]);
+    core_cycles(700 - int'(($realtime - last_mark) / core_period));
+    foreach (held[i])
+      restart_context(held[i]);
+    latest_start = 0;
+    foreach (held[i])
+      if (board.channel[held[i]].start_word > latest_start)
+        latest_start = board.channel[held[i]].start_word;
+    while (board.global_sample_at($realtime) < 2 * latest_start + 400)
+      core_cycles(50);
+    ready_mode = 0;
+    wait_old_packets(held, "requeue stalled");
+    hits = requeued_total() - hits;
+    note($sformatf("requeue stalled: %0d of %0d old packets came from programs that began after the start",
+                   hits, held.size()));
+    if (hits == 0)
+      fail("requeue stalled: no program of an old run's epoch began after the start of its context");
+    check_first_packets(ready, "requeue");
+
+    // A first epoch that is lost shows in STATUS and leaves no packet. The
+    // wait covers the programs of the four that may still follow the last
+    // packet of the other channels.
+    epochs(1, $realtime, 200);
+    wait_old_packets(held, "requeue stalled");
+    core_cycles(2500);
+    lost_first = 0;
+    foreach (held[i]) begin
+      int c;
+      c = held[i];
+      reg_read(ctx_reg(c, CTX_STATUS), value);
+      if (value[31:16] != status[c][31:16]) begin
+        lost_first++;
+        if (board.channel[c].run_packets != 0 && board.channel[c].first_mark == marks_sent)
+          fail($sformatf("requeue stalled: context %0d counts a lost epoch in its new run and still sent a packet for mark %0d",
+                         c, marks_sent));
+      end else if (board.channel[c].run_packets == 0) begin
+        fail($sformatf("requeue stalled: context %0d sent no packet for mark %0d and counts no lost epoch", c, marks_sent));
+      end
+    end
+    note($sformatf("requeue stalled: %0d of %0d new runs lost their first epoch", lost_first, held.size()));
+    if (lost_first > 0) begin
+      epochs(1, $realtime, 200);
+      wait_old_packets('{}, "requeue stalled");
+    end
+    check_first_packets(held, "requeue stalled");
+  endtask
+
   // Stop right after a mark, so that the close is usually still pending,
   // then restart once any packet of that close has come.
   task automatic run_restart();
@@ -1860,6 +2072,8 @@ module penobscot_sqm_tb;
     foreach (restarted[i])
       start_channel(restarted[i]);
     epochs(3, $realtime, 4000);
+
+    requeue_restarts();
 
     // Every channel stops once its last epoch has closed, so that most of
     // the packet programs read their banks from idle engines.
@@ -2146,7 +2360,7 @@ module penobscot_sqm_tb;
         run_resets();
       end
       "restart": begin
-        watchdog_ns = 1.2e6;
+        watchdog_ns = 1.8e6;
         run_restart();
       end
       "minreset": begin

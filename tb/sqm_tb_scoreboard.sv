@@ -100,6 +100,19 @@ package sqm_tb_scoreboard;
     int             bank_mark;
     bit [31:0]      last_bank [35];
 
+    // first packet of the run
+    int             run_packets;
+    int             first_mark;
+    bit [31:0]      first_status;
+    bit [31:0]      first_divergence;
+
+    // The run before the last start, kept while the packets of its closed
+    // epochs may still leave: marks up to earlier_marks belong to it.
+    sqm_tb_channel  earlier;
+    int             earlier_marks;
+    realtime        restart_done;
+    int             requeued;
+
     int             previous_mark;
     int             previous_close;
     int             packets;
@@ -125,6 +138,9 @@ package sqm_tb_scoreboard;
       slot       = new();
       bank_known = 1'b0;
       bank_mark  = 0;
+      run_packets  = 0;
+      earlier      = null;
+      requeued     = 0;
       lowest_rate = 1.0e9;
       drain_hold = 0;
       last_kept  = 0;
@@ -195,6 +211,10 @@ package sqm_tb_scoreboard;
       return global_sample_at(t) - 2 * channel[c].start_word;
     endfunction
 
+    function longint run_sample_at(sqm_tb_channel ch, realtime t);
+      return global_sample_at(t) - 2 * ch.start_word;
+    endfunction
+
     // ------------------------------------------------------------------------
     // Result settings
     // ------------------------------------------------------------------------
@@ -254,7 +274,16 @@ package sqm_tb_scoreboard;
     // channel c started at global word start_word, a period start
     function void start(int c, longint start_word, realtime t);
       sqm_tb_channel ch;
+      sqm_tb_channel earlier;
       ch                    = channel[c];
+      ch.earlier            = null;
+      if (ch.running && ch.previous_mark < mark_time.size()) begin
+        earlier            = new ch;
+        earlier.earlier    = null;
+        ch.earlier         = earlier;
+        ch.earlier_marks   = mark_time.size();
+      end
+      ch.restart_done       = $realtime;
       ch.model              = new(ch.prn, ch.l1_freq, ch.l2_freq, ch.code_freq, ch.w_chips,
                                   ch.l2_tap, ch.l2_spacing);
       ch.running            = 1'b1;
@@ -269,6 +298,7 @@ package sqm_tb_scoreboard;
       ch.discarded_seen     = 0;
       ch.slot               = new();
       ch.bank_known         = 1'b0;
+      ch.run_packets        = 0;
       ch.previous_mark      = mark_time.size();
       ch.previous_close     = -1;
       ch.last_kept          = -longint'(ch.drain_hold);
@@ -285,6 +315,7 @@ package sqm_tb_scoreboard;
       foreach (channel[c]) begin
         channel[c].running = 1'b0;
         channel[c].exact   = 1'b0;
+        channel[c].earlier = null;
       end
       mark_time.delete();
       spans.delete();
@@ -676,7 +707,7 @@ package sqm_tb_scoreboard;
     // ------------------------------------------------------------------------
     // Expected bank and packet
     // ------------------------------------------------------------------------
-    function void bank_of(sqm_tb_channel ch, int from, int close, int mark_count, bit lost,
+    function void bank_of(sqm_tb_channel ch, int from, int close, int mark_count, bit lost, bit run_first,
                           output bit [31:0] bank [35]);
       int discards;
       bit invalid1;
@@ -711,6 +742,7 @@ package sqm_tb_scoreboard;
       bank[34][24]    = lost;
       bank[34][25]    = invalid1;
       bank[34][26]    = invalid2;
+      bank[34][27]    = run_first;
     endfunction
 
     function int differences(bit [31:0] got [16], bit [31:0] expected [16]);
@@ -751,7 +783,7 @@ package sqm_tb_scoreboard;
       int     seen;
       lo     = -1;
       hi     = -1;
-      s_mark = channel_sample_at(ch.id, mark_time[mark_count - 1]);
+      s_mark = run_sample_at(ch, mark_time[mark_count - 1]);
       foreach (ch.records[i]) begin
         if (ch.records[i].discarded)
           continue;
@@ -773,6 +805,18 @@ package sqm_tb_scoreboard;
     // ------------------------------------------------------------------------
     // One packet
     // ------------------------------------------------------------------------
+    // A packet of a mark up to the last start of its context belongs to the
+    // run before that start. Its program began after the start write if the
+    // packet two places ahead on the stream arrived after it, since the unit
+    // starts a program only when the FIFO has room for a whole packet.
+    function void late_packet(sqm_tb_channel ch, int mark_count, realtime program_lo);
+      if (program_lo > ch.restart_done) begin
+        ch.requeued++;
+        trace($sformatf("context %0d: packet of mark %0d from the run before the start, program after the start",
+                        ch.id, mark_count));
+      end
+    endfunction
+
     function void check_packet(packet_t packet);
       bit [31:0]     got [16];
       bit [31:0]     expected [16];
@@ -787,6 +831,7 @@ package sqm_tb_scoreboard;
       int            close;
       int            from;
       bit            lost;
+      bit            run_first;
       int            count [2];
       int            close_lo;
       int            close_hi;
@@ -826,6 +871,10 @@ package sqm_tb_scoreboard;
         packets_failed++;
         return;
       end
+      if (ch.earlier != null && mark_count <= ch.earlier_marks) begin
+        late_packet(ch, mark_count, program_lo);
+        ch = ch.earlier;
+      end
       if (mark_count <= ch.previous_mark || mark_count > mark_time.size()) begin
         fail($sformatf("context %0d: packet of mark %0d after mark %0d (%0d marks sent)", c,
                        mark_count, ch.previous_mark, mark_time.size()));
@@ -835,6 +884,15 @@ package sqm_tb_scoreboard;
       lost = (mark_count > ch.previous_mark + 1);
       if (got[1][0])
         lost_flags++;
+
+      // first written epoch of the run
+      run_first = (ch.run_packets == 0);
+      ch.run_packets++;
+      if (run_first) begin
+        ch.first_mark       = mark_count;
+        ch.first_status     = got[1];
+        ch.first_divergence = got[15];
+      end
 
       // loose checks while the channel is not predictable
       if (!ch.exact) begin
@@ -846,7 +904,7 @@ package sqm_tb_scoreboard;
       end
 
       // closing sample
-      hi      = channel_sample_at(c, packet.arrival) + margin;
+      hi      = run_sample_at(ch, packet.arrival) + margin;
       n_close = closing_sample(ch, got[13], (ch.previous_close >= 0) ? ch.records[ch.previous_close].stop + 1 : 1, hi);
       if (n_close < 0) begin
         n_close = closing_sample(ch, got[13], (ch.previous_close >= 0) ? ch.records[ch.previous_close].stop + 1 : 1, hi, 1'b1);
@@ -894,7 +952,7 @@ package sqm_tb_scoreboard;
       allowed_closes(ch, mark_count, close_lo, close_hi);
       if (close_lo < 0 || close < close_lo || (close_hi >= 0 && close > close_hi))
         fail($sformatf("context %0d: epoch of mark %0d closed at sample %0d, not at the first or second boundary after the mark (near sample %0d)",
-                       c, mark_count, n_close, channel_sample_at(c, mark_time[mark_count - 1])));
+                       c, mark_count, n_close, run_sample_at(ch, mark_time[mark_count - 1])));
 
       // epoch start, searched among the boundaries after lost epochs
       best      = -1;
@@ -912,7 +970,7 @@ package sqm_tb_scoreboard;
         for (int i = lo_prev; i <= hi_prev; i++) begin
           if (ch.records[i].discarded)
             continue;
-          bank_of(ch, i + 1, close, mark_count, lost, bank);
+          bank_of(ch, i + 1, close, mark_count, lost, run_first, bank);
           foreach (values[v]) begin
             int diff;
             state = new ch.slot;
@@ -931,7 +989,7 @@ package sqm_tb_scoreboard;
 
       // One RESULT_CTRL value for the whole packet, any of those that the
       // program may have taken when it started
-      bank_of(ch, from, close, mark_count, lost, bank);
+      bank_of(ch, from, close, mark_count, lost, run_first, bank);
       best_diff    = 99;
       chosen       = null;
       chosen_index = 0;
