@@ -118,3 +118,17 @@ fails = "bench:run/test=testmode,seed=12"
 [[fault]]
 patch = "tests/cases/counters_wrap.patch"
 fails = "bench:run/test=slip,seed=3"
+
+# RESULT_CTRL read from the register throughout a program, as before the
+# copy that a program takes when it starts: the stall run writes it while
+# packets are computed
+[[fault]]
+patch = "tests/cases/result_ctrl_not_copied.patch"
+fails = "bench:run/test=stall,seed=5"
+
+# State-valid bits that a channel start clears, in place of the run-first
+# mark of the epoch word: the restart run starts channels again while their
+# closed epochs wait in the queue
+[[fault]]
+patch = "tests/cases/run_first_mark_removed.patch"
+fails = "bench:run/test=restart,seed=10"
