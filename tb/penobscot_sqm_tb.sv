@@ -1817,8 +1817,8 @@ module penobscot_sqm_tb;
   endtask
 
   // Packets of the old runs of the given contexts, and of the last mark from
-  // every channel that ran at the mark, the given ones aside
-  task automatic wait_old_packets(int contexts [$], string what);
+  // every channel that ran at the mark, those given and those skipped aside
+  task automatic wait_old_packets(int contexts [$], int skip [$], string what);
     bit waiting;
     for (int k = 0; k < 150; k++) begin
       waiting = 1'b0;
@@ -1830,7 +1830,7 @@ module penobscot_sqm_tb;
       end
       foreach (board.channel[c])
         if (board.channel[c].running && board.channel[c].start_time < last_mark &&
-            board.channel[c].previous_mark < marks_sent && !listed(contexts, c))
+            board.channel[c].previous_mark < marks_sent && !listed(contexts, c) && !listed(skip, c))
           waiting = 1'b1;
       if (!waiting)
         break;
@@ -1883,8 +1883,9 @@ module penobscot_sqm_tb;
     return total;
   endfunction
 
-  // Context whose W boundary comes first after the last mark
-  function automatic int first_to_close();
+  // Context whose W boundary comes first after the last mark, those given
+  // aside
+  function automatic int first_to_close(int skip [$]);
     longint found [$];
     longint earliest;
     int     first;
@@ -1892,7 +1893,7 @@ module penobscot_sqm_tb;
     earliest = -1;
     foreach (board.channel[c]) begin
       longint mark_sample;
-      if (!board.channel[c].running)
+      if (!board.channel[c].running || listed(skip, c))
         continue;
       mark_sample = board.channel_sample_at(c, last_mark);
       board.predict_boundaries(c, mark_sample + 400, found);
@@ -1909,15 +1910,64 @@ module penobscot_sqm_tb;
     return first;
   endfunction
 
+  // Two contexts stopped and started again with res_ready held low from the
+  // mark until each new run has passed its first W boundary. Only the first
+  // two programs after the mark fit in the FIFO, so the two are taken from
+  // the third place on in the round-robin order from the context that
+  // closes first. Contexts restarted by an earlier call may have lost their
+  // first epoch, so they take no place in that order.
+  task automatic stalled_restarts(int skip [$], ref int held [$], ref bit [31:0] status [N_CONTEXTS]);
+    int     first;
+    int     place;
+    int     chosen [$];
+    int     hits;
+    longint latest_start;
+
+    hits = requeued_total();
+    ready_mode = 2;
+    epochs(1, $realtime, 200);
+    first = first_to_close(held);
+    place = 0;
+    for (int k = 1; k < N_CONTEXTS && chosen.size() < 2; k++) begin
+      int c;
+      c = (first + k) % N_CONTEXTS;
+      if (listed(held, c))
+        continue;
+      place++;
+      if (place >= 2 && place % 2 == 0 && !listed(skip, c))
+        chosen.push_back(c);
+    end
+    foreach (chosen[i])
+      reg_read(ctx_reg(chosen[i], CTX_STATUS), status[chosen[i]]);
+    core_cycles(700 - int'(($realtime - last_mark) / core_period));
+    foreach (chosen[i])
+      restart_context(chosen[i]);
+    latest_start = 0;
+    foreach (chosen[i])
+      if (board.channel[chosen[i]].start_word > latest_start)
+        latest_start = board.channel[chosen[i]].start_word;
+    while (board.global_sample_at($realtime) < 2 * latest_start + 400)
+      core_cycles(50);
+    ready_mode = 0;
+    wait_old_packets(chosen, held, "requeue stalled");
+    hits = requeued_total() - hits;
+    note($sformatf("requeue stalled at mark %0d: %0d of %0d old packets came from programs that began after the start",
+                   marks_sent, hits, chosen.size()));
+    if (hits == 0)
+      fail($sformatf("requeue stalled at mark %0d: no program of an old run's epoch began after the start of its context",
+                     marks_sent));
+    foreach (chosen[i])
+      held.push_back(chosen[i]);
+  endtask
+
   // Three contexts with the stream taking every word, chosen 7, 9 and 11
   // places after the first packet of the mark in the round-robin order, so
-  // that several programs still run before theirs. Then four others with
-  // res_ready held low from the mark until each new run has passed its
-  // first W boundary. Only the first two programs after that mark fit in
-  // the FIFO, so the four come two to eight places after the context that
-  // closes first. A new run whose old epoch is in bank 0 finds that bank
-  // still busy at its first boundary, loses its first epoch and passes the
-  // run-first mark to the next, which takes one more mark.
+  // that several programs still run before theirs. Then two others with
+  // res_ready held low at each of the next two marks. Every running context
+  // has its epoch of the first of those marks in bank 0, which a new run
+  // then finds busy at its first boundary: it loses its first epoch, counts
+  // it in STATUS and passes the run-first mark to the next. At the second
+  // the old epochs are in bank 1 and the first epochs are written.
   task automatic requeue_restarts();
     int        first;
     int        ready [$];
@@ -1926,7 +1976,6 @@ module penobscot_sqm_tb;
     int        lost_first;
     bit [31:0] status [N_CONTEXTS];
     bit [31:0] value;
-    longint    latest_start;
 
     // res_ready high
     hits = requeued_total();
@@ -1938,69 +1987,38 @@ module penobscot_sqm_tb;
     ready = '{(first + 7) % N_CONTEXTS, (first + 9) % N_CONTEXTS, (first + 11) % N_CONTEXTS};
     foreach (ready[i])
       restart_context(ready[i]);
-    wait_old_packets(ready, "requeue");
+    wait_old_packets(ready, '{}, "requeue");
     hits = requeued_total() - hits;
     note($sformatf("requeue: %0d of %0d old packets came from programs that began after the start", hits, ready.size()));
     if (hits == 0)
       fail("requeue: no program of an old run's epoch began after the start of its context");
 
     // res_ready held low across the stop and the start
-    hits = requeued_total();
-    ready_mode = 2;
-    epochs(1, $realtime, 200);
-    first = first_to_close();
-    for (int k = 2; held.size() < 4; k += 2) begin
-      int c;
-      c = (first + k) % N_CONTEXTS;
-      if (listed(ready, c))
-        c = (c + 1) % N_CONTEXTS;
-      held.push_back(c);
-    end
-    foreach (held[i])
-      reg_read(ctx_reg(held[i], CTX_STATUS), status[held[i]]);
-    core_cycles(700 - int'(($realtime - last_mark) / core_period));
-    foreach (held[i])
-      restart_context(held[i]);
-    latest_start = 0;
-    foreach (held[i])
-      if (board.channel[held[i]].start_word > latest_start)
-        latest_start = board.channel[held[i]].start_word;
-    while (board.global_sample_at($realtime) < 2 * latest_start + 400)
-      core_cycles(50);
-    ready_mode = 0;
-    wait_old_packets(held, "requeue stalled");
-    hits = requeued_total() - hits;
-    note($sformatf("requeue stalled: %0d of %0d old packets came from programs that began after the start",
-                   hits, held.size()));
-    if (hits == 0)
-      fail("requeue stalled: no program of an old run's epoch began after the start of its context");
+    stalled_restarts(ready, held, status);
     check_first_packets(ready, "requeue");
-
-    // A first epoch that is lost shows in STATUS and leaves no packet. The
-    // wait covers the programs of the four that may still follow the last
-    // packet of the other channels.
+    stalled_restarts(ready, held, status);
     epochs(1, $realtime, 200);
-    wait_old_packets(held, "requeue stalled");
-    core_cycles(2500);
+    wait_old_packets('{}, '{}, "requeue stalled");
+
+    // A lost first epoch shows in STATUS and moves the first packet one
+    // mark on, with the lost flag
     lost_first = 0;
     foreach (held[i]) begin
-      int c;
-      c = held[i];
+      sqm_tb_channel ch;
+      int            c;
+      bit            lost;
+      c  = held[i];
+      ch = board.channel[c];
       reg_read(ctx_reg(c, CTX_STATUS), value);
-      if (value[31:16] != status[c][31:16]) begin
+      lost = (value[31:16] != status[c][31:16]);
+      if (lost)
         lost_first++;
-        if (board.channel[c].run_packets != 0 && board.channel[c].first_mark == marks_sent)
-          fail($sformatf("requeue stalled: context %0d counts a lost epoch in its new run and still sent a packet for mark %0d",
-                         c, marks_sent));
-      end else if (board.channel[c].run_packets == 0) begin
-        fail($sformatf("requeue stalled: context %0d sent no packet for mark %0d and counts no lost epoch", c, marks_sent));
-      end
+      if (ch.earlier != null && ch.run_packets != 0 &&
+          (ch.first_mark != ch.earlier_marks + 1 + int'(lost) || ch.first_status[0] != lost))
+        fail($sformatf("requeue stalled: context %0d started after mark %0d %s its first epoch, and its first packet is of mark %0d with lost flag %0d",
+                       c, ch.earlier_marks, lost ? "lost" : "kept", ch.first_mark, ch.first_status[0]));
     end
     note($sformatf("requeue stalled: %0d of %0d new runs lost their first epoch", lost_first, held.size()));
-    if (lost_first > 0) begin
-      epochs(1, $realtime, 200);
-      wait_old_packets('{}, "requeue stalled");
-    end
     check_first_packets(held, "requeue stalled");
   endtask
 
