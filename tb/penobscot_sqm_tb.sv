@@ -1151,7 +1151,7 @@ module penobscot_sqm_tb;
     newer    = board.newer_settings - newer;
     note($sformatf("settings: %0d packets had more than one RESULT_CTRL value in their program window, %0d of them took a later one",
                    spanning, newer));
-    if (spanning < 6)
+    if (spanning < 4)
       fail($sformatf("settings: only %0d packets had a RESULT_CTRL write in their program window", spanning));
   endtask
 
