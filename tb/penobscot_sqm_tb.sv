@@ -435,6 +435,13 @@ module penobscot_sqm_tb;
     board.start(c, start_word, setup);
   endtask
 
+  task automatic write_result_ctrl(bit [31:0] value);
+    realtime setup;
+    setup = $realtime;
+    reg_write(REG_RESULT_CTRL, value);
+    board.result_ctrl(value, setup, apb.done_time);
+  endtask
+
   task automatic send_mark(int width);
     @(posedge core_clk);
     #2.0;
@@ -1094,6 +1101,58 @@ module penobscot_sqm_tb;
     if (board.lost_flags == 0 && total != 0)
       fail("stall: no packet carried the lost flag");
     note($sformatf("stall: %0d epochs lost over %0d contexts, %0d packets flagged", total, count, board.lost_flags));
+
+    settings_during_programs();
+  endtask
+
+  // ==========================================================================
+  // RESULT_CTRL written while packets are computed
+  // ==========================================================================
+  // RESULT_SHIFT 20, 4 and 3 after the first mark, as in the failing case,
+  // then three more values after the second, each with other gains and
+  // scale. The stream takes every word after the first mark. After the
+  // second it is held low for 1,500 cycles, so that some writes meet
+  // programs waiting for room in the FIFO.
+  localparam bit [31:0] SETTING_VALUES [6] = '{32'h83F2_2914, 32'h009A_8404, 32'h0123_6103,
+                                               32'h83F2_2915, 32'h009A_7303, 32'h009A_8408};
+
+  task automatic settings_during_programs();
+    int spanning;
+    int newer;
+    spanning = board.spanning_packets;
+    newer    = board.newer_settings;
+    ready_mode = 0;
+    for (int m = 0; m < 2; m++) begin
+      int at [3];
+      at[0] = rng.range(100, 600);
+      at[1] = rng.range(at[0] + 200, 1300);
+      at[2] = rng.range(at[1] + 200, 2000);
+      epochs(1, $realtime, 200);
+      if (m == 1)
+        ready_mode = 2;
+      fork
+        begin
+          core_cycles(1500);
+          ready_mode = 0;
+        end
+        begin
+          realtime marked;
+          marked = last_mark;
+          for (int k = 0; k < 3; k++) begin
+            core_cycles(at[k] - int'(($realtime - marked) / core_period));
+            write_result_ctrl(SETTING_VALUES[3 * m + k]);
+          end
+        end
+      join
+    end
+    expect_all_packets("settings");
+    reg_check(REG_RESULT_CTRL, SETTING_VALUES[5], 32'hFFFF_FF1F, "settings: RESULT_CTRL");
+    spanning = board.spanning_packets - spanning;
+    newer    = board.newer_settings - newer;
+    note($sformatf("settings: %0d packets had more than one RESULT_CTRL value in their program window, %0d of them took a later one",
+                   spanning, newer));
+    if (spanning < 4)
+      fail($sformatf("settings: only %0d packets had a RESULT_CTRL write in their program window", spanning));
   endtask
 
   // ==========================================================================
@@ -1733,6 +1792,236 @@ module penobscot_sqm_tb;
     end
   endtask
 
+  // ==========================================================================
+  // Restarts while the last epoch waits for the shared unit
+  // ==========================================================================
+  // A context stopped and started again with the same settings before the
+  // program of its closed epoch has run. That packet must continue the old
+  // run's divergence states, and the first packet of the new run must start
+  // them again: divergence valid 0 and word 15 zero.
+  task automatic restart_context(int c);
+    reg_write(ctx_reg(c, CTX_CTRL), 32'h0);
+    start_channel(c);
+  endtask
+
+  task automatic wait_first_packet(output int first);
+    first = -1;
+    for (int k = 0; k < 500 && first < 0; k++) begin
+      core_cycles(10);
+      foreach (board.channel[c])
+        if (first < 0 && board.channel[c].running && board.channel[c].previous_mark == marks_sent)
+          first = c;
+    end
+    if (first < 0)
+      fail($sformatf("requeue: no packet of mark %0d after 5,000 cycles", marks_sent));
+  endtask
+
+  // Packets of the old runs of the given contexts, and of the last mark from
+  // every channel that ran at the mark, those given and those skipped aside
+  task automatic wait_old_packets(int contexts [$], int skip [$], string what);
+    bit waiting;
+    for (int k = 0; k < 150; k++) begin
+      waiting = 1'b0;
+      foreach (contexts[i]) begin
+        sqm_tb_channel ch;
+        ch = board.channel[contexts[i]];
+        if (ch.earlier != null && ch.earlier.previous_mark < ch.earlier_marks)
+          waiting = 1'b1;
+      end
+      foreach (board.channel[c])
+        if (board.channel[c].running && board.channel[c].start_time < last_mark &&
+            board.channel[c].previous_mark < marks_sent && !listed(contexts, c) && !listed(skip, c))
+          waiting = 1'b1;
+      if (!waiting)
+        break;
+      core_cycles(100);
+    end
+    if (waiting)
+      fail($sformatf("%s: packets still missing 15,000 cycles after mark %0d", what, marks_sent));
+    foreach (contexts[i]) begin
+      sqm_tb_channel ch;
+      ch = board.channel[contexts[i]];
+      if (ch.earlier == null)
+        note($sformatf("%s: context %0d had no epoch waiting when it started again", what, contexts[i]));
+      else if (ch.earlier.previous_mark < ch.earlier_marks)
+        fail($sformatf("%s: context %0d gave no packet for mark %0d of the run before its start",
+                       what, contexts[i], ch.earlier_marks));
+      else if (!ch.earlier.exact)
+        note($sformatf("%s: context %0d, packet of mark %0d from the run before its start checked by its flags only",
+                       what, contexts[i], ch.earlier_marks));
+    end
+  endtask
+
+  function automatic bit listed(int contexts [$], int c);
+    foreach (contexts[i])
+      if (contexts[i] == c)
+        return 1'b1;
+    return 1'b0;
+  endfunction
+
+  function automatic void check_first_packets(int contexts [$], string what);
+    foreach (contexts[i]) begin
+      sqm_tb_channel ch;
+      ch = board.channel[contexts[i]];
+      if (ch.run_packets == 0) begin
+        fail($sformatf("%s: no packet from the new run of context %0d", what, contexts[i]));
+        continue;
+      end
+      note($sformatf("%s: context %0d, first packet of the new run for mark %0d: word 1 %h, word 15 %h",
+                     what, contexts[i], ch.first_mark, ch.first_status, ch.first_divergence));
+      if (ch.first_status[3] || ch.first_divergence != 0)
+        fail($sformatf("%s: first packet of the new run of context %0d (mark %0d) has divergence valid %0d and word 15 %h, expected 0 and 0",
+                       what, contexts[i], ch.first_mark, ch.first_status[3], ch.first_divergence));
+    end
+  endfunction
+
+  function automatic int requeued_total();
+    int total;
+    total = 0;
+    foreach (board.channel[c])
+      total += board.channel[c].requeued;
+    return total;
+  endfunction
+
+  // Context whose W boundary comes first after the last mark, those given
+  // aside
+  function automatic int first_to_close(int skip [$]);
+    longint found [$];
+    longint earliest;
+    int     first;
+    first    = 0;
+    earliest = -1;
+    foreach (board.channel[c]) begin
+      longint mark_sample;
+      if (!board.channel[c].running || listed(skip, c))
+        continue;
+      mark_sample = board.channel_sample_at(c, last_mark);
+      board.predict_boundaries(c, mark_sample + 400, found);
+      foreach (found[i]) begin
+        if (found[i] > mark_sample) begin
+          if (earliest < 0 || found[i] + 2 * board.channel[c].start_word < earliest) begin
+            earliest = found[i] + 2 * board.channel[c].start_word;
+            first    = c;
+          end
+          break;
+        end
+      end
+    end
+    return first;
+  endfunction
+
+  // Two contexts stopped and started again with res_ready held low from the
+  // mark until each new run has passed its first W boundary. Only the first
+  // two programs after the mark fit in the FIFO, so the two are taken from
+  // the third place on in the round-robin order from the context that
+  // closes first. Contexts restarted by an earlier call may have lost their
+  // first epoch, so they take no place in that order.
+  task automatic stalled_restarts(int skip [$], ref int held [$], ref bit [31:0] status [N_CONTEXTS]);
+    int     first;
+    int     place;
+    int     chosen [$];
+    int     hits;
+    longint latest_start;
+
+    hits = requeued_total();
+    ready_mode = 2;
+    epochs(1, $realtime, 200);
+    first = first_to_close(held);
+    place = 0;
+    for (int k = 1; k < N_CONTEXTS && chosen.size() < 2; k++) begin
+      int c;
+      c = (first + k) % N_CONTEXTS;
+      if (listed(held, c))
+        continue;
+      place++;
+      if (place >= 2 && place % 2 == 0 && !listed(skip, c))
+        chosen.push_back(c);
+    end
+    foreach (chosen[i])
+      reg_read(ctx_reg(chosen[i], CTX_STATUS), status[chosen[i]]);
+    core_cycles(700 - int'(($realtime - last_mark) / core_period));
+    foreach (chosen[i])
+      restart_context(chosen[i]);
+    latest_start = 0;
+    foreach (chosen[i])
+      if (board.channel[chosen[i]].start_word > latest_start)
+        latest_start = board.channel[chosen[i]].start_word;
+    while (board.global_sample_at($realtime) < 2 * latest_start + 400)
+      core_cycles(50);
+    ready_mode = 0;
+    wait_old_packets(chosen, held, "requeue stalled");
+    hits = requeued_total() - hits;
+    note($sformatf("requeue stalled at mark %0d: %0d of %0d old packets came from programs that began after the start",
+                   marks_sent, hits, chosen.size()));
+    if (hits == 0)
+      fail($sformatf("requeue stalled at mark %0d: no program of an old run's epoch began after the start of its context",
+                     marks_sent));
+    foreach (chosen[i])
+      held.push_back(chosen[i]);
+  endtask
+
+  // Three contexts with the stream taking every word, chosen 7, 9 and 11
+  // places after the first packet of the mark in the round-robin order, so
+  // that several programs still run before theirs. Then two others with
+  // res_ready held low at each of the next two marks. Every running context
+  // has its epoch of the first of those marks in bank 0, which a new run
+  // then finds busy at its first boundary: it loses its first epoch, counts
+  // it in STATUS and passes the run-first mark to the next. At the second
+  // the old epochs are in bank 1 and the first epochs are written.
+  task automatic requeue_restarts();
+    int        first;
+    int        ready [$];
+    int        held [$];
+    int        hits;
+    int        lost_first;
+    bit [31:0] status [N_CONTEXTS];
+    bit [31:0] value;
+
+    // res_ready high
+    hits = requeued_total();
+    epochs(1, $realtime, 200);
+    core_cycles(300);
+    wait_first_packet(first);
+    if (first < 0)
+      return;
+    ready = '{(first + 7) % N_CONTEXTS, (first + 9) % N_CONTEXTS, (first + 11) % N_CONTEXTS};
+    foreach (ready[i])
+      restart_context(ready[i]);
+    wait_old_packets(ready, '{}, "requeue");
+    hits = requeued_total() - hits;
+    note($sformatf("requeue: %0d of %0d old packets came from programs that began after the start", hits, ready.size()));
+    if (hits == 0)
+      fail("requeue: no program of an old run's epoch began after the start of its context");
+
+    // res_ready held low across the stop and the start
+    stalled_restarts(ready, held, status);
+    check_first_packets(ready, "requeue");
+    stalled_restarts(ready, held, status);
+    epochs(1, $realtime, 200);
+    wait_old_packets('{}, '{}, "requeue stalled");
+
+    // A lost first epoch shows in STATUS and moves the first packet one
+    // mark on, with the lost flag
+    lost_first = 0;
+    foreach (held[i]) begin
+      sqm_tb_channel ch;
+      int            c;
+      bit            lost;
+      c  = held[i];
+      ch = board.channel[c];
+      reg_read(ctx_reg(c, CTX_STATUS), value);
+      lost = (value[31:16] != status[c][31:16]);
+      if (lost)
+        lost_first++;
+      if (ch.earlier != null && ch.run_packets != 0 &&
+          (ch.first_mark != ch.earlier_marks + 1 + int'(lost) || ch.first_status[0] != lost))
+        fail($sformatf("requeue stalled: context %0d started after mark %0d %s its first epoch, and its first packet is of mark %0d with lost flag %0d",
+                       c, ch.earlier_marks, lost ? "lost" : "kept", ch.first_mark, ch.first_status[0]));
+    end
+    note($sformatf("requeue stalled: %0d of %0d new runs lost their first epoch", lost_first, held.size()));
+    check_first_packets(held, "requeue stalled");
+  endtask
+
   // Stop right after a mark, so that the close is usually still pending,
   // then restart once any packet of that close has come.
   task automatic run_restart();
@@ -1773,10 +2062,7 @@ module penobscot_sqm_tb;
     wait_lock(released, "restart bring-up", lock_time);
 
     // A small RESULT_SHIFT leaves the L2 discriminators nonzero
-    reg_write(REG_RESULT_CTRL, 32'h009A_7303);
-    board.result_shift = 3;
-    board.k1           = 3;
-    board.k2           = 7;
+    write_result_ctrl(32'h009A_7303);
 
     // Context 9 runs 2.86 samples per chip, so that its P code passes the
     // X1B and X2B short cycle of 4,093 chips in the run.
@@ -1804,6 +2090,8 @@ module penobscot_sqm_tb;
     foreach (restarted[i])
       start_channel(restarted[i]);
     epochs(3, $realtime, 4000);
+
+    requeue_restarts();
 
     // Every channel stops once its last epoch has closed, so that most of
     // the packet programs read their banks from idle engines.
@@ -2075,7 +2363,7 @@ module penobscot_sqm_tb;
         run_bridge();
       end
       "stall": begin
-        watchdog_ns = 0.6e6;
+        watchdog_ns = 0.9e6;
         run_stall();
       end
       "drain": begin
@@ -2090,7 +2378,7 @@ module penobscot_sqm_tb;
         run_resets();
       end
       "restart": begin
-        watchdog_ns = 1.2e6;
+        watchdog_ns = 1.8e6;
         run_restart();
       end
       "minreset": begin

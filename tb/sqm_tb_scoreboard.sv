@@ -59,6 +59,17 @@ package sqm_tb_scoreboard;
   endclass
 
   // ==========================================================================
+  // RESULT_CTRL value and the time over which it may be in force
+  // ==========================================================================
+  // A write may apply from its setup phase on, and the value it replaces
+  // until the write has ended.
+  class sqm_tb_setting;
+    bit [31:0] value;
+    realtime   first;
+    realtime   last;
+  endclass
+
+  // ==========================================================================
   // Channel
   // ==========================================================================
   class sqm_tb_channel;
@@ -89,6 +100,19 @@ package sqm_tb_scoreboard;
     int             bank_mark;
     bit [31:0]      last_bank [35];
 
+    // first packet of the run
+    int             run_packets;
+    int             first_mark;
+    bit [31:0]      first_status;
+    bit [31:0]      first_divergence;
+
+    // The run before the last start, kept while the packets of its closed
+    // epochs may still leave: marks up to earlier_marks belong to it.
+    sqm_tb_channel  earlier;
+    int             earlier_marks;
+    realtime        restart_done;
+    int             requeued;
+
     int             previous_mark;
     int             previous_close;
     int             packets;
@@ -114,6 +138,9 @@ package sqm_tb_scoreboard;
       slot       = new();
       bank_known = 1'b0;
       bank_mark  = 0;
+      run_packets  = 0;
+      earlier      = null;
+      requeued     = 0;
       lowest_rate = 1.0e9;
       drain_hold = 0;
       last_kept  = 0;
@@ -129,10 +156,12 @@ package sqm_tb_scoreboard;
     realtime       mark_time [$];
     sqm_tb_span    spans [$];
 
-    int            result_shift;
-    int            k1;
-    int            k2;
-    int            cmc_scale;
+    // RESULT_CTRL values in write order, and arrival times of the packets
+    // since the core reset
+    sqm_tb_setting settings [$];
+    realtime       arrivals [$];
+    int            spanning_packets;
+    int            newer_settings;
 
     // Engines process a word about this many words after the latest lane
     // captured it; the error is covered by the sample margins below.
@@ -150,10 +179,9 @@ package sqm_tb_scoreboard;
     function new();
       foreach (channel[c])
         channel[c] = new(c);
-      result_shift     = 8;
-      k1               = 4;
-      k2               = 8;
-      cmc_scale        = 16'h009A;
+      spanning_packets = 0;
+      newer_settings   = 0;
+      reset_settings(0.0);
       latency_words    = 6.0;
       margin           = 48;
       calibration      = 0;
@@ -183,6 +211,52 @@ package sqm_tb_scoreboard;
       return global_sample_at(t) - 2 * channel[c].start_word;
     endfunction
 
+    function longint run_sample_at(sqm_tb_channel ch, realtime t);
+      return global_sample_at(t) - 2 * ch.start_word;
+    endfunction
+
+    // ------------------------------------------------------------------------
+    // Result settings
+    // ------------------------------------------------------------------------
+    function void reset_settings(realtime t);
+      sqm_tb_setting setting;
+      setting       = new();
+      setting.value = 32'h009A8408;
+      setting.first = t;
+      setting.last  = 1.0e18;
+      settings.delete();
+      settings.push_back(setting);
+      arrivals.delete();
+    endfunction
+
+    function void result_ctrl(bit [31:0] value, realtime t_setup, realtime t_done);
+      sqm_tb_setting setting;
+      settings[settings.size() - 1].last = t_done + core_period;
+      setting       = new();
+      setting.value = value;
+      setting.first = t_setup;
+      setting.last  = 1.0e18;
+      settings.push_back(setting);
+    endfunction
+
+    // Values that may have been in force when a program started between lo
+    // and hi, oldest first
+    function void settings_between(realtime lo, realtime hi, ref bit [31:0] values [$]);
+      values.delete();
+      foreach (settings[i]) begin
+        if (settings[i].first > hi || settings[i].last < lo)
+          continue;
+        if (values.size() == 0 || values[values.size() - 1] != settings[i].value)
+          values.push_back(settings[i].value);
+      end
+    endfunction
+
+    function void packet_for(bit [31:0] bank [35], int c, bit [31:0] setting, sqm_slot_state state,
+                             output bit [31:0] packet [16]);
+      result_packet(bank, c, int'(setting[4:0]), int'(setting[11:8]), int'(setting[15:12]),
+                    int'(setting[31:16]), state, packet);
+    endfunction
+
     // ------------------------------------------------------------------------
     // Events from the test
     // ------------------------------------------------------------------------
@@ -200,7 +274,16 @@ package sqm_tb_scoreboard;
     // channel c started at global word start_word, a period start
     function void start(int c, longint start_word, realtime t);
       sqm_tb_channel ch;
+      sqm_tb_channel earlier;
       ch                    = channel[c];
+      ch.earlier            = null;
+      if (ch.running && ch.previous_mark < mark_time.size()) begin
+        earlier            = new ch;
+        earlier.earlier    = null;
+        ch.earlier         = earlier;
+        ch.earlier_marks   = mark_time.size();
+      end
+      ch.restart_done       = $realtime;
       ch.model              = new(ch.prn, ch.l1_freq, ch.l2_freq, ch.code_freq, ch.w_chips,
                                   ch.l2_tap, ch.l2_spacing);
       ch.running            = 1'b1;
@@ -215,6 +298,7 @@ package sqm_tb_scoreboard;
       ch.discarded_seen     = 0;
       ch.slot               = new();
       ch.bank_known         = 1'b0;
+      ch.run_packets        = 0;
       ch.previous_mark      = mark_time.size();
       ch.previous_close     = -1;
       ch.last_kept          = -longint'(ch.drain_hold);
@@ -231,9 +315,11 @@ package sqm_tb_scoreboard;
       foreach (channel[c]) begin
         channel[c].running = 1'b0;
         channel[c].exact   = 1'b0;
+        channel[c].earlier = null;
       end
       mark_time.delete();
       spans.delete();
+      reset_settings($realtime);
     endfunction
 
     function void add_write(int c, write_kind_t kind, bit [31:0] value, realtime t_setup, realtime t_done,
@@ -621,7 +707,7 @@ package sqm_tb_scoreboard;
     // ------------------------------------------------------------------------
     // Expected bank and packet
     // ------------------------------------------------------------------------
-    function void bank_of(sqm_tb_channel ch, int from, int close, int mark_count, bit lost,
+    function void bank_of(sqm_tb_channel ch, int from, int close, int mark_count, bit lost, bit run_first,
                           output bit [31:0] bank [35]);
       int discards;
       bit invalid1;
@@ -656,6 +742,7 @@ package sqm_tb_scoreboard;
       bank[34][24]    = lost;
       bank[34][25]    = invalid1;
       bank[34][26]    = invalid2;
+      bank[34][27]    = run_first;
     endfunction
 
     function int differences(bit [31:0] got [16], bit [31:0] expected [16]);
@@ -668,12 +755,17 @@ package sqm_tb_scoreboard;
     endfunction
 
     function void report_mismatch(int c, int mark_count, bit [31:0] got [16], bit [31:0] expected [16],
-                                  bit [31:0] bank [35]);
+                                  bit [31:0] bank [35], bit [31:0] values [$]);
       string text;
       text = $sformatf("context %0d epoch of mark %0d: packet differs from the model in", c, mark_count);
       for (int k = 0; k < 16; k++)
         if (got[k] != expected[k])
           text = {text, $sformatf(" w%0d=%h(exp %h)", k, got[k], expected[k])};
+      if (values.size() > 1) begin
+        text = {text, " under each RESULT_CTRL value of its program window:"};
+        foreach (values[i])
+          text = {text, $sformatf(" %h", values[i])};
+      end
       fail(text);
       if (mismatch_reports < 3) begin
         mismatch_reports++;
@@ -691,7 +783,7 @@ package sqm_tb_scoreboard;
       int     seen;
       lo     = -1;
       hi     = -1;
-      s_mark = channel_sample_at(ch.id, mark_time[mark_count - 1]);
+      s_mark = run_sample_at(ch, mark_time[mark_count - 1]);
       foreach (ch.records[i]) begin
         if (ch.records[i].discarded)
           continue;
@@ -713,10 +805,24 @@ package sqm_tb_scoreboard;
     // ------------------------------------------------------------------------
     // One packet
     // ------------------------------------------------------------------------
+    // A packet of a mark up to the last start of its context belongs to the
+    // run before that start. Its program began after the start write if the
+    // packet two places ahead on the stream arrived after it, since the unit
+    // starts a program only when the FIFO has room for a whole packet.
+    function void late_packet(sqm_tb_channel ch, int mark_count, realtime program_lo);
+      if (program_lo > ch.restart_done) begin
+        ch.requeued++;
+        trace($sformatf("context %0d: packet of mark %0d from the run before the start, program after the start",
+                        ch.id, mark_count));
+      end
+    endfunction
+
     function void check_packet(packet_t packet);
       bit [31:0]     got [16];
       bit [31:0]     expected [16];
+      bit [31:0]     closest [16];
       bit [31:0]     bank [35];
+      bit [31:0]     values [$];
       sqm_tb_channel ch;
       int            c;
       int            mark_count;
@@ -725,19 +831,34 @@ package sqm_tb_scoreboard;
       int            close;
       int            from;
       bit            lost;
+      bit            run_first;
       int            count [2];
       int            close_lo;
       int            close_hi;
       sqm_slot_state state;
+      sqm_slot_state chosen;
+      int            chosen_index;
       int            best;
       int            best_diff;
       longint        span;
       real           rate;
+      realtime       program_lo;
 
       got        = packet.words;
       c          = int'(got[0][28:24]);
       mark_count = int'(got[0][15:0]);
       packets_checked++;
+
+      // settings that a program may have taken: from the arrival of the
+      // packet two places ahead to this one's
+      program_lo = (arrivals.size() >= 2) ? arrivals[arrivals.size() - 2] - core_period : 0.0;
+      settings_between(program_lo, packet.arrival, values);
+      if (values.size() == 0)
+        values.push_back(settings[settings.size() - 1].value);
+      arrivals.push_back(packet.arrival);
+      if (arrivals.size() > 2)
+        void'(arrivals.pop_front());
+
       if (c >= N_CONTEXTS || got[0][31:29] != 0 || got[0][23:16] != 0) begin
         fail($sformatf("packet word 0 %h names no context", got[0]));
         packets_failed++;
@@ -750,6 +871,10 @@ package sqm_tb_scoreboard;
         packets_failed++;
         return;
       end
+      if (ch.earlier != null && mark_count <= ch.earlier_marks) begin
+        late_packet(ch, mark_count, program_lo);
+        ch = ch.earlier;
+      end
       if (mark_count <= ch.previous_mark || mark_count > mark_time.size()) begin
         fail($sformatf("context %0d: packet of mark %0d after mark %0d (%0d marks sent)", c,
                        mark_count, ch.previous_mark, mark_time.size()));
@@ -759,6 +884,15 @@ package sqm_tb_scoreboard;
       lost = (mark_count > ch.previous_mark + 1);
       if (got[1][0])
         lost_flags++;
+
+      // first written epoch of the run
+      run_first = (ch.run_packets == 0);
+      ch.run_packets++;
+      if (run_first) begin
+        ch.first_mark       = mark_count;
+        ch.first_status     = got[1];
+        ch.first_divergence = got[15];
+      end
 
       // loose checks while the channel is not predictable
       if (!ch.exact) begin
@@ -770,7 +904,7 @@ package sqm_tb_scoreboard;
       end
 
       // closing sample
-      hi      = channel_sample_at(c, packet.arrival) + margin;
+      hi      = run_sample_at(ch, packet.arrival) + margin;
       n_close = closing_sample(ch, got[13], (ch.previous_close >= 0) ? ch.records[ch.previous_close].stop + 1 : 1, hi);
       if (n_close < 0) begin
         n_close = closing_sample(ch, got[13], (ch.previous_close >= 0) ? ch.records[ch.previous_close].stop + 1 : 1, hi, 1'b1);
@@ -818,7 +952,7 @@ package sqm_tb_scoreboard;
       allowed_closes(ch, mark_count, close_lo, close_hi);
       if (close_lo < 0 || close < close_lo || (close_hi >= 0 && close > close_hi))
         fail($sformatf("context %0d: epoch of mark %0d closed at sample %0d, not at the first or second boundary after the mark (near sample %0d)",
-                       c, mark_count, n_close, channel_sample_at(c, mark_time[mark_count - 1])));
+                       c, mark_count, n_close, run_sample_at(ch, mark_time[mark_count - 1])));
 
       // epoch start, searched among the boundaries after lost epochs
       best      = -1;
@@ -834,16 +968,18 @@ package sqm_tb_scoreboard;
         if (hi_prev < 0 || hi_prev >= close)
           hi_prev = close - 1;
         for (int i = lo_prev; i <= hi_prev; i++) begin
-          int diff;
           if (ch.records[i].discarded)
             continue;
-          bank_of(ch, i + 1, close, mark_count, lost, bank);
-          state = new ch.slot;
-          result_packet(bank, c, result_shift, k1, k2, cmc_scale, state, expected);
-          diff = differences(got, expected);
-          if (diff < best_diff) begin
-            best      = i + 1;
-            best_diff = diff;
+          bank_of(ch, i + 1, close, mark_count, lost, run_first, bank);
+          foreach (values[v]) begin
+            int diff;
+            state = new ch.slot;
+            packet_for(bank, c, values[v], state, expected);
+            diff = differences(got, expected);
+            if (diff < best_diff) begin
+              best      = i + 1;
+              best_diff = diff;
+            end
           end
         end
         if (best < 0)
@@ -851,10 +987,32 @@ package sqm_tb_scoreboard;
       end
       from = best;
 
-      bank_of(ch, from, close, mark_count, lost, bank);
-      result_packet(bank, c, result_shift, k1, k2, cmc_scale, ch.slot, expected);
-      if (differences(got, expected) != 0) begin
-        report_mismatch(c, mark_count, got, expected, bank);
+      // One RESULT_CTRL value for the whole packet, any of those that the
+      // program may have taken when it started
+      bank_of(ch, from, close, mark_count, lost, run_first, bank);
+      best_diff    = 99;
+      chosen       = null;
+      chosen_index = 0;
+      foreach (values[v]) begin
+        int diff;
+        state = new ch.slot;
+        packet_for(bank, c, values[v], state, expected);
+        diff = differences(got, expected);
+        if (diff < best_diff) begin
+          best_diff    = diff;
+          chosen       = state;
+          chosen_index = v;
+          closest      = expected;
+        end
+      end
+      ch.slot = chosen;
+      if (values.size() > 1) begin
+        spanning_packets++;
+        if (best_diff == 0 && chosen_index > 0)
+          newer_settings++;
+      end
+      if (best_diff != 0) begin
+        report_mismatch(c, mark_count, got, closest, bank, values);
         packets_failed++;
         ch.bank_known = 1'b0;
       end else begin
