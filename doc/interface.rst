@@ -419,7 +419,7 @@ the other is read out. The first epoch of a run uses bank 0, and each close,
 a lost epoch's included, moves to the other bank. If the interval that ends
 at the closing boundary is discarded, the epoch closes at the next boundary
 whose interval is kept. A channel start clears the lost flag, so the first
-packet of a run never carries it.
+packet of a run carries it only when an epoch of that run was lost.
 
 A closed bank is busy until its packet has been computed. If a new epoch
 finds its bank still busy, that epoch is lost: nothing is written, the

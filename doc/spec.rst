@@ -650,6 +650,19 @@ each wide counter, and the sign-off bench's slip run must fail; the model's
 own counter check must fail on a model whose counts wrap
 (``tests/cases/model_counts_wrap.patch``).
 
+Two runs meet the shared unit's programs with register writes. The stall
+run writes ``RESULT_CTRL`` three times after each of two marks, once with
+``res_ready`` held low, and checks every packet against one setting in
+force during its program (``tests/cases/result_ctrl_not_copied.patch``,
+which reads the register throughout a program, must fail it). The restart
+run stops and starts seven contexts while their closed epochs wait in the
+queue, three with ``res_ready`` high and four with it held low until each
+new run is past its first W boundary. It checks the old runs' late packets
+against their own states and the first packet of each new run for
+divergence valid 0 and word 15 = 0
+(``tests/cases/run_first_mark_removed.patch``, the earlier state-valid
+bits, must fail it).
+
 The sign-off bench also never takes the time-mark count past bit 11, and
 once the broadcast's mark-count registers had gates of their own (section
 13), the sign-off's mutant draw picked one of them, engine 1's copy of
