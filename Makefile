@@ -484,6 +484,12 @@ gray-report:
 	$(REPORT_TOOL) scripts/gray_report.tcl > $(BUILD_DIR)/gray_report.txt 2>&1; status=$$?; \
 	  grep -v "^\[INFO" $(BUILD_DIR)/gray_report.txt; exit $$status
 
-# A spread limit of 1 ps must fail the report
+# One pointer bit 1.2 ns slower must fail that pointer's spread, both at D
+# and against the capture clock, at each corner, and nothing else
+GRAY_FAULT_LOG = $(BUILD_DIR)/gray_report_fault.txt
+
 gray-report-fault:
-	! GRAY_MAX_SPREAD_NS=0.001 $(REPORT_TOOL) scripts/gray_report.tcl > $(BUILD_DIR)/gray_report_fault.txt 2>&1
+	! GRAY_ANNOTATE=tests/cases/gray_slow_bit.tcl $(REPORT_TOOL) scripts/gray_report.tcl > $(GRAY_FAULT_LOG) 2>&1
+	test $$(grep -c "^lane1.read .* spread over 1.000 ns" $(GRAY_FAULT_LOG)) -eq 4
+	grep "^gray_report slow: FAIL (spread over 2, delay over 0, not measured 0)" $(GRAY_FAULT_LOG)
+	grep "^gray_report fast: FAIL (spread over 2, delay over 0, not measured 0)" $(GRAY_FAULT_LOG)
