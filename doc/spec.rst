@@ -551,7 +551,8 @@ ahead of the nearest flop of its chain, so that its scan output adds only a
 short branch to the crossing net. On run 37 a chain left the lane receiver
 from lane 0's read pointer bit 2, whose net then took 198 um of wire and a
 slew buffer in front of its synchronizer, and that pointer's bit spread was
-0.597 ns at ss_100C_1v60.
+0.597 ns at ss_100C_1v60 (late arrivals only, as the report then measured
+it).
 
 11 Budgets
 ==========
@@ -684,6 +685,17 @@ utilization and region density, skew and insertion delay per clock, the Gray
 pointers' delay and bit spread at both corners, a scan shift simulation
 through every chain, and a short four-state simulation in which no control
 output is unknown after reset.
+
+The Gray pointer report takes a pointer's bit spread as a bus-skew check
+does: the latest late arrival of any bit (max path, late derate, the later
+of rise and fall) less the earliest early arrival of any bit (early derate,
+the earlier of rise and fall). It measures the spread at the
+synchronizers' D pins and against the capture clocks, at ss_100C_1v60 and
+ff_n40C_1v95, and removes the pessimism of the clock path that the two
+registers share, as setup and hold checks do. A bit whose path or arrival
+is missing fails the report. Its failing case
+(``tests/cases/gray_slow_bit.tcl``) adds 1.2 ns to one bit's wire, and the
+report must fail that pointer alone at both corners.
 
 13 RTL freeze
 =============
