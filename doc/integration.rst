@@ -126,6 +126,38 @@ estimate with the SRAMs' typical-only views), within the 140.0 mW goal.
 The timing views, netlist, SPEF and GDS are renewed, and ``make
 check-views`` checks them at the three corners in ``make signoff``.
 
+1.4 Release 1.5
+---------------
+
+Release 1.5 repairs the shared unit. Seen at the ports, a ``RESULT_CTRL``
+write now applies from the next program, so every word of a packet comes
+from one setting, and the first packet of every run has divergence valid 0
+and word 15 = 0, also when an epoch of the earlier run was still queued at
+the start. Bit 27 of the epoch word (integrator word 34, readable in the
+engine SRAM windows) marks the first written epoch of a run (interface
+specification, 5.2, 7.1 and 8.4).
+
+The outline, the pins, their layers and their places are release 1.4's.
+The layout is new, so the timing views, netlist, SPEF and GDS are renewed,
+and the scan chains, stitched by location, end on other registers.
+
+Insertion delays of release 1.5's layout, from ``make clock-report`` on
+the sign-off extraction of run 51 (the layout that run 52 rebuilt):
+
+==============  =========  ===================  ===================
+Clock           Registers  ss_100C_1v60 (ns)    ff_n40C_1v95 (ns)
+==============  =========  ===================  ===================
+``core_clk``    25,333     3.758 to 4.241       1.365 to 1.563
+``lane_clk0``   285        1.412 to 1.518       0.513 to 0.553
+``lane_clk1``   285        1.328 to 1.478       0.479 to 0.531
+``lane_clk2``   285        1.562 to 1.635       0.562 to 0.595
+``lane_clk3``   285        1.290 to 1.383       0.462 to 0.489
+``apb_clk``     91         1.144 to 1.212       0.400 to 0.423
+==============  =========  ===================  ===================
+
+The power on the workload is 138.89 mW at tt_025C_1v80 (run 51, an
+estimate with the SRAMs' typical-only views), within the 140.0 mW goal.
+
 2 Hand-off views
 ================
 

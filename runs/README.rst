@@ -67,6 +67,9 @@ No.  Record                    Engines   Stage       WNS             TNS        
 47   spare_cells               6         routed      +0.338          0          +0.084  121       0    1.40        89,000
 48   spare_cells               6         sign-off    +0.485 (s)      0 (s)      +0.109  79        0    1.39        89,000
 49   release_1_4               6         sign-off    +0.485 (s)      0 (s)      +0.109  79        0    1.39        89,000
+50   release_1_5               6         routed      +0.485 (s)      0 (s)      +0.109  79        0    1.39        89,000
+51   release_1_5               6         routed      +0.328 (s)      0 (s)      +0.087  74        0    1.40        89,492
+52   release_1_5               6         sign-off    +0.328 (s)      0 (s)      +0.087  74        0    1.40        89,492
 ===  ========================  ========  ==========  ==============  =========  ======  ========  ===  ==========  =======
 
 Run 6 is the whole sign-off on layout r8, run 7 the layout with the reset
@@ -144,6 +147,16 @@ release 1.4, ``make signoff`` with the sign-off in its release form from a
 clean checkout of commit fef060d (``runs/release_1_4.rst``); its layout is
 run 46's (the same DEF SHA-256).
 
+Runs 50 to 52 belong to release 1.5 (``runs/release_1_5.rst``). Run 50 is
+release 1.4's layout built again (run 46's DEF SHA-256) and extracted with
+``--only slack``, on which the Gray pointer report was run before and after
+its correction. Run 51 is the repaired shared unit's layout, judged with
+``--only macros,grid,routing,sdc,constrained,exceptions,slack,electrical,
+size,bench,placement,power,goals --record`` (13 passed, power 138.89 mW),
+which wrote ``runs/signoff.csv``. Run 52 is release 1.5, ``make signoff``
+with the sign-off in its release form from a clean checkout of commit
+bde63d1; its layout is run 51's (the same DEF SHA-256).
+
 Runs 10 to 14 are the freeze outline's trials fp7, c2, c3, c4 and c5 of
 ``floorplan_freeze``. Run 10 was judged with ``--only
 slack,electrical,clocks`` (its setup and hold figures are the worst over
@@ -203,4 +216,7 @@ spare_cells                release 1.4's spare cell groups, the Gray pointer
                            1,001 rows
 release_1_4                release 1.4 from a clean checkout: SIGNOFF PASS in
                            release form
+release_1_5                the shared unit's two repairs, the Gray pointer
+                           spread as a bus-skew check takes it, and release
+                           1.5 from a clean checkout
 =========================  ====================================================

@@ -165,7 +165,10 @@ router violations                   0                       0                   
 ==================================  ======================  ======================  ======================
 
 The Gray pointers' largest delay and bit spread in ns, at each corner, on
-the sign-off's extraction of each layout, are given below.
+the sign-off's extraction of each layout, are given below. The spreads are
+late arrivals only, as the report measured them until release 1.5; the
+corrected measure gives 0.549 ns for run 48's lane 2 write pointer at the
+slow corner (Release run: release 1.5, section 4).
 
 ===========  ===============  ===============  ===============  ===============  ===============  ===============
 Pointer      Run 39 slow      Run 39 fast      Run 48 slow      Run 48 fast      Run 47 slow      Run 47 fast
