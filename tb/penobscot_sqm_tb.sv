@@ -893,6 +893,33 @@ module penobscot_sqm_tb;
   endtask
 
   // ==========================================================================
+  // Unused offsets of a context page
+  // ==========================================================================
+  // Both directions must end with PSLVERR. The writes carry all ones, which
+  // differs from the reset value in every field of the page, so a write that
+  // lands on a register of the page shows in the readback.
+  task automatic check_unused_offsets(int c);
+    bit [15:0] offsets [3] = '{16'h24, 16'h30, 16'h3C};
+    string     page;
+
+    page = $sformatf("context %0d", c);
+    foreach (offsets[k]) begin
+      reg_error(1'b0, ctx_reg(c, offsets[k]), 0, {"read of an unused offset of ", page});
+      reg_error(1'b1, ctx_reg(c, offsets[k]), 32'hFFFF_FFFF, {"write to an unused offset of ", page});
+    end
+
+    reg_check(ctx_reg(c, CTX_CTRL), 0, 32'h7, {page, " CTRL after unused-offset writes"});
+    reg_check(ctx_reg(c, CTX_PRN), 1, 32'h3F, {page, " PRN after unused-offset writes"});
+    reg_check(ctx_reg(c, CTX_L1_FREQ), 0, 32'hFFFFFFFF, {page, " L1_CARR_FREQ after unused-offset writes"});
+    reg_check(ctx_reg(c, CTX_L2_FREQ), 0, 32'hFFFFFFFF, {page, " L2_CARR_FREQ after unused-offset writes"});
+    reg_check(ctx_reg(c, CTX_CODE_FREQ), 32'h33333333, 32'hFFFFFFFF, {page, " CODE_FREQ after unused-offset writes"});
+    reg_check(ctx_reg(c, CTX_CODE_PHASE), 0, 32'hFFFFFFFF, {page, " CODE_PHASE after unused-offset writes"});
+    reg_check(ctx_reg(c, CTX_W_CHIPS), 20, 32'h1F, {page, " W_CHIPS after unused-offset writes"});
+    reg_check(ctx_reg(c, CTX_L2_TAP), 32'h105, 32'h71F, {page, " L2_TAP after unused-offset writes"});
+    reg_check(ctx_reg(c, CTX_STATUS), 0, 32'hFFFFFFFF, {page, " STATUS after unused-offset writes"});
+  endtask
+
+  // ==========================================================================
   // Run: bridge (each reset alone in every phase of a transfer)
   // ==========================================================================
   task automatic run_bridge();
@@ -929,6 +956,11 @@ module penobscot_sqm_tb;
     reg_check(REG_ID, ID_VALUE, 32'hFFFFFFFF, "ID after a write attempt");
     reg_write(ctx_reg(4, CTX_CODE_PHASE), 32'h1234);
     reg_check(ctx_reg(4, CTX_CODE_PHASE), 0, 32'hFFFFFFFF, "CODE_PHASE read");
+
+    // unused context offsets, in a low, a middle and the last context
+    check_unused_offsets(0);
+    check_unused_offsets(5);
+    check_unused_offsets(N_CONTEXTS - 1);
 
     // a running channel counts CODE_PHASE writes as discarded intervals
     program_channel(0, 20);
