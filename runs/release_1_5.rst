@@ -47,8 +47,9 @@ Each repair has a failing case in the sign-off configuration, a patch that
 puts the defect back (``tests/cases/result_ctrl_not_copied.patch`` must
 fail the stall run, ``tests/cases/run_first_mark_removed.patch`` the
 restart run). Applied, each failed only its own run (bench 19 of 20 items).
-The twelve bench runs take 29.9 s in the sign-off's simulator, against the
-40 s allowed.
+The twelve bench runs took 33.5 s together in run 52's sign-off, and 35.5 s
+in CI beside it, against the 40 s that the sign-off asks for and that
+design.json states.
 
 2 Runs
 ======
@@ -150,6 +151,21 @@ bench cannot reach and the project's preload benches check
 0; and ``!context_mapped`` stuck at 0 in the register decode, an access to
 an unused offset of a context page, which no bench run made. The control
 draw's survivor is ``tag1`` of engine 1's drain left without reset.
+
+Commit 315c2bc, after the release, makes the bridge run read and write
+offsets 0x24, 0x30 and 0x3C of contexts 0, 5 and 11, each of which must end
+with ``apb_pslverr`` and read data 0, and then reads every register of
+those pages back at its reset value. On a copy of the RTL without that
+term the run failed on all 18 transfers. ``signoff run ... --only
+mutants`` on that commit (938 s, the same draw) caught the mutant: 27 of
+30 (90.0%), control 19 of 20 (95.0%). The bridge run's simulated time grew
+from 114 to 124 us. Timed one run at a time in alternation on the busy
+machine, the twelve runs took 33.9 and 35.6 s before the change and 36.1
+and 35.8 s after it, and the sign-off's bench check beside CI gave 39.9 s,
+so the 40 s budget is nearly used. CI on a clean clone of commit 315c2bc
+with an empty HOME, the machine otherwise idle, passed in 26.8 minutes
+(1,605 s); its mutant check caught 27 of 30 (90.0%) and its bench runs
+took 38.6 s together.
 
 4 Gray pointer bit spread
 =========================
@@ -282,4 +298,6 @@ in section 4; without it release 1.4's layout would have missed the limit
 on one pointer. Open, as in release 1.4: the global routing overflow (74
 tracks on the release layout, an aim), and the pin channels' cell rows, up
 to 539 um from a spare group. No lock limit was found to misstate the
-requirements.
+requirements. The bench runs take 33.5 to 38.6 s together, near the 40 s
+that the sign-off asks for, so a longer run would need time taken from
+another.
